@@ -1,0 +1,369 @@
+Harlane-EC specification
+========================
+
+Harlane-EC is the echo canceller of an eight-port SHDSL line transceiver.
+For every received sample of a port it subtracts an estimate of the echo of
+that port's own transmit signal. The estimate is a 240-tap FIR filter over the
+port's transmit symbols. Coefficients are found at activation by correlating
+the received samples with a scrambled two-level transmit sequence sent while
+the far end is silent, and are then tracked by block LMS.
+
+The block is one flat level, ``harlane_ec``, in IHP SG13G2. It runs on one
+clock, ``clk``, at 133.33 MHz (7.5 ns) at the slow corner (1.08 V, 125 C).
+A test data register on ``tck`` reaches the memory BIST. What is seen at the
+ports, the packets and the test data register is given in the interface
+specification; this document gives the algorithm, the schedule and the
+implementation plan.
+
+Echo estimate
+-------------
+
+Each port transmits 16- or 32-level TC-PAM at up to 775 kBd. At 133.33 MHz a
+symbol period is therefore at least 172 cycles. A symbol code ``c`` is a
+5-bit two's complement number and its level is ``2c + 1``, so levels are odd
+numbers from -31 to +31. A 16-level port uses codes -8 to 7. The activation
+sequence uses codes -1 and 0 (levels -1 and +1).
+
+Symbols and samples of a port are numbered from the start of its activation
+(see Port states). Sample ``r[n]`` pairs with symbol ``x[n]``. With bulk delay
+``B`` the estimate of ``r[m]`` is
+
+.. math::
+
+   y[m] = \mathrm{sat}_{16}\left(\left(\sum_{k=0}^{239} h_k \cdot \mathrm{level}(x[m-B-k]) + 512\right) \gg 10\right)
+
+where ``>>`` is an arithmetic shift and the sum is exact (34 bits are
+enough). The residual is
+
+.. math::
+
+   e[m] = \mathrm{sat}_{16}(r[m] - y[m])
+
+with ``r[m]`` sign-extended. A sample without an estimate (a port that is
+down, activating, or late) has ``y[m] = 0``, and its residual equals the
+sample.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - notes
+   * - received sample ``r``
+     - 14-bit two's complement
+     - integer sample units
+   * - symbol code ``x``
+     - 5-bit two's complement
+     - level ``2x + 1``
+   * - residual ``e``, estimate ``y``
+     - 16-bit two's complement
+     - saturated, sample units
+   * - coefficient ``h``
+     - 20-bit two's complement
+     - 10 fraction bits, range -512 to +511.999
+   * - gradient ``g``
+     - 12-bit two's complement
+     - saturating accumulator
+   * - correlation ``c``
+     - 32-bit two's complement
+     - saturating accumulator, used only while activating
+
+A coefficient word in a lane memory holds 32 bits. While the port tracks, bits
+31 to 12 hold ``h`` and bits 11 to 0 hold ``g``. While the port activates, all
+32 bits hold the correlation sum ``c``. ``sat_N`` clamps to the N-bit two's
+complement range. ``round_S(v)`` is ``v`` for ``S = 0`` and
+``(v + 2^(S-1)) >> S`` otherwise.
+
+Every word update below is bit-exact and is the reference for the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass kind
+     - update of tap ``k`` of the port, for error ``e[n]``
+   * - clear
+     - ``word = 0``
+   * - correlate
+     - ``c = sat_32(c + e[n] * level(x[n-B-k]))``
+   * - load
+     - ``h = sat_20(c * 2^(10-A))`` for ``A <= 10``, ``h = sat_20(round_(A-10)(c))`` for ``A > 10``; ``g = 0``
+   * - track
+     - ``g' = sat_12(g + round_6(e[n] * level(x[n-B-k])))``; at the end of a block ``h = sat_20(h + round_S(g'))`` and ``g = 0``, else ``g = g'``
+
+``A`` is the activation length code (the activation uses ``2^A`` symbols),
+``S`` the step size code and ``L`` the block length in passes. With
+``A`` symbols of a two-level sequence the correlation sum divided by
+``2^A`` is the echo response in sample units, so the load gives ``h`` with
+10 fraction bits. During tracking the effective LMS step per pass is
+``2^-(16+S)`` per sample unit and level.
+
+Schedule
+--------
+
+Passes
+~~~~~~
+
+When sample ``r[n]`` of port ``p`` has been reduced to its residual ``e[n]``,
+port ``p`` joins the pass queue. Its pass reads every tap word of the port
+once. In the same memory access it computes the estimate of ``r[n+2]``, and
+it updates each word from ``e[n]`` as the table above gives. The estimate is
+computed two samples ahead, so it is ready before ``r[n+2]`` arrives.
+
+Tap ``k`` lives in lane ``k mod LANES`` at word ``p * G + k div LANES``, where
+``G = ceil(240 / LANES)`` (20 at 12 lanes). Lane ``i`` in group ``j`` (tap
+``k = 12j + i``) multiplies its coefficient by the level of window position
+``k`` for the estimate and updates the word with window position ``k + 2``,
+where window position ``w`` of the pass for ``e[n]`` is symbol
+``x[n + 2 - B - w]``. A pass therefore spans 242 symbols.
+
+Slot grid
+~~~~~~~~~
+
+Passes run on a fixed grid of slots of ``G + 1`` cycles (21 at 12 lanes). A
+free-running slot counter starts at cycle 0 of slot 0 when the reset ends. A
+pass reads group ``j`` in cycle ``j + 1`` of its slot and writes back group
+``j`` in cycle ``j + 1`` of the next slot, exactly one slot after the read.
+Cycle 0 of every slot is therefore free on both ports of every lane memory,
+and configuration accesses to coefficients use it.
+
+The pass queue holds one entry for each port and is served first come, first
+served, with one rule: a port never takes two adjacent slots, because its next
+read of a word would then meet the write-back of that word. When the oldest
+waiting port ran in the previous slot, the slot goes to the oldest other
+waiting port. A slot is left empty only when no other port waits. A port that
+joins while its entry is still waiting is not queued again, so that error is
+not used and the estimate that its pass would give is missing.
+
+A port joins at most once per 172 cycles. A pass starts within 9 slots of
+joining (the wait for a slot edge, seven passes ahead and one slot held back),
+and its estimate is in the estimate queue about 220 cycles after its sample
+was taken, against a deadline of 344 cycles less the residual path. At 13 or
+14 lanes the slot shortens to 20 or 19 cycles.
+
+History and window aligner
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two macros side by side form one 64-bit history word of twelve 5-bit symbols
+(60 bits used, field ``f`` in bits ``5f+4`` to ``5f``). Each port owns 32 words
+at addresses ``p * 32`` to ``p * 32 + 31``, a circular buffer of 384 symbols.
+Symbol ``x[i]`` of port ``p`` is held at word ``p * 32 + (i mod 384) div 12``,
+field ``(i mod 384) mod 12``.
+
+A symbol is written on port A with the bit mask, in the first cycle after its
+arrival in which port A does not read for a pass and port B does not read the
+same word, because the macro has no collision handling. It is therefore
+written within three cycles of its arrival. Symbols of a port that is down or
+stopping, or activating before its first counted symbol, are not written.
+
+The aligner delivers 14 aligned symbols (70 bits) a cycle, window positions
+``12j`` to ``12j + 13`` for group ``j``, broadcast to every lane. A pass spans
+at most 22 history words. Port B reads 21 of them, one a cycle, and port A
+reads one in the pass's first cycle.
+
+With ``B >= 3`` the newest symbol that a pass reads, ``x[n - 1]`` at
+``B = 3``, arrived at least one symbol period before ``r[n]``, so it has been
+written. The oldest, ``x[n - B - 239]``, is at most 368 symbols behind the
+newest symbol that can have been written by then (``x[n + 2]``), so the 384
+symbol buffer still holds it.
+
+Lanes and adder tree
+~~~~~~~~~~~~~~~~~~~~
+
+Each lane reads its word on port B, with the read-data register at the macro
+pins. It multiplies the coefficient by the estimate symbol's level, updates
+the word as the pass kind requires, and writes it back on port A one slot
+later. The LANES products are summed in a pipelined tree: four lanes a
+channel near the channel's east end, then the channel sums in the east
+strip. The sum is accumulated over the ``G`` groups into the estimate of
+``r[n+2]``, rounded and saturated to 16 bits and written into the port's
+estimate queue.
+
+Residual path and estimate queue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A sample taken at edge ``k`` on the west edge crosses the die to the east
+strip at edge ``k + 1``. At that edge the east strip also takes
+``eq_freeze[p]`` for the sample, as registered at its pin at edge ``k``. The
+difference with the queued estimate is registered at edge ``k + 2`` and the
+saturated residual at edge ``k + 3``, so ``eq_res_*`` holds it from edge
+``k + 3`` and the equalizer takes it at edge ``k + 4``. The port joins the
+pass queue at edge ``k + 3``. The delay is exactly 4 cycles for every sample
+of every port in every state.
+
+Each port keeps a two-entry estimate queue in the east strip. Every entry
+carries the sample number it belongs to (8 bits). When a port's first
+counted symbol arrives, its queue is loaded with zero estimates for samples 0
+and 1. A sample of a counting port uses the entry tagged with its number. If
+there is none (a port above 775 kBd), the sample leaves on time with a zero
+estimate and sets the port's sticky overrun flag. A finished estimate whose
+sample has already left is discarded.
+
+Port states
+-----------
+
+A port is down, activating, tracking or stopping.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - estimates
+     - passes
+     - left by
+   * - down
+     - zero
+     - none
+     - activate or resume command
+   * - activating
+     - zero
+     - clear, wait, correlate, load
+     - the load pass (to tracking), down command (to stopping)
+   * - tracking
+     - computed
+     - track
+     - down command (to stopping)
+   * - stopping
+     - zero
+     - the pass already started finishes its write-back
+     - end of that write-back (to down)
+
+An activate or resume command puts the port into the activating state at
+once. Counting starts with the port's next symbol, which is ``x[0]``; the
+sample taken in the same cycle or after it is ``r[0]``. Every sample of a
+counting port joins the pass queue, and the pass for ``e[n]`` is one of these
+kinds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pass for ``e[n]``
+     - kind after activate
+     - kind after resume
+   * - ``n = 0``
+     - clear
+     - wait
+   * - ``1 <= n <= B + 240``
+     - wait
+     - wait
+   * - ``n >= B + 241``, fewer than ``2^A`` correlate passes done
+     - correlate
+     - track
+   * - the next pass after ``2^A`` correlate passes
+     - load
+     - track
+   * - later passes
+     - track
+     - track
+
+A wait pass accesses no memory. The clear pass writes zero to every word of
+the port, so that after reset, power-up or a BIST run no tap reads an old
+value. Correlation starts only when the history holds ``B + 242`` symbols
+written since activation began, so no tap ever reads a symbol from before
+activation. After the load pass the port is tracking and an activation-done
+event is sent. A resume command tracks with the coefficient words as they
+stand (for example as written by configuration).
+
+``eq_freeze[p]``, taken with the sample ``r[n]``, applies to the pass for
+``e[n]``. A frozen correlate pass neither accumulates nor counts toward the
+``2^A`` passes. A frozen track pass neither accumulates the gradient nor
+counts toward the ``L`` passes of a block, and writes nothing back. Clear and
+load passes ignore freeze. Estimates continue while frozen.
+
+A down command on an activating or tracking port cancels a waiting queue
+entry. A pass that has already started completes its write-back, and the port
+then enters the down state. From the command on, the port's samples leave
+with zero estimates. Coefficient writes, parameter changes, activation and a
+BIST start are refused until the port is down.
+
+Configuration handler
+---------------------
+
+Byte packets on ``cfg_in_*`` read and write the per-port registers and single
+coefficient words, and responses and events leave on ``cfg_out_*``. The
+packet format, the registers and the outcome of every request are given in
+the interface specification. Requests are executed one at a time, in order.
+A coefficient access waits for cycle 0 of the next slot. The handler owns the
+per-port registers and passes them to the core. Bulk delay, block length and
+activation length change only while the port is down, so they are constant
+while the core uses them.
+
+Memory BIST
+-----------
+
+One controller in the ``clk`` domain runs march algorithms on both ports of
+all 14 macros through their BIST pins. It broadcasts the operation, the
+address and the data-background select. A collar next to each macro forms the
+data, compares the read data one cycle after each read and keeps a sticky
+fail flag, so the BIST bus to the lane array is narrow.
+
+A run holds every functional and BIST memory enable low for one cycle before
+and one cycle after each change of BIST_EN, as the macro datasheet requires.
+A run starts only when every port is down and the configuration handler is
+idle; otherwise it is refused. While it runs, state commands and coefficient
+accesses are refused, so no functional access can reach a macro.
+
+The algorithms are listed in the interface specification. March C- is
+``{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}`` over
+all 256 words, run once with a solid and once with a checkerboard background.
+Every read is issued on both ports of the macro at once, so both read paths
+are compared. Writes use port A or port B as the algorithm selects.
+
+Resets
+------
+
+``rst_n`` alone resets the ``clk`` domain: every port goes down, the queues
+empty, the configuration handler drops any partial packet, and a BIST run is
+cut. ``rst_n`` leaves the test data register alone. ``trst_n`` alone resets
+the test data register and leaves a BIST run and the datapath alone. Both
+resets are asserted asynchronously and released through two-stage
+synchronizers. While ``rst_n`` is asserted and for the cycles its synchronizer
+needs, ``cfg_in_ready`` is low and samples and symbols are dropped. In
+``test_mode`` the synchronizers are bypassed so the tester controls reset
+directly.
+
+Clocking
+--------
+
+``clk`` enters on the south edge in the gap between the lane columns. A trunk
+runs north through the gap with a tap for each channel and for the west and
+east strips. Clock gates (``sg13g2_slgcp_1``, opened by ``scan_en`` in shift)
+sit at two levels: unit gates near the trunk (each lane channel, the history
+and aligner, the BIST, the configuration handler and the port registers), and
+register-group gates below them. Each macro clock pin has its own gate,
+enabled only in cycles with an access on that port. Only the input registers,
+synchronizers and reset logic run free, so at least 90% of flops are behind
+two levels of gates.
+
+Macro clock pins are tapped ahead of the register tree so that the macros see
+the edge at least 0.9 ns before their lane's registers at the slow corner.
+The macros' input hold times are 0.85 ns (address) to 1.02 ns (data and mask)
+at the slow corner, against a register clock-to-output of 0.31 ns, so the lead
+carries most of the hold requirement. The read path (5.4 ns clock-to-output
+at the slow corner) gains the same lead.
+
+Setup uncertainty is 225 ps and hold uncertainty 50 ps in every mode, with 5%
+OCV on cells and nets. ``tck`` (50 ns) is asynchronous to ``clk``. Crossings
+are bounded with ``set_max_delay -ignore_clock_latency`` and
+``set_false_path -hold``. Scan shift runs ``clk`` at 40 ns (25 MHz).
+
+Power
+-----
+
+SRAM reads cost about 26 pJ and writes 33 pJ at the typical corner, so the
+lane memories are most of the full-load power. A macro port is enabled only
+in cycles with an access. With all ports down, the lane, history and tree
+clocks stop at their unit gates. Wait and frozen track passes access no
+memory. The budgets are in the requirements: idle at most 15% of full-load
+standard-cell power, two tracking ports at most 40% of full-load
+standard-cell power and 30% of full-load SRAM power.
+
+Test
+----
+
+Scan flops are swapped in after the floorplan and stitched by location after
+global placement into 8 chains on ``clk``, each ending on an ordinary
+register. The test data register is tested through its own access and is not
+on a chain. ``scan_out`` is tied low until the chains are stitched.

@@ -1,0 +1,63 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 60000
+
+[limits]
+ir_drop_pct = 1.6
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func", "mbist"]
+period_ns = 7.5
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.clock]]
+name = "tck"
+modes = ["func", "mbist", "shift"]
+period_ns = 50.0
+uncertainty_ns = [0.05, 0.225]
+
+[[timing.port]]
+name = "fe_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "eq_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "cfg_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+driver = "sg13g2_buf_2"
+load_ff = 50
+
+[[goal]]
+figure = "bench_port_kbaud"
+min = 775.0
+
+[[goal]]
+figure = "bench_max_latency_cycles"
+max = 4
+
+[[goal]]
+figure = "bench_max_latency_spread_cycles"
+max = 0
