@@ -1,0 +1,29 @@
+{
+  "top": "harlane_ec",
+  "files": [
+    "rtl/ec_pkg.sv",
+    "rtl/harlane_ec.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "tck", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "trst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "harlane_ec_tb",
+    "files": ["tb/harlane_ec_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=idle", "+test=two_ports"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/harlane_model.py",
+  "macros": ["RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_port_kbaud", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the same two documents. Each
+finding below was shown with a failing case. The specification has been
+corrected for every finding except R11, which records why it stands. The last
+column names the test or run that covers the finding; the status of each is
+given in the README's table of open items.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - Macro input hold. The slow-corner hold of 0.85 to 1.02 ns against a register clock-to-output of 0.31 ns leaves up to -0.5 ns of hold slack on about 800 macro inputs with a clock lead of 0.3 to 0.6 ns, and the fast corner misses too.
+     - serious
+     - Macro clock pins lead their lane's registers by at least 0.9 ns at the slow corner; hold is repaired at both corners and the rest counts against the 10% hold-buffer cap.
+     - Routed timing, hold at slow and fast on every macro input; the hold-buffer area script.
+   * - R2
+     - Symbol read before it is written. With a bulk delay of 2 and symbol and sample of a port in the last cycle of an 8-port burst, a pass reads the newest word before the symbol is written, and tap 0 uses a symbol 384 periods old.
+     - serious
+     - Bulk delay is 3 to 127. A symbol is written in the first cycle in which port A is free and port B does not read its word, so within three cycles.
+     - Bench run ``burst`` (bulk delay 3, symbol and sample in one cycle, every residual exact); assertion in the history unit that no pass reads a word whose symbol still waits.
+   * - R3
+     - Coefficient read meets a write-back. A configuration read of a tracking port in a spare cycle lands on port B while port A writes back the same word.
+     - serious
+     - Passes run on a slot grid and write back exactly one slot after the read, so cycle 0 of every slot is free on both ports and serves configuration. A port never takes two adjacent slots.
+     - Assertion ``collision_free`` on every macro; bench run ``coef_access`` (reads of tracking ports under full load).
+   * - R4
+     - Functional traffic during BIST. An activation or coefficient write accepted during a march run is lost or loads BIST patterns; a pass ending as BIST_EN falls breaks the datasheet's one-cycle rule.
+     - serious
+     - State commands and coefficient accesses are refused during a run; a run starts only with every port down and the handler idle; every enable is low one cycle either side of a BIST_EN change.
+     - Bench run ``bist_traffic`` (refusals checked); assertion ``bist_enable_quiet`` on every macro.
+   * - R5
+     - Activation reads unwritten history. With a bulk delay of 20 and 2,048 activation symbols, tap 239 takes 259 terms from words never written since activation, so results depend on the power-up or BIST contents.
+     - serious
+     - Estimates are zero while down or activating; the first pass clears the port's words; correlation starts once ``B + 242`` symbols have been written.
+     - Bench runs ``activation`` and ``bist_traffic`` (activation straight after BIST); gate simulation from random and all-ones starts.
+   * - R6
+     - Misframing after ``rst_n`` alone. A reset two bytes into a coefficient write leaves the controller sending the rest, which the block takes as a new header.
+     - serious
+     - Header bytes carry bit 7, which no payload byte has; after reset the block drops bytes up to a header and sends reset done first.
+     - Bench runs ``resets`` (reset in mid-packet both ways, then a request in the first cycle after reset) and ``registers`` (framing recovery).
+   * - R7
+     - BIST handshake after ``rst_n`` alone. A reset during a run leaves the register showing busy or an old pass, and a start held across the reset can fire again.
+     - serious
+     - A request and acknowledge handshake whose clock side never acts on a request raised before a reset; the status shows a cut run as aborted.
+     - Bench run ``resets`` (reset during a run, then status; ``trst_n`` during a run).
+   * - R8
+     - No room for 13 or 14 lanes. The 12-lane floorplan has no seventh row, so a change of LANES after trial synthesis forces a late rework.
+     - serious
+     - The north part of the west strip is kept for a facing macro pair with its own channel.
+     - Floorplan script placing 12 to 14 lanes from LANES; the floorplan check in CI.
+   * - R9
+     - Estimate queue without identity. After leaving the down state the first two samples find no estimate and raise a false overrun; after a real overrun a late estimate is taken by the next sample.
+     - minor
+     - The queue is loaded with two zero estimates when counting starts; entries carry their sample number; late estimates are discarded.
+     - Bench runs ``activation`` (no overrun event) and ``overrun`` (residuals checked against the model).
+   * - R10
+     - Floorplan slack of about 1%. With 0.54 mm² of cells the core is 2388 x 1492 um and 220 um channels no longer fit.
+     - minor
+     - The channel height is derived from the frozen outline as ``(H - 6 x 136.97 - 40) / 3`` with a minimum of 160 um.
+     - Outline derivation in the specification at RTL freeze; the floorplan check.
+   * - R11
+     - The cell ceiling in the sign-off limits (60,000) is twice the 30,000 estimate, so a 90,000-cell synthesis would pass the size check.
+     - minor
+     - None. The 30,000 figure is an estimate and the ceiling guards against runaway synthesis. Size is held to the estimate by choosing LANES at the first synthesis and reporting the count.
+     - Cell count of the first synthesis in the run records and the README.
+   * - R12
+     - No room to route past the history macros. A 740 um west strip leaves a 37 um corridor beside the 703 um macros, about 93 tracks, against some 100 wires to each of the north and south channels.
+     - serious
+     - History macros flush with the west core edge and a corridor of at least 75 um free of macros; the BIST broadcast kept narrow by collars.
+     - Global route of the first full pass, with the overflow map of the west strip.
+   * - R13
+     - TopMetal1 slit rule. One spine strap of about 30 um, or one widened at a via landing, breaks the rule on TopMetal1 shapes wider than 30 um.
+     - minor
+     - Two straps of about 14 um under each feed tap.
+     - DRC in the first full sign-off run.
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - Empty slots overflow the pass queue. With a strictly first-come-first-served queue and the adjacency rule, eight ports at a 179-cycle period in bursts of varying order leave slots empty, until a port rejoins while its entry still waits and an error and an estimate are lost.
+     - serious
+     - When the oldest waiting port ran in the previous slot, the slot goes to the oldest other waiting port; a slot stays empty only when no other port waits.
+     - Bench run ``burst`` (179-cycle bursts in varying order, no overrun, exact residuals).
+   * - S2
+     - ``cfg_out`` handshake with ``cfg_out_ready`` registered at its pin. The block reacts to ready one cycle late, so a byte is either taken twice or withdrawn before it is taken, and a controller that raises ready one cycle after valid hangs.
+     - serious
+     - ``cfg_out_ready`` drives the load enable of the ``cfg_out`` registers directly, the one exception to registering at the pin; about 3 ns remain after the 4.1 ns input delay.
+     - Bench run ``registers`` (ready held low, toggled, and raised one cycle after valid).
+   * - S3
+     - Freeze during activation. Freeze held over the first pass blocks the clear, over half the correlation halves the coefficients, over the load pass leaves zero coefficients.
+     - serious
+     - Clear and load passes ignore freeze; a frozen correlate pass neither accumulates nor counts; a frozen track pass neither accumulates nor counts toward the block.
+     - Bench run ``activation`` (freeze during correlation, during the load pass and during tracking).
+   * - S4
+     - A pass in flight when a port goes down overwrites an accepted coefficient write, because its write-back lands one slot after the write.
+     - serious
+     - A down command puts the port into a stopping state until its started pass has written back and a waiting entry is cancelled; coefficient writes, parameter changes, activation and BIST start are refused until the port is down.
+     - Bench run ``coef_access`` (a down command followed at once by a coefficient write).
+   * - S5
+     - A BIST run cut by ``rst_n`` with ``tck`` stopped reads busy forever, because the test data register never sees the clock domain's reset state.
+     - serious
+     - The clock side answers a request raised before the reset as aborted, with a flag that ``rst_n`` sets and only the next accepted start clears; the answer is taken with the result fields.
+     - Bench run ``resets`` (reset during a run with ``tck`` stopped, then status).
