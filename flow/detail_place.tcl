@@ -1,0 +1,12 @@
+set flow [file dirname [info script]]
+set stage_input $::env(FLOW_DIR)/place/global.odb
+source $flow/open.tcl
+
+# scan_en is held by case analysis in every mode, and still needs its tree
+estimate_parasitics -placement
+repair_design -case_ports
+
+detailed_placement
+check_placement -verbose
+
+save_stage $::env(FLOW_DIR)/place detail

@@ -1,0 +1,53 @@
+export DESIGN_NAME = harlane_ec
+export LANES ?= 12
+
+# build folder, resolved so that no path passes through the build link
+export FLOW_DIR := $(abspath $(realpath build))/flow
+export NUM_CORES ?= 8
+
+# kit
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
+export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+export SRAM_CELL = RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM_CELL).lef
+export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
+
+# sources
+RTL_FILES = rtl/ec_pkg.sv $(filter-out rtl/ec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+export SDC_FILE = constraints/func.sdc
+
+# synthesis
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dl* sg13g2_ebufn* sg13g2_einvn* \
+                        sg13g2_antennanp sg13g2_fill* sg13g2_decap*
+# scan flops come in after the floorplan
+export SYNTH_DONT_USE_CELLS = $(DONT_USE_CELLS) sg13g2_sdf*
+export CLOCK_GATE_CELL = sg13g2_slgcp_1
+
+# floorplan
+export CORE_UTILIZATION = 53
+export CORE_ASPECT = 1.6
+export PLACE_GROWTH = 1.06
+export CORE_MARGIN = 10
+export MACRO_HALO = 20
+export COLUMN_GAP = 40
+export BACK_TO_BACK = 10
+export CORRIDOR_MIN = 75
+export EAST_STRIP = 170
+export CHANNEL_MIN = 160
+export HISTORY_PATTERN = *history*
+export LANE_PATTERN = lane\\?\[(\d+)\\?\]
+export MIN_ROUTING_LAYER = Metal1
+export MAX_ROUTING_LAYER = Metal5
+
+# scan
+export SCAN_CHAINS = 8
+export SCAN_CLOCK = clk
+
+# placement
+export PLACE_DENSITY = 0.60
