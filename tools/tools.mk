@@ -22,7 +22,7 @@ $(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) flow/settings.mk
 	mkdir -p $(dir $@)
 	$(LAYOUT) -exit flow/floorplan.tcl 2>&1 | tee $(dir $@)floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(GLOBAL_DB): $(FLOORPLAN_DB) flow/global_place.tcl
+$(GLOBAL_DB): $(FLOORPLAN_DB) flow/global_place.tcl flow/scan.tcl
 	mkdir -p $(dir $@)
 	$(LAYOUT) -exit flow/global_place.tcl 2>&1 | tee $(dir $@)global.log; test $${PIPESTATUS[0]} -eq 0
 
