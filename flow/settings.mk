@@ -5,16 +5,16 @@ export LANES ?= 12
 export FLOW_DIR := $(abspath $(realpath build))/flow
 export NUM_CORES ?= 8
 
-# kit
-KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+# kit: the cells and technology as the sign-off flow reads them, the two-port memory from the kit itself
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
-export TECH_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-export SC_LEF = $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+export SC_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SRAM_CELL = RM_IHPSG13_2P_256x32_c2_bm_bist
 export ADDITIONAL_LEFS = $(KIT)/sg13g2_sram/lef/$(SRAM_CELL).lef
-export SLOW_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
-export FAST_LIB_FILES = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
 export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
 
