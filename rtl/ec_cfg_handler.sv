@@ -419,10 +419,16 @@ module ec_cfg_handler
   logic [PORTS-1:0] activation_sent;
   logic reset_pending;
 
+  // a status write fails only on its value, so the clear skips the port
+  // state and bist checks and stays short enough for a gate enable
+  logic status_write;
+
+  assign status_write = checking & write_request & (register_address == ADDRESS_STATUS) & value_fits;
+
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      overrun_clear[p] = setting_write & (register_address == ADDRESS_STATUS) & (port == 3'(p)) & register_value[0];
-      activation_clear[p] = setting_write & (register_address == ADDRESS_STATUS) & (port == 3'(p)) & register_value[1];
+      overrun_clear[p] = status_write & (port == 3'(p)) & register_value[0];
+      activation_clear[p] = status_write & (port == 3'(p)) & register_value[1];
     end
   end
 
@@ -432,26 +438,23 @@ module ec_cfg_handler
       overrun_event[p] = overrun[p] & (~overrun_flag[p] | overrun_clear[p]);
   end
 
-  // a new pulse wins over a clear in the same cycle
+  // One enable for all flags lets them share a clock gate. A new pulse
+  // wins over a clear in the same cycle.
+  logic status_update;
+
+  assign status_update = |{overrun, activation_done, overrun_clear, activation_clear, overrun_sent, activation_sent};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++) begin
-        overrun_flag[p] <= 1'b0;
-        activation_flag[p] <= 1'b0;
-        overrun_pending[p] <= 1'b0;
-        activation_pending[p] <= 1'b0;
-      end
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (overrun[p] | overrun_clear[p])
-          overrun_flag[p] <= overrun[p];
-        if (activation_done[p] | activation_clear[p])
-          activation_flag[p] <= activation_done[p];
-        if (overrun_event[p] | overrun_sent[p])
-          overrun_pending[p] <= overrun_event[p];
-        if (activation_done[p] | activation_sent[p])
-          activation_pending[p] <= activation_done[p];
-      end
+      overrun_flag <= '0;
+      activation_flag <= '0;
+      overrun_pending <= '0;
+      activation_pending <= '0;
+    end else if (status_update) begin
+      overrun_flag <= (overrun_flag & ~overrun_clear) | overrun;
+      activation_flag <= (activation_flag & ~activation_clear) | activation_done;
+      overrun_pending <= (overrun_pending & ~overrun_sent) | overrun_event;
+      activation_pending <= (activation_pending & ~activation_sent) | activation_done;
     end
   end
 
