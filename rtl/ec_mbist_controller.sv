@@ -185,8 +185,11 @@ module ec_mbist_controller
     end
   end
 
-  // march elements: 0 any(w0), 1 up(r0,w1), 2 up(r1,w0), 3 down(r0,w1),
-  // 4 down(r1,w0), 5 any(r0); mats+ runs elements 0, 1 and 4
+  // march elements
+  //   0 any(w0)      3 down(r0,w1)
+  //   1 up(r0,w1)    4 down(r1,w0)
+  //   2 up(r1,w0)    5 any(r0)
+  // MATS+ runs elements 0, 1 and 4.
   logic [2:0] element;
   logic phase;
   logic [MEM_ADDR_BITS-1:0] address;
@@ -251,8 +254,8 @@ module ec_mbist_controller
     end
   end
 
-  // broadcast registers; reads go to both ports, writes to the port that
-  // the algorithm selects
+  // Reads go to both ports at once and writes to the port that the
+  // algorithm selects.
   logic write_on_a;
 
   assign write_on_a = (run_algorithm != ALGORITHM_MARCH_B);
