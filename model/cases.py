@@ -16,6 +16,7 @@ from .hexfiles import (
     stimulus_lines,
     write_lines,
 )
+from .hexfiles import SAMPLE, SYMBOL
 from .port import TAPS, TRACK
 from .stimulus import RunBuilder, seed_of
 
@@ -112,6 +113,40 @@ def coefficient_erle(run, block, port):
     truth = run.ports[port].response * 1024
     error = block.ports[port].loaded_coefficients - truth
     return round(10 * np.log10(np.sum(truth**2) / np.sum(error**2)), 1)
+
+
+def check_stimulus(run, fast_ports=()):
+    """Checks the traffic rules of the interface on the records as written."""
+    samples = {}
+    symbols = {}
+    last_sample = {}
+    last_symbol = {}
+    for record in sorted(run.records_out, key=lambda record: record.cycle):
+        if record.kind == SAMPLE:
+            if record.cycle in samples:
+                raise CaseError(f"{run.name}: two samples at cycle {record.cycle}")
+            samples[record.cycle] = record.port
+            previous = last_sample.get(record.port)
+            if previous is not None and record.port not in fast_ports and record.cycle - previous < PERIOD:
+                raise CaseError(f"{run.name}: port {record.port} samples {record.cycle - previous} cycles apart")
+            if last_symbol.get(record.port, -1) <= (previous if previous is not None else -2):
+                raise CaseError(f"{run.name}: port {record.port} sample at {record.cycle} without its symbol")
+            last_sample[record.port] = record.cycle
+        elif record.kind == SYMBOL:
+            if record.cycle in symbols:
+                raise CaseError(f"{run.name}: two symbols at cycle {record.cycle}")
+            symbols[record.cycle] = record.port
+            if last_symbol.get(record.port, -1) > last_sample.get(record.port, -1):
+                raise CaseError(f"{run.name}: port {record.port} symbol at {record.cycle} before the last one's sample")
+            last_symbol[record.port] = record.cycle
+    # state commands: no traffic of the port from 12 cycles before the last byte
+    # to 12 cycles after the latest effect (taken 8 late, acting 8 after that)
+    for plan in run.ports:
+        traffic = plan.sample_cycles + plan.symbol_cycles
+        for cycle in run.command_cycles.get(plan.port, []):
+            near = [t for t in traffic if cycle - 12 <= t <= cycle + 28]
+            if near:
+                raise CaseError(f"{run.name}: port {plan.port} traffic at {near} near its command at {cycle}")
 
 
 def check_adapting(run, block, ports, window_start):
@@ -404,21 +439,20 @@ def bist_traffic():
     run.register_read(0, packets.BULK_DELAY)
     start = 2000
     run.tdr_update(start, 0x000001)
-    cycle = start + 1100
-    run.timed_packet(packets.register_read(1, packets.BULK_DELAY), 12, at=cycle)
-    run.timed_packet(packets.register_write(2, packets.STEP, 6), 12)
-    run.timed_packet(packets.register_read(2, packets.STEP), 12)
-    run.timed_packet(packets.register_write(1, packets.STATE, 1), 16)
-    run.timed_packet(packets.register_write(3, packets.STATE, 2), 16)
-    run.timed_packet(packets.register_write(4, packets.STATE, 0), 16)
-    run.timed_packet(packets.register_write(5, packets.STATE, 3), 16)
-    run.timed_packet(packets.coefficient_read(6, 10), 42)
-    run.timed_packet(packets.coefficient_write(6, 10, 0x55555555), 42)
-    run.timed_packet(packets.coefficient_read(6, 240), 42)
-    run.timed_packet(packets.register_write(7, packets.BULK_DELAY, 2), 12)
-    run.timed_packet(packets.register_write(7, packets.BLOCK_LENGTH, 20), 12)
-    run.timed_packet(packets.register_read(7, packets.BLOCK_LENGTH), 12)
-    run.timed_packet(packets.register_read(0, packets.STATUS), 12)
+    run.packet(packets.register_read(1, packets.BULK_DELAY), 12, at=start + 1100)
+    run.packet(packets.register_write(2, packets.STEP, 6), 12)
+    run.packet(packets.register_read(2, packets.STEP), 12)
+    run.packet(packets.register_write(1, packets.STATE, 1), 16)
+    run.packet(packets.register_write(3, packets.STATE, 2), 16)
+    run.packet(packets.register_write(4, packets.STATE, 0), 16)
+    run.packet(packets.register_write(5, packets.STATE, 3), 16)
+    run.packet(packets.coefficient_read(6, 10), 42)
+    run.packet(packets.coefficient_write(6, 10, 0x55555555), 42)
+    run.packet(packets.coefficient_read(6, 240), 42)
+    run.packet(packets.register_write(7, packets.BULK_DELAY, 2), 12)
+    run.packet(packets.register_write(7, packets.BLOCK_LENGTH, 20), 12)
+    run.packet(packets.register_read(7, packets.BLOCK_LENGTH), 12)
+    run.packet(packets.register_read(0, packets.STATUS), 12)
     if run.cursor > start + 4000:
         raise CaseError("bist_traffic: requests run past the sure part of the bist run")
     run.tdr_check(start + 8000, TDR_PASSED)
@@ -457,6 +491,7 @@ RUNS = {
 # output
 
 def write_case(directory, run, block):
+    check_stimulus(run, fast_ports=run.late_ports)
     directory.mkdir(parents=True, exist_ok=True)
     write_lines(directory / "stimulus.hex", stimulus_lines(run.records_out))
     write_lines(

@@ -71,6 +71,7 @@ class RunBuilder:
         self.symbol_busy = set()
         self.late_ports = set()
         self.coefficient_reads = []
+        self.command_cycles = {}
         self.notes = []
 
     # traffic
@@ -157,6 +158,7 @@ class RunBuilder:
     def command(self, port, code, at=None, clearance=COMMAND_CLEARANCE):
         data = packets.register_write(port, packets.STATE, code)
         last = self.timed_packet(data, COMMAND_COST, at=at, clear_port=port, clearance=clearance)
+        self.command_cycles.setdefault(port, []).append(last)
         if code in (1, 2):
             self.ports[port].commands.append(Command(last + EXECUTE_DELAY, code))
         return last

@@ -6,9 +6,9 @@ import pytest
 
 from . import cases, packets
 from .block import Block
-from .hexfiles import FREEZE, SAMPLE, parse_stimulus
+from .hexfiles import CONFIG_BYTE, FREEZE, SAMPLE, Record, parse_stimulus
 from .numbers import round_shift, saturate
-from .port import CLEAR, CORRELATE, LOAD, TRACK, WAIT, PortCore, Settings, load_coefficient
+from .port import CLEAR, CORRELATE, LOAD, TRACK, TRACKING, WAIT, PortCore, Settings, load_coefficient
 
 
 def make_port(bulk_delay=3, activation_length=6, step=0, block_length=4):
@@ -176,6 +176,43 @@ def test_packet_framing():
     assert framer.push(0x05) == (packets.REGISTER_READ, 0, [0x05])
     assert framer.push(0x22) is None
     assert framer.push(0xF8 | 3) == (15, 3, [])
+    request = packets.coefficient_read(6, 239)
+    assert [framer.push(byte) for byte in request] == [None, None, (packets.COEFFICIENT_READ, 6, [0x6F, 0x01])]
+    request = packets.coefficient_write(2, 5, 0x7_FFFFFFFF)
+    results = [framer.push(byte) for byte in request]
+    assert results[:-1] == [None] * 7
+    assert packets.join_groups(results[-1][2][2:]) & 0xFFFFFFFF == 0xFFFFFFFF
+
+
+def run_requests(block, requests, start=100):
+    records = []
+    cycle = start
+    for request in requests:
+        for byte in request:
+            records.append(Record(cycle, CONFIG_BYTE, 0, byte))
+            cycle += 1
+        cycle += 50
+    return block.run(records)
+
+
+def test_error_precedence():
+    block = Block()
+    block.ports[3].state = TRACKING
+    run_requests(
+        block,
+        [
+            packets.coefficient_write(3, 250, 0),
+            packets.coefficient_write(3, 10, 0),
+            packets.register_write(3, packets.BULK_DELAY, 2),
+            packets.register_write(3, packets.BULK_DELAY, 20),
+            packets.register_write(3, packets.STATE, 1),
+            packets.register_write(3, packets.STATE, 3),
+            packets.register_read(3, 6),
+            packets.unknown_request(3, 0),
+        ],
+    )
+    errors = [value for value, _ in block.responses if value < 0x80]
+    assert errors == [2, 3, 2, 3, 3, 2, 2, 1]
 
 
 # generated cases
@@ -195,12 +232,13 @@ def replay(folder):
     return kept
 
 
-def test_replayed_stimulus_gives_the_same_residuals():
-    folder = cases.CASES / "activation"
-    block = Block().run(replay(folder))
-    lines = (folder / "residuals.hex").read_text().split()[:-1]
-    assert len(lines) == len(block.residuals)
-    for line, residual in zip(lines, block.residuals):
+def test_replayed_stimulus_gives_the_same_residuals(tmp_path):
+    run, block = cases.activation()
+    cases.write_case(tmp_path, run, block)
+    replayed = Block().run(replay(tmp_path))
+    lines = (tmp_path / "residuals.hex").read_text().split()[:-1]
+    assert len(lines) == len(replayed.residuals)
+    for line, residual in zip(lines, replayed.residuals):
         assert int(line, 16) & 0xFFFF == residual.value & 0xFFFF
 
 
