@@ -95,7 +95,7 @@ Every word update below is bit-exact and is the reference for the model.
 
 ``A`` is the activation length code (the activation uses ``2^A`` symbols),
 ``S`` the step size code and ``L`` the block length in passes. With
-``A`` symbols of a two-level sequence the correlation sum divided by
+``2^A`` symbols of a two-level sequence the correlation sum divided by
 ``2^A`` is the echo response in sample units, so the load gives ``h`` with
 10 fraction bits. During tracking the effective LMS step per pass is
 ``2^-(16+S)`` per sample unit and level.
@@ -264,7 +264,12 @@ value. Correlation starts only when the history holds ``B + 242`` symbols
 written since activation began, so no tap ever reads a symbol from before
 activation. After the load pass the port is tracking and an activation-done
 event is sent. A resume command tracks with the coefficient words as they
-stand (for example as written by configuration).
+stand (for example as written by configuration), and the port reads as
+activating until its first track pass. Its first non-zero estimate is for
+``r[B + 243]``, and it sends no activation-done event. After an activation
+the load pass gives a zero estimate, so the first non-zero estimate is for
+the sample three after the load pass's own. The block count starts from zero
+at every activate or resume command.
 
 ``eq_freeze[p]``, taken with the sample ``r[n]``, applies to the pass for
 ``e[n]``. A frozen correlate pass neither accumulates nor counts toward the
