@@ -266,12 +266,12 @@ module ec_cfg_handler
 
   logic checking;
   logic accepted;
-  logic issue_command;
+  logic send_command;
   logic setting_write;
 
   assign checking = (request_state == REQUEST_CHECK);
   assign accepted = checking & (error_code == ERROR_NONE);
-  assign issue_command = state_command & ((register_value[1:0] != COMMAND_DOWN) | ~port_down);
+  assign send_command = state_command & ((register_value[1:0] != COMMAND_DOWN) | ~port_down);
   assign setting_write = accepted & write_request & ~state_command;
 
   // register read
@@ -308,7 +308,7 @@ module ec_cfg_handler
         REQUEST_CHECK:
           if (~accepted)
             request_state <= REQUEST_REPLY;
-          else if (issue_command)
+          else if (send_command)
             request_state <= REQUEST_COMMAND;
           else if (coef_request)
             request_state <= REQUEST_ACCESS;
@@ -336,9 +336,9 @@ module ec_cfg_handler
       command_valid <= 1'b0;
       command_wait <= '0;
     end else begin
-      if (command_valid | (accepted & issue_command))
-        command_valid <= accepted & issue_command;
-      if (accepted & issue_command)
+      if (command_valid | (accepted & send_command))
+        command_valid <= accepted & send_command;
+      if (accepted & send_command)
         command_wait <= COMMAND_WAIT - 3'd1;
       else if (request_state == REQUEST_COMMAND)
         command_wait <= command_wait - 3'd1;
