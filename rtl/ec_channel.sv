@@ -101,6 +101,16 @@ module ec_channel
   logic block_valid;
   logic [HOLD-2:0] hold_valid;
 
+  // per-pass constants of each stage
+  logic [RESIDUAL_BITS-1:0] stage_error;
+  logic stage_estimate;
+  logic stage_update;
+  logic product_correlate;
+  logic product_load;
+  logic [3:0] product_activation_length;
+  logic update_block_end;
+  logic [2:0] update_step_size;
+
   logic incoming;
   logic busy;
 
@@ -332,14 +342,6 @@ module ec_channel
   end
 
   // per-pass constants, each stage takes them with the first group
-  logic [RESIDUAL_BITS-1:0] stage_error;
-  logic stage_estimate;
-  logic stage_update;
-  logic product_correlate;
-  logic product_load;
-  logic [3:0] product_activation_length;
-  logic update_block_end;
-  logic [2:0] update_step_size;
 
   always_ff @(posedge error_clk or negedge rst_n) begin
     if (!rst_n) begin

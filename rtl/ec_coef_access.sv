@@ -53,6 +53,16 @@ module ec_coef_access
   assign pending = state == WAITING;
   assign busy = (state != IDLE) | coef_valid;
 
+  // channel of the requested lane
+  logic [WORD_BITS-1:0] selected_word;
+
+  always_comb begin
+    selected_word = '0;
+    for (int c = 0; c < CHANNELS; c++)
+      if (request_lane / LANE_BITS'(4) == LANE_BITS'(c))
+        selected_word = channel_words[c];
+  end
+
   logic access_clk;
 
   ec_clock_gate u_access_gate (
@@ -75,7 +85,7 @@ module ec_coef_access
     end else begin
       coef_done <= capture;
       if (capture)
-        coef_read_data <= channel_words[request_lane / LANE_BITS'(4)];
+        coef_read_data <= selected_word;
       case (state)
         IDLE: begin
           if (accept) begin
