@@ -60,15 +60,16 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# macros: history pair and lanes, told apart by instance name
+# macros: history pair and lanes, told apart by instance name; a lane's number
+# comes from its channel and its place in the channel
 set history {}
 set lanes {}
 foreach inst $macros {
     set name [$inst getName]
     if {[string match $::env(HISTORY_PATTERN) $name]} {
         lappend history $inst
-    } elseif {[regexp $::env(LANE_PATTERN) $name -> lane]} {
-        lappend lanes [list $lane $inst]
+    } elseif {[regexp $::env(LANE_PATTERN) $name -> channel_index local]} {
+        lappend lanes [list [expr {$channel_index * $::env(CHANNEL_LANES) + $local}] $inst]
     } else {
         error "floorplan: macro $name is neither history nor lane"
     }

@@ -41,7 +41,8 @@ export CORRIDOR_MIN = 75
 export EAST_STRIP = 170
 export CHANNEL_MIN = 160
 export HISTORY_PATTERN = *history*
-export LANE_PATTERN = lane\\?\[(\d+)\\?\]
+export CHANNEL_LANES = 4
+export LANE_PATTERN = channel\\?\[(\d+)\\?\].*lane\\?\[(\d+)\\?\]
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
 
