@@ -6,6 +6,9 @@ source $flow/open.tcl
 estimate_parasitics -placement
 repair_design -case_ports
 
+# ideal clocks: setup only, hold waits for the tree
+repair_timing -setup
+
 detailed_placement
 check_placement -verbose
 
