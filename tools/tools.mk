@@ -13,12 +13,12 @@ FLOORPLAN_SCRIPTS = flow/open.tcl flow/floorplan.tcl flow/scan.tcl flow/grid.tcl
 .PHONY: synth floorplan place ci-flow eqcheck
 
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/settings.mk
+$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/config.mk
 	mkdir -p $(SYNTH_DIR)
 	RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 floorplan: $(FLOORPLAN_DB)
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) flow/settings.mk
+$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) flow/config.mk
 	mkdir -p $(dir $@)
 	$(LAYOUT) -exit flow/floorplan.tcl 2>&1 | tee $(dir $@)floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
