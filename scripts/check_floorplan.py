@@ -264,7 +264,7 @@ def check(layout, settings, sizes, lanes_expected):
         if not match:
             failures.append(f"macros: {name} is neither a history nor a lane macro")
             continue
-        lanes[int(match.group(1))] = name
+        lanes[int(match.group(1)) * int(settings["CHANNEL_LANES"]) + int(match.group(2))] = name
     need(len(history) == 2, f"macros: {len(history)} history macros, not 2")
     need(sorted(lanes) == list(range(lanes_expected)), f"macros: lanes {sorted(lanes)} for LANES={lanes_expected}")
     if len(failures) > known:
