@@ -12,6 +12,8 @@ early: $(DETAIL_DB)
 check-floorplan: $(DETAIL_DB)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/detail.def --settings flow/config.mk
 
-# the check must refuse a layout with a lane macro turned the wrong way
+# the check must refuse a floorplan whose lane 5 is turned with its pins away from its channel
 check-floorplan-case:
-	! python3 scripts/check_floorplan.py --def tests/cases/floorplan_flipped_lane.def --settings flow/config.mk
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_flipped_lane.def --settings flow/config.mk \
+	    | tee $(FLOW_DIR)/check_floorplan_case.txt; test $${PIPESTATUS[0]} -eq 1
+	grep -q "FAIL lanes: lane 5 is turned MX" $(FLOW_DIR)/check_floorplan_case.txt

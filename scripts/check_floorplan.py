@@ -160,7 +160,7 @@ def on_grid(value, pitch):
 
 
 def trace_chains(layout):
-    """Follow each scan_out back through buffers and scan inputs to its scan_in; 0 where it ends elsewhere."""
+    """Follow each scan_out back through buffers, inverters and scan inputs to its scan_in; 0 where it ends elsewhere."""
     net_of = {}
     for name, (connections, _) in layout["nets"].items():
         for owner, pin in connections:
@@ -172,7 +172,7 @@ def trace_chains(layout):
             pin = pin.replace("\\", "")
             if owner == "PIN" and pin.startswith("scan_in"):
                 drivers[name] = ("PIN", pin)
-            elif owner != "PIN" and pin in ("Q", "X", "L_LO", "L_HI"):
+            elif owner != "PIN" and pin in ("Q", "X", "Y", "L_LO", "L_HI"):
                 drivers[name] = (owner, pin)
     masters = {name.replace("\\", ""): entry[0] for name, entry in layout["components"].items()}
     lengths = {}
@@ -184,7 +184,8 @@ def trace_chains(layout):
             if owner == "PIN":
                 break
             master = masters.get(owner, "")
-            if pin == "X" and master.startswith("sg13g2_buf"):
+            if (pin == "X" and master.startswith(("sg13g2_buf", "sg13g2_dlygate"))) or \
+                    (pin == "Y" and master.startswith("sg13g2_inv")):
                 net = net_of.get((owner, "A"))
             elif pin == "Q" and master.startswith("sg13g2_sdf"):
                 length += 1
