@@ -10,7 +10,7 @@ DETAIL_DB = $(FLOW_DIR)/place/detail.odb
 PLACE_REPORT = $(FLOW_DIR)/place/setup_ends.rpt
 FLOORPLAN_SCRIPTS = flow/open.tcl flow/floorplan.tcl flow/scan.tcl flow/grid.tcl
 
-.PHONY: synth floorplan place ci-flow eqcheck
+.PHONY: synth floorplan place ci-flow eqcheck eqcheck-placed
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/config.mk
@@ -50,3 +50,17 @@ eqcheck: $(SYNTH_NETLIST)
 	sed -e 's|@TOP@|$(DESIGN_NAME)|g' -e "s|@LIBS@|$(EQ_LIBS)|" -e 's|@THREADS@|$(NUM_CORES)|' \
 	    tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee eqcheck.log; test $${PIPESTATUS[0]} -eq 0
+
+# the placed netlist carries scan: it is compared with scan_en held low, and without
+# scan_out, which the RTL ties low
+EQ_PLACED_DIR = $(FLOW_DIR)/eqcheck_placed
+eqcheck-placed: $(DETAIL_DB)
+	rm -rf $(EQ_PLACED_DIR) && mkdir -p $(EQ_PLACED_DIR)/inputs
+	$(SYNTHESIS) ref --top $(DESIGN_NAME) -G LANES=$(LANES) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
+	    --remove-port scan_out -o $(EQ_PLACED_DIR)/inputs/reference.v $(RTL_FILES)
+	python3 scripts/drop_port.py $(FLOW_DIR)/place/detail.v $(EQ_PLACED_DIR)/inputs/$(DESIGN_NAME).v scan_out
+	cp -r $(SYNTH_DIR)/hints $(EQ_PLACED_DIR)/inputs/
+	sed -e 's|@TOP@|$(DESIGN_NAME)|g' -e "s|@LIBS@|$(EQ_LIBS)|" -e 's|@THREADS@|$(NUM_CORES)|' \
+	    tools/eqcheck.yaml > $(EQ_PLACED_DIR)/job.yaml
+	echo "constants: {scan_en: 0}" >> $(EQ_PLACED_DIR)/job.yaml
+	cd $(EQ_PLACED_DIR) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee eqcheck.log; test $${PIPESTATUS[0]} -eq 0
