@@ -7,4 +7,13 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source $flow/scan.tcl
 stitch_scan_chains
 
+# a gap in the constraints stops the flow here, where continuous integration ends
+with_output_to_variable gaps {
+    check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -verbose
+}
+if {[string trim $gaps] ne ""} {
+    puts $gaps
+    error "global placement: the constraints leave gaps"
+}
+
 save_stage $::env(FLOW_DIR)/place global

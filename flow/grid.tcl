@@ -68,3 +68,18 @@ define_pdn_grid -name memories -macro -cells $::env(SRAM_CELL) -voltage_domains 
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 
 pdngen
+
+# every supply pin on its net, and the grid in one piece with the memory pins
+set loose {}
+foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $loose]} {
+    error "grid: [llength $loose] supply pins on no net, such as [lindex $loose 0]"
+}
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
