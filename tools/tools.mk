@@ -35,8 +35,11 @@ $(PLACE_REPORT): $(DETAIL_DB) flow/report_place.tcl
 
 place: $(PLACE_REPORT)
 
-# the CI flow ends at global placement
+# the CI flow ends at global placement; a constraint that matches nothing is only a
+# warning to synthesis (SDC-002) and to the router (STA-0366 and its kin), so it fails here
 ci-flow: $(GLOBAL_DB)
+	! grep -H "SDC-002" $(SYNTH_DIR)/synth.log
+	! grep -H "WARNING STA-[0-9]*\] .* not found" $(FLOW_DIR)/floorplan/floorplan.log $(FLOW_DIR)/place/global.log
 
 # equivalence of the synthesized netlist with the RTL; the checker refuses inputs in its
 # working folder and paths through links, so it runs in the real build folder
