@@ -165,6 +165,12 @@ foreach entry [lrange $lanes 12 end] {
     }
     place_sram $inst $left [expr {$bottom + [on_grid [expr {$y - $bottom}] $row_height]}] $orient
     keep_halo $inst $orient
+    if {$lane == 12} {
+        # back to back with the upper history macro, as rows 4 and 5 are
+        set low [[[lindex $history 1] getBBox] yMax]
+        set high [[$inst getBBox] yMin]
+        odb::dbBlockage_create $block [ord::microns_to_dbu $left] $low [ord::microns_to_dbu [expr {$left + $macro_width}]] $high
+    }
 }
 
 cut_rows
