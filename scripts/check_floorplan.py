@@ -326,6 +326,11 @@ def check(layout, settings, sizes, lanes_expected):
                  if x < columns[0] and y > high_y and name not in (low_name, high_name)]
         if lanes_expected <= 12:
             need(not north, f"history: the north of the west strip holds {north}")
+        for lane, wanted in ((12, "MX"), (13, "R0")):
+            if lane in lanes:
+                _, x, y, orient = macros[lanes[lane]]
+                need(near(x, core_left) and y > high_y and orient == wanted,
+                     f"lanes: lane {lane} is not in the north of the west strip turned {wanted}")
 
     # halos: a placement blockage on the pin edge of every macro, and no cell in it
     def covered(box):
