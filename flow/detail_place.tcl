@@ -13,4 +13,3 @@ detailed_placement
 check_placement -verbose
 
 save_stage $::env(FLOW_DIR)/place detail
-write_verilog $::env(FLOW_DIR)/place/detail.v

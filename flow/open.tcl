@@ -23,4 +23,5 @@ proc save_stage {folder name} {
     file mkdir $folder
     write_db $folder/$name.odb
     write_def $folder/$name.def
+    write_verilog $folder/$name.v
 }
