@@ -54,14 +54,15 @@ eqcheck: $(SYNTH_NETLIST)
 	    tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $(EQ_DIR) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee eqcheck.log; test $${PIPESTATUS[0]} -eq 0
 
-# the placed netlist carries scan: it is compared with scan_en held low, and without
-# scan_out, which the RTL ties low
-EQ_PLACED_DIR = $(FLOW_DIR)/eqcheck_placed
-eqcheck-placed: $(DETAIL_DB)
+# a placed netlist carries scan: it is compared with scan_en held low, and without
+# scan_out, which the RTL ties low; STAGE names the placement it comes from
+STAGE ?= detail
+EQ_PLACED_DIR = $(FLOW_DIR)/eqcheck_$(STAGE)
+eqcheck-placed: $(FLOW_DIR)/place/$(STAGE).odb
 	rm -rf $(EQ_PLACED_DIR) && mkdir -p $(EQ_PLACED_DIR)/inputs
 	$(SYNTHESIS) ref --top $(DESIGN_NAME) -G LANES=$(LANES) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
 	    --remove-port scan_out -o $(EQ_PLACED_DIR)/inputs/reference.v $(RTL_FILES)
-	python3 scripts/drop_port.py $(FLOW_DIR)/place/detail.v $(EQ_PLACED_DIR)/inputs/$(DESIGN_NAME).v scan_out
+	python3 scripts/drop_port.py $(FLOW_DIR)/place/$(STAGE).v $(EQ_PLACED_DIR)/inputs/$(DESIGN_NAME).v scan_out
 	cp -r $(SYNTH_DIR)/hints $(EQ_PLACED_DIR)/inputs/
 	sed -e 's|@TOP@|$(DESIGN_NAME)|g' -e "s|@LIBS@|$(EQ_LIBS)|" -e 's|@THREADS@|$(NUM_CORES)|' \
 	    tools/eqcheck.yaml > $(EQ_PLACED_DIR)/job.yaml
