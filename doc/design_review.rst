@@ -123,3 +123,36 @@ Second review
      - serious
      - The clock side answers a request raised before the reset as aborted, with a flag that ``rst_n`` sets and only the next accepted start clears; the answer is taken with the result fields.
      - Bench run ``resets`` (reset during a run with ``tck`` stopped, then status).
+
+Write-back change
+-----------------
+
+The first synthesis held each updated word for a whole slot before its
+write-back, which took about 5,800 flops, more than half of all flops. The
+write-back was moved to the end of the lane's update pipeline (``D`` cycles
+after the read) and reviewed in the same way before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - W1
+     - The rule was first written for 12 lanes. At 13 lanes group 14 of a pass would be written in cycle 0 of the next slot, against a coefficient write there, and at 14 lanes two groups would be written in one cycle.
+     - minor
+     - The write cycle is given in terms of ``G``, and ``D`` must be less than ``G``.
+     - Lint and the smoke simulation at 12, 13 and 14 lanes; assertion that port A writes at most once a cycle and never in cycle 0 except for configuration.
+   * - W2
+     - A coefficient read in cycle 0 loads the read-data register while the previous pass's last groups are still in flight, so stalling the pipeline for the skipped cycle would write one port's word into another's or return the wrong tap.
+     - minor
+     - The read and update stages advance in cycle 0, and one spare word register a lane absorbs the skipped cycle on the write side.
+     - Bench run ``coef_access``; assertion ``collision_free``.
+   * - W3
+     - The adjacency rule's stated reason (a read meeting its own write-back) no longer holds, since a write-back now follows its read by ``D`` cycles.
+     - minor
+     - The rule is kept with its true reason: each port has at most one pass in progress, which the stopping state relies on.
+     - Bench runs ``burst`` and ``coef_access``.

@@ -508,7 +508,7 @@ Where requests meet
    * - coefficient access and a pass of the same port
      - access in cycle 0 of a slot, when no pass reads or writes; a read returns the word as last written back; a write is refused unless the port is down
    * - coefficient write and a pass started before a down command
-     - refused (error 3) while the port is stopping; accepted once it is down, after the pass's write-back
+     - refused (error 3) while the port is stopping; accepted once it is down, after the pass's last write-back
    * - symbol write and a history read of the same word
      - the write waits for the first cycle in which neither port reads that word; the symbol is still written before any pass reads it (``B >= 3``)
    * - symbol and sample of one port in one cycle

@@ -124,18 +124,27 @@ Slot grid
 
 Passes run on a fixed grid of slots of ``G + 1`` cycles (21 at 12 lanes). A
 free-running slot counter starts at cycle 0 of slot 0 when the reset ends. A
-pass reads group ``j`` in cycle ``j + 1`` of its slot and writes back group
-``j`` in cycle ``j + 1`` of the next slot, exactly one slot after the read.
-Cycle 0 of every slot is therefore free on both ports of every lane memory,
-and configuration accesses to coefficients use it.
+pass reads group ``j`` on port B in cycle ``j + 1`` of its slot. It writes the
+updated word back on port A ``D`` cycles later, the depth of the lane's update
+pipeline: in cycle ``j + 1 + D`` when that is at most ``G``, and otherwise in
+cycle ``j + 1 + D - G`` of the next slot. The last ``D`` groups of a pass
+therefore land in cycles 1 to ``D`` of the next slot, and cycle 0 of every
+slot is free on both ports of every lane memory. Configuration accesses to
+coefficients use it. The write side of a lane holds ``D + 1`` words, the extra
+one absorbing the skipped cycle 0.
+
+A read of a word always follows its previous write-back, by at least
+``G + 1 - D`` cycles, so no pass reads a stale word and no cycle has both ports
+of a memory on one word with a write. Different ports use different words, so
+passes in adjacent slots never meet.
 
 The pass queue holds one entry for each port and is served first come, first
-served, with one rule: a port never takes two adjacent slots, because its next
-read of a word would then meet the write-back of that word. When the oldest
-waiting port ran in the previous slot, the slot goes to the oldest other
-waiting port. A slot is left empty only when no other port waits. A port that
-joins while its entry is still waiting is not queued again, so that error is
-not used and the estimate that its pass would give is missing.
+served, with one rule: a port never takes two adjacent slots, so that each
+port has at most one pass in progress. When the oldest waiting port ran in the
+previous slot, the slot goes to the oldest other waiting port. A slot is left
+empty only when no other port waits. A port that joins while its entry is
+still waiting is not queued again, so that error is not used and the estimate
+that its pass would give is missing.
 
 A port joins at most once per 172 cycles. A pass starts within 9 slots of
 joining (the wait for a slot edge, seven passes ahead and one slot held back),
@@ -174,7 +183,7 @@ Lanes and adder tree
 
 Each lane reads its word on port B, with the read-data register at the macro
 pins. It multiplies the coefficient by the estimate symbol's level, updates
-the word as the pass kind requires, and writes it back on port A one slot
+the word as the pass kind requires, and writes it back on port A ``D`` cycles
 later. The LANES products are summed in a pipelined tree: four lanes a
 channel near the channel's east end, then the channel sums in the east
 strip. The sum is accumulated over the ``G`` groups into the estimate of
