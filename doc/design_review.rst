@@ -33,7 +33,7 @@ First review
    * - R3
      - Coefficient read meets a write-back. A configuration read of a tracking port in a spare cycle lands on port B while port A writes back the same word.
      - serious
-     - Passes run on a slot grid and write back exactly one slot after the read, so cycle 0 of every slot is free on both ports and serves configuration. A port never takes two adjacent slots.
+     - Passes run on a slot grid whose cycle 0 is free on both ports and serves configuration. The plan wrote back exactly one slot after the read; the write-back change below keeps cycle 0 free with a shorter hold. A port never takes two adjacent slots.
      - Assertion ``collision_free`` on every macro; bench run ``coef_access`` (reads of tracking ports under full load).
    * - R4
      - Functional traffic during BIST. An activation or coefficient write accepted during a march run is lost or loads BIST patterns; a pass ending as BIST_EN falls breaks the datasheet's one-cycle rule.
