@@ -11,6 +11,7 @@ module ec_channel
   input  logic clk,
   input  logic rst_n,
   input  logic scan_en,
+  input  logic slot_start,
 
   // command stream, one cycle ahead of the channel entry
   input  logic group_first,
@@ -18,6 +19,8 @@ module ec_channel
   input  logic lane_read,
   input  logic lane_write,
   input  logic lane_clear,
+  input  logic lane_spare,
+  input  logic lane_write_last,
   input  logic [MEM_ADDR_BITS-1:0] lane_read_address,
   input  logic [MEM_ADDR_BITS-1:0] lane_write_address,
   input  logic coefficient_read,
@@ -56,13 +59,14 @@ module ec_channel
 );
 
   localparam int GROUPS = taps_per_lane(LANES);
-  localparam int HOLD = GROUPS - 4;
   localparam int LAST_TAPS = TAPS - LANES * (GROUPS - 1);
 
   // channel entry
   logic entry_read;
   logic entry_write;
   logic entry_clear;
+  logic entry_spare;
+  logic entry_write_last;
   logic entry_first;
   logic entry_last;
   logic entry_coefficient_read;
@@ -97,9 +101,6 @@ module ec_channel
   logic product_valid;
   logic product_update;
   logic product_first;
-  logic update_valid;
-  logic block_valid;
-  logic [HOLD-2:0] hold_valid;
 
   // per-pass constants of each stage
   logic [RESIDUAL_BITS-1:0] stage_error;
@@ -120,7 +121,7 @@ module ec_channel
               | pin_read | pin_write | pin_coefficient
               | wait_read | wait_coefficient
               | stage_read | stage_coefficient
-              | product_valid | update_valid | block_valid | (|hold_valid);
+              | product_valid;
 
   // group clocks
   logic control_clk;
@@ -133,11 +134,10 @@ module ec_channel
   logic window_clk;
   logic product_clk;
   logic update_clk;
-  logic block_clk;
+  logic spare_clk;
+  logic write_clk;
   logic sum_clk;
   logic coefficient_clk;
-  logic [HOLD-1:0] hold_clk;
-  logic [HOLD-1:0] hold_enable;
 
   ec_clock_gate u_control_gate (
     .clk         (clk),
@@ -209,11 +209,18 @@ module ec_channel
     .gated_clk   (update_clk)
   );
 
-  ec_clock_gate u_block_gate (
+  ec_clock_gate u_spare_gate (
     .clk         (clk),
-    .enable      (update_valid),
+    .enable      (lane_spare),
     .test_enable (scan_en),
-    .gated_clk   (block_clk)
+    .gated_clk   (spare_clk)
+  );
+
+  ec_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (entry_write | entry_coefficient_write),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
   );
 
   ec_clock_gate u_sum_gate (
@@ -229,23 +236,6 @@ module ec_channel
     .test_enable (scan_en),
     .gated_clk   (coefficient_clk)
   );
-
-  assign hold_enable[0] = block_valid;
-
-  for (genvar i = 1; i < HOLD - 1; i++) begin : g_hold_enable
-    assign hold_enable[i] = hold_valid[i-1];
-  end
-
-  assign hold_enable[HOLD-1] = hold_valid[HOLD-2] | (entry_write & entry_clear) | entry_coefficient_write;
-
-  for (genvar i = 0; i < HOLD; i++) begin : g_hold_gate
-    ec_clock_gate u_hold_gate (
-      .clk         (clk),
-      .enable      (hold_enable[i]),
-      .test_enable (scan_en),
-      .gated_clk   (hold_clk[i])
-    );
-  end
 
   // entry registers
   always_ff @(posedge entry_clk or negedge rst_n) begin
@@ -288,6 +278,8 @@ module ec_channel
       entry_read <= 1'b0;
       entry_write <= 1'b0;
       entry_clear <= 1'b0;
+      entry_spare <= 1'b0;
+      entry_write_last <= 1'b0;
       entry_first <= 1'b0;
       entry_last <= 1'b0;
       entry_coefficient_read <= 1'b0;
@@ -308,13 +300,12 @@ module ec_channel
       product_valid <= 1'b0;
       product_update <= 1'b0;
       product_first <= 1'b0;
-      update_valid <= 1'b0;
-      block_valid <= 1'b0;
-      hold_valid <= '0;
     end else begin
       entry_read <= lane_read;
       entry_write <= lane_write;
       entry_clear <= lane_clear;
+      entry_spare <= lane_spare;
+      entry_write_last <= lane_write_last;
       entry_first <= group_first & lane_read;
       entry_last <= group_last;
       entry_coefficient_read <= coefficient_read;
@@ -335,9 +326,6 @@ module ec_channel
       product_valid <= stage_read;
       product_update <= stage_read & stage_update;
       product_first <= stage_first;
-      update_valid <= product_valid & product_update;
-      block_valid <= update_valid;
-      hold_valid <= {hold_valid[HOLD-3:0], block_valid};
     end
   end
 
@@ -408,11 +396,10 @@ module ec_channel
 
     assign selected = entry_lane == LANE_BITS'(LANE);
     assign read_enable = (entry_read & ~(PARTIAL & entry_last)) | (entry_coefficient_read & selected);
-    assign write_enable = (entry_write & ~(PARTIAL & entry_last)) | (entry_coefficient_write & selected);
+    assign write_enable = (entry_write & ~(PARTIAL & entry_write_last)) | (entry_coefficient_write & selected);
     assign product_enable = stage_estimate & ~(PARTIAL & stage_last);
 
     ec_lane #(
-      .HOLD         (HOLD),
       .PRODUCT_BITS (PRODUCT_BITS)
     ) u_lane (
       .clk               (clk),
@@ -422,13 +409,14 @@ module ec_channel
       .read_clk          (read_clk),
       .product_clk       (product_clk),
       .update_clk        (update_clk),
-      .block_clk         (block_clk),
-      .hold_clk          (hold_clk),
+      .spare_clk         (spare_clk),
+      .write_clk         (write_clk),
       .read_enable       (read_enable),
       .write_enable      (write_enable),
       .read_address      (entry_read_address),
       .write_address     (entry_write_address),
       .write_clear       (entry_clear),
+      .write_spare       (entry_spare),
       .write_coefficient (entry_coefficient_write),
       .coefficient_data  (entry_data),
       .product_enable    (product_enable),
@@ -487,5 +475,16 @@ module ec_channel
     else
       coefficient_word <= selected_word;
   end
+
+  // port a takes one write a cycle, in cycle 0 only for configuration
+  single_write: assert property (@(posedge clk) disable iff (!rst_n)
+    !(entry_write && entry_coefficient_write));
+
+  cycle_zero_write: assert property (@(posedge clk) disable iff (!rst_n)
+    slot_start && pin_write |-> $past(entry_coefficient_write));
+
+  // every updated word reaches the write register or the spare as it leaves the block stage
+  word_taken: assert property (@(posedge clk) disable iff (!rst_n)
+    $past(product_valid && product_update) == ((entry_write && !entry_clear && !entry_spare) || lane_spare));
 
 endmodule

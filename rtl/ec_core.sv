@@ -278,6 +278,8 @@ module ec_core
   logic lane_read;
   logic lane_write;
   logic lane_clear;
+  logic lane_spare;
+  logic lane_write_last;
   logic [MEM_ADDR_BITS-1:0] lane_read_address;
   logic [MEM_ADDR_BITS-1:0] lane_write_address;
   logic coefficient_read;
@@ -343,6 +345,8 @@ module ec_core
     .lane_read                 (lane_read),
     .lane_write                (lane_write),
     .lane_clear                (lane_clear),
+    .lane_spare                (lane_spare),
+    .lane_write_last           (lane_write_last),
     .lane_read_address         (lane_read_address),
     .lane_write_address        (lane_write_address),
     .coefficient_read          (coefficient_read),
@@ -411,11 +415,14 @@ module ec_core
       .clk                    (channel_clk[c]),
       .rst_n                  (rst_n),
       .scan_en                (scan_en),
+      .slot_start             (slot_cycle == '0),
       .group_first            (group_first),
       .group_last             (group_last),
       .lane_read              (lane_read),
       .lane_write             (lane_write),
       .lane_clear             (lane_clear),
+      .lane_spare             (lane_spare),
+      .lane_write_last        (lane_write_last),
       .lane_read_address      (lane_read_address),
       .lane_write_address     (lane_write_address),
       .coefficient_read       (coefficient_read),

@@ -1,7 +1,6 @@
 module ec_lane
   import ec_pkg::*;
 #(
-  parameter int HOLD = 16,
   parameter int PRODUCT_BITS = 25
 ) (
   input  logic clk,
@@ -13,8 +12,8 @@ module ec_lane
   input  logic read_clk,
   input  logic product_clk,
   input  logic update_clk,
-  input  logic block_clk,
-  input  logic [HOLD-1:0] hold_clk,
+  input  logic spare_clk,
+  input  logic write_clk,
 
   // macro pins, one cycle ahead
   input  logic read_enable,
@@ -22,6 +21,7 @@ module ec_lane
   input  logic [MEM_ADDR_BITS-1:0] read_address,
   input  logic [MEM_ADDR_BITS-1:0] write_address,
   input  logic write_clear,
+  input  logic write_spare,
   input  logic write_coefficient,
   input  logic [WORD_BITS-1:0] coefficient_data,
 
@@ -76,7 +76,7 @@ module ec_lane
     end
   end
 
-  logic [WORD_BITS-1:0] hold [HOLD];
+  logic [WORD_BITS-1:0] word_write;
   logic [WORD_BITS-1:0] macro_read_data;
 
   ec_sram u_sram (
@@ -86,7 +86,7 @@ module ec_lane
     .a_enable        (a_enable),
     .a_write         (1'b1),
     .a_address       (a_address),
-    .a_write_data    (hold[HOLD-1]),
+    .a_write_data    (word_write),
     .a_write_mask    ({MEM_DATA_BITS{1'b1}}),
     .a_read_data     (),
     .b_enable        (b_enable),
@@ -227,38 +227,30 @@ module ec_lane
 
   logic [WORD_BITS-1:0] word_final;
 
-  always_ff @(posedge block_clk or negedge rst_n) begin
+  assign word_final = block_end ? {coefficient_next, {GRAD_BITS{1'b0}}} : word_updated;
+
+  // a word due in cycle 0 waits here for cycle 1
+  logic [WORD_BITS-1:0] word_spare;
+
+  always_ff @(posedge spare_clk or negedge rst_n) begin
     if (!rst_n)
-      word_final <= '0;
-    else if (block_end)
-      word_final <= {coefficient_next, {GRAD_BITS{1'b0}}};
+      word_spare <= '0;
     else
-      word_final <= word_updated;
+      word_spare <= word_final;
   end
 
-  // hold for one slot, the last stage drives the write data pins
-  for (genvar i = 0; i < HOLD; i++) begin : g_hold
-    logic [WORD_BITS-1:0] stage;
-    logic [WORD_BITS-1:0] previous;
-
-    assign hold[i] = stage;
-
-    if (i == 0) begin : g_first
-      assign previous = word_final;
-    end else begin : g_next
-      assign previous = hold[i-1];
-    end
-
-    always_ff @(posedge hold_clk[i] or negedge rst_n) begin
-      if (!rst_n)
-        stage <= '0;
-      else if (i == HOLD - 1 && write_coefficient)
-        stage <= coefficient_data;
-      else if (i == HOLD - 1 && write_clear)
-        stage <= '0;
-      else
-        stage <= previous;
-    end
+  // write data at the macro pins
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n)
+      word_write <= '0;
+    else if (write_coefficient)
+      word_write <= coefficient_data;
+    else if (write_clear)
+      word_write <= '0;
+    else if (write_spare)
+      word_write <= word_spare;
+    else
+      word_write <= word_final;
   end
 
 endmodule

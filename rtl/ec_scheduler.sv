@@ -59,6 +59,8 @@ module ec_scheduler
   output logic lane_read,
   output logic lane_write,
   output logic lane_clear,
+  output logic lane_spare,
+  output logic lane_write_last,
   output logic [MEM_ADDR_BITS-1:0] lane_read_address,
   output logic [MEM_ADDR_BITS-1:0] lane_write_address,
   output logic coefficient_read,
@@ -82,6 +84,9 @@ module ec_scheduler
   localparam int WORDS = (LANES * GROUPS + SYMBOLS_PER_WORD) / SYMBOLS_PER_WORD + 1;
   localparam int A_WORDS = WORDS - GROUPS - 1;
   localparam int LEAD = (A_WORDS > 2) ? 4 : 3;
+
+  // a word is ready to write back five cycles after its read: read register, products, update, block end
+  localparam int WRITE_DELAY = 5;
 
   // the next pass is picked where its history reads can still start in time
   localparam logic [4:0] DECIDE = 5'(GROUPS - LEAD);
@@ -138,7 +143,7 @@ module ec_scheduler
   logic [2:0] retiring_port;
   logic retiring_load;
 
-  // oldest waiting port that did not run in the previous slot
+  // oldest waiting port that did not run in the previous slot, so a port has one pass in flight at most
   logic [PORTS-1:0] eligible;
   logic [PORTS-1:0] oldest;
   logic pick;
@@ -265,7 +270,7 @@ module ec_scheduler
     end
   end
 
-  // passes in flight: picked, reading, writing back, last writes
+  // passes in flight: picked, reading and writing back, last writes, retiring
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       decided <= '0;
@@ -335,6 +340,29 @@ module ec_scheduler
     coefficient_slot = pin_cycle == '0;
   end
 
+  // write-back WRITE_DELAY cycles after the read. The last WRITE_DELAY groups step over
+  // cycle 0 into cycles 1 to WRITE_DELAY of the next slot, through the lanes' spare register.
+  logic spare_cycle;
+  logic [4:0] write_group;
+  logic write_enable;
+  logic write_zero;
+  logic [2:0] write_owner;
+
+  always_comb begin
+    spare_cycle = pin_cycle <= 5'(WRITE_DELAY);
+    if (spare_cycle) begin
+      write_group = pin_cycle + 5'(GROUPS - WRITE_DELAY - 1);
+      write_enable = ~coefficient_slot & write_valid & write_update;
+      write_zero = write_clear;
+      write_owner = write_port;
+    end else begin
+      write_group = pin_cycle - 5'(WRITE_DELAY + 1);
+      write_enable = read_pass.valid & read_pass.lane_write;
+      write_zero = read_pass.clear;
+      write_owner = read_pass.port;
+    end
+  end
+
   assign coefficient_issue = coefficient_slot & coefficient_pending;
 
   always_ff @(posedge stream_clk or negedge rst_n) begin
@@ -345,6 +373,8 @@ module ec_scheduler
       lane_read <= 1'b0;
       lane_write <= 1'b0;
       lane_clear <= 1'b0;
+      lane_spare <= 1'b0;
+      lane_write_last <= 1'b0;
       lane_read_address <= '0;
       lane_write_address <= '0;
       coefficient_read <= 1'b0;
@@ -355,8 +385,10 @@ module ec_scheduler
       group_first <= ~coefficient_slot & read_pass.valid & (group == '0);
       group_last <= ~coefficient_slot & read_pass.valid & (group == 5'(GROUPS - 1));
       lane_read <= ~coefficient_slot & read_pass.valid & read_pass.lane_read;
-      lane_write <= ~coefficient_slot & write_valid & write_update;
-      lane_clear <= ~coefficient_slot & write_valid & write_clear;
+      lane_write <= write_enable;
+      lane_clear <= write_enable & write_zero;
+      lane_spare <= write_enable & ~write_zero & spare_cycle;
+      lane_write_last <= write_enable & (write_group == 5'(GROUPS - 1));
       coefficient_read <= coefficient_issue & ~coefficient_write_request;
       coefficient_write <= coefficient_issue & coefficient_write_request;
       if (coefficient_slot) begin
@@ -365,7 +397,7 @@ module ec_scheduler
         lane_write_address <= coefficient_address;
       end else begin
         lane_read_address <= MEM_ADDR_BITS'(read_pass.port) * MEM_ADDR_BITS'(GROUPS) + MEM_ADDR_BITS'(group);
-        lane_write_address <= MEM_ADDR_BITS'(write_port) * MEM_ADDR_BITS'(GROUPS) + MEM_ADDR_BITS'(group);
+        lane_write_address <= MEM_ADDR_BITS'(write_owner) * MEM_ADDR_BITS'(GROUPS) + MEM_ADDR_BITS'(write_group);
       end
     end
   end
