@@ -100,6 +100,17 @@ Every word update below is bit-exact and is the reference for the model.
 10 fraction bits. During tracking the effective LMS step per pass is
 ``2^-(16+S)`` per sample unit and level.
 
+Each correlated tap also collects the other 239 taps' echo through the
+sequence's chance correlations, so the echo reduction right after the load is
+roughly ``10 log10(2^A / 240)`` dB. It is about 0 dB at ``A = 7`` and 12 dB at
+``A = 12``, and tracking takes it further. The bench's activation run uses
+``A = 6`` and 7 to stay short, and the reference model gives -4.1 to -0.5 dB
+after its loads (``python3 -m model.cases --figures activation``). That run
+checks the load bit-true, not its reduction. In the workload run, whose
+coefficients are written near the echo response and then tracked, the model
+gives 18.7 to 24.3 dB per port. A line card should configure ``A`` of 12 or
+more.
+
 Schedule
 --------
 
