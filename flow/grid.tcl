@@ -20,8 +20,9 @@ add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 
 # Metal5 straps every ten rows for each rail, so that every memory supply pin
 # (47 um is the shortest) is crossed by a strap of its own net; each strap lies over
-# a rail of its own net and takes vias from it
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 16.9 -pitch 37.8 -offset 2.78
+# a rail of its own net and takes vias from it. At 1.2 um they stay under the 1.4 um
+# from which a via needs two cuts, so the single cuts from the rails are legal
+add_pdn_stripe -grid core -layer Metal5 -width 1.2 -spacing 17.7 -pitch 37.8 -offset 3.18
 
 # feed spines: under each of the chip's taps two 14 um TopMetal1 straps a rail,
 # because a TopMetal1 shape wider than 30 um needs slits
@@ -59,7 +60,10 @@ for {set centre $first} {$centre + $pair / 2 < $core_right} {set centre [expr {$
         -pitch $mesh_pitch -number_of_straps 2 -offset [expr {$low - $core_left}]
 }
 
-add_pdn_connect -grid core -layers {Metal1 Metal5}
+# the vias from the rails up to the Metal5 straps are split into single cuts every
+# 9.6 um, because one array along the whole rail walls off Metal2 to Metal4 across
+# the core and leaves vertical routing almost no way through
+add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 9.6 Metal3 9.6 Metal4 9.6}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
