@@ -3,6 +3,7 @@ SHELL = /bin/bash
 include flow/config.mk
 include tools/tools.mk
 include model/cases.mk
+include tb/bench.mk
 include scripts/targets.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
