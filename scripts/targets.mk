@@ -10,7 +10,7 @@ UTILIZATION_DEF ?= $(PLACED_DEF)
 TARGET_DEF ?= $(ROUTED_DEF)
 TARGET_NETLIST ?= $(ROUTED_NETLIST)
 
-TARGET_NAMES = utilization clock-gating hold-buffers
+TARGET_NAMES = utilization clock-gating hold-buffers clock-skew
 RUN_TARGET = mkdir -p $(TARGETS_DIR); set -o pipefail;
 
 .PHONY: targets targets-cases $(TARGET_NAMES:%=targets-%)
@@ -46,3 +46,22 @@ targets-cases:
 	python3 scripts/hold_buffers.py --def tests/cases/targets/no_hold.def --settings flow/config.mk \
 	    >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "hold_buffers: cannot measure: no cell is named holdN" $(CASE_LOG)
+	python3 scripts/clock_skew.py --slow tests/cases/targets/arrivals_no_macros.tsv \
+	    --fast tests/cases/targets/arrivals_no_macros.tsv --macro $(SRAM_CELL) >> $(CASE_LOG) 2>&1; test $$? -eq 2
+	grep -q "clock_skew: cannot measure: no lane macro among the clock sinks" $(CASE_LOG)
+
+# parasitics of the routed layout at the typical corner
+TARGET_SPEF ?= $(TARGETS_DIR)/extract/typical.spef
+$(TARGETS_DIR)/extract/typical.spef: $(TARGET_DEF) scripts/extract.tcl
+	mkdir -p $(dir $@)
+	TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$@ openroad -exit -no_init scripts/extract.tcl > $(dir $@)extract.log 2>&1
+
+# clock arrivals at both corners; TARGET_SPEF= estimates wires on a layout that is not routed
+SKEW_DIR = $(TARGETS_DIR)/skew
+targets-clock-skew: $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF))
+	mkdir -p $(SKEW_DIR) && rm -f $(SKEW_DIR)/*.tsv
+	-for corner in slow fast; do \
+	    CORNER=$$corner TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$(TARGET_SPEF) OUT_FILE=$(SKEW_DIR)/$$corner.tsv \
+	    openroad -exit -no_init scripts/clock_arrivals.tcl > $(SKEW_DIR)/$$corner.log 2>&1; done
+	$(RUN_TARGET) python3 scripts/clock_skew.py --slow $(SKEW_DIR)/slow.tsv --fast $(SKEW_DIR)/fast.tsv \
+	    --macro $(SRAM_CELL) | tee $(TARGETS_DIR)/clock-skew.log
