@@ -8,25 +8,61 @@ FLOORPLAN_DB = $(FLOW_DIR)/floorplan/floorplan.odb
 GLOBAL_DB = $(FLOW_DIR)/place/global.odb
 DETAIL_DB = $(FLOW_DIR)/place/detail.odb
 PLACE_REPORT = $(FLOW_DIR)/place/setup_ends.rpt
+CTS_DB = $(FLOW_DIR)/cts/clock_tree.odb
+GROUTE_DB = $(FLOW_DIR)/groute/groute.odb
+ROUTE_DB = $(FLOW_DIR)/route/route.odb
+ECO_DB = $(FLOW_DIR)/eco/eco.odb
 FLOORPLAN_SCRIPTS = flow/open.tcl flow/floorplan.tcl flow/scan.tcl flow/grid.tcl
 
-.PHONY: synth floorplan place ci-flow eqcheck eqcheck-placed
+.PHONY: synth floorplan place cts groute route eco ci-flow eqcheck eqcheck-placed FORCE
+
+# each stage waits on a stamp of its inputs' content and of the settings it reads;
+# the stamp keeps its time while neither changes, so a touched file reruns nothing
+STAMPS = $(FLOW_DIR)/stamps
+$(shell mkdir -p $(STAMPS))
+define stage_stamp
+$(STAMPS)/$(1).sha: $(2) FORCE
+	$$(file >$$@.new,$$(foreach setting,$(3),$$(setting)=$$($$(setting))))
+	@sha256sum $(2) >> $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+KIT_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF SRAM_CELL ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES SETRC_FILE \
+               DONT_USE_CELLS NUM_CORES
+$(eval $(call stage_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(KIT_SETTINGS) LANES RTL_FILES \
+    SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL))
+$(eval $(call stage_stamp,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILE),$(KIT_SETTINGS) LANES \
+    CORE_UTILIZATION CORE_ASPECT PLACE_GROWTH CORE_MARGIN MACRO_HALO COLUMN_GAP BACK_TO_BACK CORRIDOR_MIN \
+    EAST_STRIP CHANNEL_MIN HISTORY_PATTERN CHANNEL_LANES LANE_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    CLOCK_GATE_CELL))
+$(eval $(call stage_stamp,global,$(FLOORPLAN_DB) flow/open.tcl flow/global_place.tcl flow/scan.tcl $(SDC_FILE), \
+    $(KIT_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_CLOCK))
+$(eval $(call stage_stamp,detail,$(GLOBAL_DB) flow/open.tcl flow/detail_place.tcl $(SDC_FILE),$(KIT_SETTINGS)))
+$(eval $(call stage_stamp,cts,$(DETAIL_DB) flow/open.tcl flow/clock_tree.tcl $(SDC_FILE),$(KIT_SETTINGS) \
+    CLOCK_GATE_CELL LANE_PATTERN CLOCK_LEAD_BUFFER CLOCK_LEAD_STAGES CLOCK_MACRO_LEAD HOLD_SLACK_MARGIN))
+$(eval $(call stage_stamp,groute,$(CTS_DB) flow/open.tcl flow/global_route.tcl $(SDC_FILE),$(KIT_SETTINGS) \
+    MACRO_HALO ANTENNA_CELL ANTENNA_MARGIN ROUTING_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    HOLD_SLACK_MARGIN FILL_CELLS))
+$(eval $(call stage_stamp,route,$(GROUTE_DB) flow/open.tcl flow/route.tcl $(SDC_FILE),$(KIT_SETTINGS) \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+$(eval $(call stage_stamp,eco,$(ROUTE_DB) flow/open.tcl flow/eco.tcl $(SDC_FILE),$(KIT_SETTINGS) \
+    ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 
 synth: $(SYNTH_NETLIST)
-$(SYNTH_NETLIST): $(RTL_FILES) $(SDC_FILE) tools/synth.tcl flow/config.mk
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
 	RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 floorplan: $(FLOORPLAN_DB)
-$(FLOORPLAN_DB): $(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) flow/config.mk
+$(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
 	mkdir -p $(dir $@)
 	$(LAYOUT) -exit flow/floorplan.tcl 2>&1 | tee $(dir $@)floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
-$(GLOBAL_DB): $(FLOORPLAN_DB) flow/global_place.tcl flow/scan.tcl
+$(GLOBAL_DB): $(STAMPS)/global.sha
 	mkdir -p $(dir $@)
 	$(LAYOUT) -exit flow/global_place.tcl 2>&1 | tee $(dir $@)global.log; test $${PIPESTATUS[0]} -eq 0
 
-$(DETAIL_DB): $(GLOBAL_DB) flow/detail_place.tcl
+$(DETAIL_DB): $(STAMPS)/detail.sha
 	$(LAYOUT) -exit flow/detail_place.tcl 2>&1 | tee $(dir $@)detail.log; test $${PIPESTATUS[0]} -eq 0
 
 $(PLACE_REPORT): $(DETAIL_DB) flow/report_place.tcl
@@ -34,6 +70,26 @@ $(PLACE_REPORT): $(DETAIL_DB) flow/report_place.tcl
 	python3 scripts/timing_by_unit.py $(dir $@)failing_registers.tsv | tee $(dir $@)units.txt
 
 place: $(PLACE_REPORT)
+
+cts: $(CTS_DB)
+$(CTS_DB): $(STAMPS)/cts.sha
+	mkdir -p $(dir $@)
+	$(LAYOUT) -exit flow/clock_tree.tcl 2>&1 | tee $(dir $@)clock_tree.log; test $${PIPESTATUS[0]} -eq 0
+
+groute: $(GROUTE_DB)
+$(GROUTE_DB): $(STAMPS)/groute.sha
+	mkdir -p $(dir $@)
+	$(LAYOUT) -exit flow/global_route.tcl 2>&1 | tee $(dir $@)global_route.log; test $${PIPESTATUS[0]} -eq 0
+
+route: $(ROUTE_DB)
+$(ROUTE_DB): $(STAMPS)/route.sha
+	mkdir -p $(dir $@)
+	$(LAYOUT) -exit flow/route.tcl 2>&1 | tee $(dir $@)route.log; test $${PIPESTATUS[0]} -eq 0
+
+eco: $(ECO_DB)
+$(ECO_DB): $(STAMPS)/eco.sha
+	mkdir -p $(dir $@)
+	$(LAYOUT) -exit flow/eco.tcl 2>&1 | tee $(dir $@)eco.log; test $${PIPESTATUS[0]} -eq 0
 
 # the CI flow ends at global placement; a constraint that matches nothing is only a
 # warning to synthesis (SDC-002) and to the router (STA-0366 and its kin), so it fails here
@@ -68,3 +124,26 @@ eqcheck-placed: $(FLOW_DIR)/place/$(STAGE).odb
 	    tools/eqcheck.yaml > $(EQ_PLACED_DIR)/job.yaml
 	echo "constants: {scan_en: 0}" >> $(EQ_PLACED_DIR)/job.yaml
 	cd $(EQ_PLACED_DIR) && $(EQUIVALENCE) --config job.yaml 2>&1 | tee eqcheck.log; test $${PIPESTATUS[0]} -eq 0
+
+# four-state simulation of a netlist from X, with the kit's cell models without their
+# specify blocks and the kit's memory model
+SIMULATION = poppy
+KIT_CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+RESET_X_RUN = $(SIMULATION) sim -nospecify +define+FUNCTIONAL --threads 4 --top reset_x_tb \
+    tests/gate/reset_x_tb.sv $(GATE_NETLIST) $(foreach file,$(KIT_CELL_MODELS),-v $(file)) \
+    -v $(KIT)/sg13g2_sram/verilog/$(SRAM_CELL).v \
+    -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+
+.PHONY: targets-reset-x targets-reset-x-case
+
+targets-reset-x:
+	-$(MAKE) $(GATE_NETLIST)
+	$(RUN_TARGET) python3 scripts/run_bench.py --name reset_x --pass-line "RESET X PASS" -- $(RESET_X_RUN) \
+	    | tee $(TARGETS_DIR)/reset-x.log
+
+# the check must see the unknown outputs of a netlist whose resets are never asserted
+targets-reset-x-case:
+	$(MAKE) $(GATE_NETLIST)
+	-$(RESET_X_RUN) +no_reset > $(TARGETS_DIR)/reset-x-case.log 2>&1
+	grep -q "^RESET X FAIL" $(TARGETS_DIR)/reset-x-case.log
+	grep -q "reset x: cycle 0 after release: unknown" $(TARGETS_DIR)/reset-x-case.log
