@@ -172,7 +172,9 @@ foreach entry [lrange $lanes 12 end] {
     }
 }
 
-cut_rows
+# the column gap beside the macros is a routing passage between the channels: its
+# short row pieces go, and with them their cells, rails and the rails' vias
+cut_rows -row_min_width [expr {$::env(COLUMN_GAP) + 2 * $site_width}]
 
 # pins
 proc ports_in_order {patterns} {

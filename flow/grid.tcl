@@ -40,14 +40,15 @@ foreach share {1 3 5} {
     }
 }
 
-# TopMetal1 mesh between the spines, in step with the gap between the lane columns
-# because the rails there reach no other strap
+# TopMetal1 mesh between the spines, half a pitch off the gap between the lane columns,
+# which has rows only in the channels: there the rails reach the mesh on either side
 set mesh_width 4.0
 set mesh_space 6.0
 set mesh_pitch 60.0
 set pair [expr {2 * $mesh_width + $mesh_space}]
 set core_right [ord::dbu_to_microns [$core xMax]]
-set first [expr {$gap_middle - floor(($gap_middle - $core_left - $pair / 2) / $mesh_pitch) * $mesh_pitch}]
+set clear_of_gap [expr {$gap_middle + $mesh_pitch / 2}]
+set first [expr {$clear_of_gap - floor(($clear_of_gap - $core_left - $pair / 2) / $mesh_pitch) * $mesh_pitch}]
 for {set centre $first} {$centre + $pair / 2 < $core_right} {set centre [expr {$centre + $mesh_pitch}]} {
     set low [expr {$centre - $pair / 2}]
     set clear 1
@@ -64,7 +65,10 @@ for {set centre $first} {$centre + $pair / 2 < $core_right} {set centre [expr {$
 # 9.6 um, because one array along the whole rail walls off Metal2 to Metal4 across
 # the core and leaves vertical routing almost no way through
 add_pdn_connect -grid core -layers {Metal1 Metal5} -split_cuts {Metal2 9.6 Metal3 9.6 Metal4 9.6}
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# the stacks from the rails up to TopMetal1 are split too, into single cuts every fourth
+# Metal2 track: as whole arrays under the 14 um spines they closed the channels to
+# vertical wires over 56 um at each feed point
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -split_cuts {Metal2 1.92 Metal3 1.92 Metal4 1.92}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # memories: their Metal4 supply pins meet the Metal5 straps
