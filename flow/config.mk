@@ -52,3 +52,17 @@ export SCAN_CLOCK = clk
 
 # placement
 export PLACE_DENSITY = 0.60
+
+# clock tree
+export CLOCK_LEAD_BUFFER = sg13g2_buf_2
+export CLOCK_LEAD_STAGES = 3
+export CLOCK_MACRO_LEAD = 1.0
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+
+# fill: plain fill cells, because the decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

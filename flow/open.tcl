@@ -1,7 +1,18 @@
 set_thread_count $::env(NUM_CORES)
 
-foreach lib $::env(SLOW_LIB_FILES) {
-    read_liberty $lib
+# the stages from the clock tree on repair at both corners
+if {[info exists both_corners] && $both_corners} {
+    define_corners slow fast
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty -corner slow $lib
+    }
+    foreach lib $::env(FAST_LIB_FILES) {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib $::env(SLOW_LIB_FILES) {
+        read_liberty $lib
+    }
 }
 if {[info exists stage_input]} {
     read_db $stage_input

@@ -1,0 +1,269 @@
+set flow [file dirname [info script]]
+set stage_input $::env(FLOW_DIR)/place/detail.odb
+set both_corners 1
+source $flow/open.tcl
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set gate_cell $::env(CLOCK_GATE_CELL)
+
+proc um {value} { ord::microns_to_dbu $value }
+proc to_um {value} { ord::dbu_to_microns $value }
+
+proc place_at {inst x y} {
+    $inst setLocation [um $x] [um $y]
+    $inst setPlacementStatus PLACED
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+proc loads_of {net} {
+    lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }
+}
+
+# lane array
+# channel c lies between the macros of its lanes; its middle is the height of its tap
+set lane_macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_CELL)} continue
+    if {[regexp $::env(LANE_PATTERN) [$inst getName] -> channel_index local]} {
+        dict lappend lane_macros $channel_index $inst
+    }
+}
+set west_edge 1e9
+set east_edge 0
+set lowest_row_top 1e9
+dict for {channel_index macros} $lane_macros {
+    set below 0
+    set above 1e9
+    foreach inst $macros {
+        set box [$inst getBBox]
+        set west_edge [expr {min($west_edge, [to_um [$box xMin]])}]
+        set east_edge [expr {max($east_edge, [to_um [$box xMax]])}]
+        if {[$inst getOrient] eq "MX"} {
+            set below [expr {max($below, [to_um [$box yMax]])}]
+        } else {
+            set above [expr {min($above, [to_um [$box yMin]])}]
+        }
+    }
+    dict set tap_heights channel$channel_index [expr {($below + $above) / 2}]
+    set lowest_row_top [expr {min($lowest_row_top, $below)}]
+}
+set clock_pin [[[$block findBTerm clk] getBBox] xMin]
+set trunk_x [to_um $clock_pin]
+set core [$block getCoreArea]
+set middle [to_um [expr {([$core yMin] + [$core yMax]) / 2}]]
+# the strips branch off at mid-height, a few rows off the middle channel's tap
+dict set tap_heights west [expr {$middle - 12}]
+dict set tap_heights east [expr {$middle + 12}]
+
+# macro clock gates leave the clock until the register tree stands
+set macro_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $gate_cell} continue
+    set out [[$inst findITerm GCLK] getNet]
+    if {$out eq "NULL"} continue
+    set feeds_macro 0
+    foreach load [loads_of $out] {
+        if {[[[$load getInst] getMaster] getName] eq $::env(SRAM_CELL)} { set feeds_macro 1 }
+    }
+    if {!$feeds_macro} continue
+    set clock [$inst findITerm CLK]
+    dict lappend macro_gates [[$clock getNet] getName] $inst
+    $clock disconnect
+}
+puts "clock tree: [llength [concat {*}[dict values $macro_gates]]] macro gates held back"
+
+# trunk
+# the unit gates move next to the trunk: a channel's at its channel, the others at
+# mid-height on the side of the registers they clock; free flops go to the tap of their region
+set taps {}
+set placed {}
+foreach iterm [loads_of [[$block findBTerm clk] getNet]] {
+    set inst [$iterm getInst]
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    set x [to_um $x]
+    set y [to_um $y]
+    if {[regexp {g_channel_gate\\?\[(\d+)\\?\]} $name -> channel_index]} {
+        set tap channel$channel_index
+    } elseif {[[$inst getMaster] getName] eq $gate_cell} {
+        set xs {}
+        foreach load [loads_of [[$inst findITerm GCLK] getNet]] {
+            lappend xs [to_um [lindex [[$load getInst] getLocation] 0]]
+        }
+        set tap [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] < $trunk_x ? "west" : "east"}]
+    } elseif {$x < $west_edge} {
+        set tap west
+    } elseif {$x > $east_edge} {
+        set tap east
+    } else {
+        set tap channel0
+        dict for {candidate height} $tap_heights {
+            if {[string match channel* $candidate] &&
+                abs($y - $height) < abs($y - [dict get $tap_heights $tap])} { set tap $candidate }
+        }
+    }
+    if {[[$inst getMaster] getName] eq $gate_cell} {
+        set side [expr {$tap eq "west" ? -1 : 1}]
+        dict incr placed $tap
+        place_at $inst [expr {$trunk_x + $side * (6 + 8 * [dict get $placed $tap])}] [dict get $tap_heights $tap]
+    }
+    dict lappend taps $tap "$name/[[$iterm getMTerm] getName]"
+}
+dict for {tap pins} $taps {
+    set tap_x [expr {$trunk_x + ($tap eq "east" ? 6 : -6)}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
+        -location [list $tap_x [dict get $tap_heights $tap]] \
+        -buffer_name clk_tap_buffer_$tap -net_name clk_tap_$tap
+    puts "clock tree: tap $tap at [format %.1f [dict get $tap_heights $tap]] um takes [llength $pins] loads"
+}
+
+# the root stands at the foot of the trunk, in the first rows above the lowest macros
+set root [insert_buffer -buffer_cell sg13g2_buf_16 -net clk \
+    -location [list $trunk_x [expr {$lowest_row_top + 2}]] -buffer_name clk_root_buffer -net_name clk_trunk]
+set trunk_net [[[$block findInst [get_full_name $root]] findITerm X] getNet]
+detailed_placement
+
+# register side of the units that own macros
+# a short chain after the unit gate delays their registers, and the tree builder pads
+# every other branch to match; the macro gates join ahead of the chain afterwards
+set lead_buffer $::env(CLOCK_LEAD_BUFFER)
+set lead_stages $::env(CLOCK_LEAD_STAGES)
+set unit_gates {}
+set lead_heads {}
+dict for {net_name gates} $macro_gates {
+    set unit_gate [driver_of [$block findNet $net_name]]
+    lassign [$unit_gate getLocation] x y
+    for {set stage 0} {$stage < $lead_stages} {incr stage} {
+        set head [insert_buffer -buffer_cell $lead_buffer -net $net_name \
+            -location [list [expr {[to_um $x] + 4 * ($lead_stages - $stage)}] [to_um $y]] \
+            -buffer_name clk_lead_buffer -net_name clk_lead]
+    }
+    dict set unit_gates $net_name $unit_gate
+    dict set lead_heads $net_name [get_full_name $head]
+}
+set unit_nets [lmap gate [dict values $unit_gates] { [[$gate findITerm GCLK] getNet] getName }]
+set_dont_touch [get_nets $unit_nets]
+detailed_placement
+
+# register tree
+# the trunk stays as it is; the tree builder balances every branch below the taps
+set_dont_touch [get_nets [list clk [$trunk_net getName]]]
+clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+
+# macro clocks
+# each unit gate drives its macro gates through a buffer of its own per lane column, ahead of the
+# register tree, so that the macros see the edge before their lanes' registers
+set sram_buffer [$db findMaster sg13g2_buf_8]
+set count 0
+unset_dont_touch [get_nets $unit_nets]
+dict for {net_name gates} $macro_gates {
+    set unit_net [[[dict get $unit_gates $net_name] findITerm GCLK] getNet]
+    set groups {}
+    foreach gate $gates {
+        lassign [$gate getLocation] x y
+        dict lappend groups [expr {[to_um $x] < $trunk_x ? "west" : "east"}] $gate
+    }
+    dict for {side members} $groups {
+        set buffer [odb::dbInst_create $block $sram_buffer clk_macro_buffer_$count]
+        set net [odb::dbNet_create $block clk_macro_$count]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $unit_net
+        [$buffer findITerm X] connect $net
+        foreach gate $members {
+            [$gate findITerm CLK] connect $net
+        }
+        lassign [[dict get $unit_gates $net_name] getLocation] x y
+        $buffer setLocation [expr {$x + [um [expr {$side eq "west" ? -4 : 4}]]}] [expr {$y + [um 3.78]}]
+        $buffer setPlacementStatus PLACED
+        incr count
+    }
+}
+global_connect
+detailed_placement
+puts "clock tree: $count macro clock buffers"
+
+# macro lead
+# a unit whose macros still lead its registers by less than CLOCK_MACRO_LEAD at the slow
+# corner gets one more buffer at a time on its register side
+proc arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
+    set at [string first "(clk ^) r " $text]
+    if {$at < 0} { return "" }
+    scan [string range $text [expr {$at + 10}] end] %f:%f early late
+    expr {($early + $late) / 2}
+}
+
+proc unit_lead {macros} {
+    set lead 1e9
+    foreach macro $macros {
+        regexp {^(.*u_lane\.|.*u_history\.)} [$macro getName] -> prefix
+        set times {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[llength $times] >= 100} break
+            if {[string first $prefix [$inst getName]] != 0} continue
+            if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
+            set time [arrival [get_pins [$inst getName]/CLK]]
+            if {$time ne ""} { lappend times $time }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        foreach pin {A_CLK B_CLK} {
+            set lead [expr {min($lead, $mean - [arrival [get_pins [$macro getName]/$pin]])}]
+        }
+    }
+    return $lead
+}
+
+estimate_parasitics -placement
+dict for {net_name gates} $macro_gates {
+    set macros {}
+    foreach gate $gates {
+        foreach load [loads_of [[$gate findITerm GCLK] getNet]] {
+            set inst [$load getInst]
+            if {$inst ni $macros} { lappend macros $inst }
+        }
+    }
+    set lead [unit_lead $macros]
+    set added 0
+    while {$lead < $::env(CLOCK_MACRO_LEAD) && $added < 4} {
+        # the new stage goes between the unit gate and the chain, so the macro buffers keep their place
+        set head [dict get $lead_heads $net_name]
+        lassign [[$block findInst $head] getLocation] x y
+        set head [insert_buffer -buffer_cell $lead_buffer -load_pins [get_pins $head/A] \
+            -location [list [to_um $x] [expr {[to_um $y] + 3.78}]] -buffer_name clk_lead_buffer -net_name clk_lead]
+        dict set lead_heads $net_name [get_full_name $head]
+        estimate_parasitics -placement
+        set lead [unit_lead $macros]
+        incr added
+    }
+    puts [format "clock tree: %s leads its registers by %.3f ns with %d more stages" \
+              [[dict get $unit_gates $net_name] getName] $lead $added]
+}
+detailed_placement
+
+# port budgets count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+
+# repair at both corners
+# the hold margin covers the macros' input hold, which the lead does not carry alone
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_design_area
+
+save_stage $::env(FLOW_DIR)/cts clock_tree
