@@ -1,0 +1,38 @@
+set flow [file dirname [info script]]
+set stage_input $::env(FLOW_DIR)/route/route.odb
+set both_corners 1
+set ::clock_tree_built 1
+source $flow/open.tcl
+set reports $::env(FLOW_DIR)/eco
+file mkdir $reports
+
+# extracted wires at both corners, from the platform's rules
+set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -for_timing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+
+# repair on the routed database: fill out, edits, the touched nets routed again, fill back
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+global_route -end_incremental
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+check_antennas -report_file $reports/antenna.rpt
+
+extract_parasitics -for_timing
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
+report_design_area
+
+save_stage $reports eco
