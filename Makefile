@@ -9,7 +9,7 @@ include scripts/targets.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT = $(FLOW_DIR)/../signoff
 
-.PHONY: ci function early early-global check-floorplan check-floorplan-global check-floorplan-case
+.PHONY: ci function early early-global check-floorplan check-floorplan-global check-floorplan-case gds pictures signoff
 
 # the landing check: model, bench and mutants, then the flow through global placement
 ci: model-test cases-check function ci-flow
@@ -40,3 +40,33 @@ check-floorplan-case:
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_flipped_lane.def --settings flow/config.mk \
 	    > $(FLOW_DIR)/check_floorplan_case.log 2>&1; test $$? -eq 1
 	grep "FAIL lanes: lane 5 is turned MX" $(FLOW_DIR)/check_floorplan_case.log
+
+# GDS: the final DEF merged with the cells' and the memory's layouts; the
+# technology file's LEF paths count from the DEF's folder
+FINAL_DEF = $(FLOW_DIR)/eco/eco.def
+GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME).gds
+KLAYOUT_TECH = $(FLOW_DIR)/eco/klayout.lyt
+GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_CELL).gds
+gds: $(GDS)
+$(GDS): $(ECO_DB)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+	    --output $(KLAYOUT_TECH) --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --reference-dir $(dir $(FINAL_DEF)) --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL_DEF) \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/eco/gds.log
+	test -s $@ && ! grep -q "ERROR" $(FLOW_DIR)/eco/gds.log
+
+# pictures of the final layout and of the global router's use of the tracks; both are committed
+pictures: $(ECO_DB)
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=doc/layout.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	    openroad -exit -no_init flow/picture.tcl
+	python3 scripts/congestion_map.py --guides $(FLOW_DIR)/groute/route.guide \
+	    --report $(FLOW_DIR)/groute/congestion_repair.rpt --def $(FLOW_DIR)/groute/groute.def \
+	    --lef $(ADDITIONAL_LEFS) --adjustments $(ROUTING_ADJUSTMENTS) --scale 3 --out runs/congestion.png
+
+# the whole sign-off from a clean checkout; every build that the sign-off reads is a
+# prerequisite, and later builds join SIGNOFF_INPUTS
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS)
+signoff: $(SIGNOFF_INPUTS)
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
