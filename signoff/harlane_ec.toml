@@ -1,6 +1,27 @@
 include = "signoff/harlane_ec.limits.toml"
 design = "design.json"
 
+# synthesis, then the layout after the ECO stage and its GDS
+[files]
+synth = "build/flow/synth/harlane_ec.v"
+def = "build/flow/eco/eco.def"
+gds = "build/flow/eco/harlane_ec.gds"
+
+# scan flops and chains come in after synthesis; the RTL has the scan ports with scan_out tied low
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+# the chip feeds each rail at six points, on the north and south ends of the TopMetal1
+# spines at a sixth, a half and five sixths of the die width (2591.04 um), VDD beside VSS
+[power.sources]
+VDD = [["TopMetal1", 416.34, 8.0], ["TopMetal1", 1280.02, 8.0], ["TopMetal1", 2143.70, 8.0],
+       ["TopMetal1", 416.34, 1613.6], ["TopMetal1", 1280.02, 1613.6], ["TopMetal1", 2143.70, 1613.6]]
+VSS = [["TopMetal1", 433.34, 8.0], ["TopMetal1", 1297.02, 8.0], ["TopMetal1", 2160.70, 8.0],
+       ["TopMetal1", 433.34, 1613.6], ["TopMetal1", 1297.02, 1613.6], ["TopMetal1", 2160.70, 1613.6]]
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -64,3 +85,38 @@ load_ff = 20
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_2"
+
+# clk and tck meet only in the BIST handshake: the request and its acknowledge pass
+# two-flop synchronizers, and the words beside them are held while they are up
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_tdr.request", "u_mbist.acknowledge"]
+reason = "the BIST request from tck and its acknowledge from clk each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_tdr.algorithm"]
+to = ["u_mbist.run_algorithm"]
+reason = "the test data register holds the algorithm while its request is up, and the controller loads it once the synchronized request is seen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.result_aborted", "u_mbist.result_refused", "u_mbist.result_fail"]
+to = ["u_tdr.aborted", "u_tdr.refused", "u_tdr.fail_map"]
+reason = "the controller holds its results while the acknowledge is up, and the test data register loads them once the synchronized acknowledge is seen"
+
+# resets: asserted asynchronously and released through two-stage synchronizers; in shift
+# test_mode bypasses them and the tester drives the pins
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.stage1", "u_reset_sync.stage2"]
+modes = ["func", "mbist"]
+reason = "rst_n is released into the clk domain through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["trst_n"]
+to = ["u_tck_reset_sync.stage1", "u_tck_reset_sync.stage2"]
+modes = ["func", "mbist"]
+reason = "trst_n is released into the tck domain through its two-stage synchronizer"
