@@ -59,7 +59,15 @@
     "plusargs": [
       "+test=workload",
       "+test=idle",
-      "+test=two_ports"
+      "+test=two_ports",
+      "+test=activation",
+      "+test=burst",
+      "+test=coef_access",
+      "+test=overrun",
+      "+test=bist_traffic",
+      "+test=registers",
+      "+test=mbist",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",
