@@ -248,6 +248,7 @@ module harlane_ec_tb;
   // residuals
   sample_t pending[$];
   residual_time_t residual_times[$];
+  longint tracking_from [8];
   longint residuals_seen = 0;
   int latency_min = 1 << 30;
   int latency_max = -1;
@@ -860,6 +861,8 @@ module harlane_ec_tb;
           fail($sformatf("residual %0d of port %0d (sample %h at cycle %0d) is %h, expected %h%s",
                          residual_index, sample.port, sample.value, sample.at - cycle_zero, eq_res_data, expected,
                          residuals[residual_index][16] ? " or the sample" : ""));
+        if (eq_res_data !== extend(sample.value) && tracking_from[sample.port] < 0)
+          tracking_from[sample.port] = edges;
         residual_index++;
       end else begin
         expected = extend(sample.value);
@@ -1085,6 +1088,8 @@ module harlane_ec_tb;
   task automatic run_case(input string name, input bit steady, input bit rate);
     longint window_start;
     longint window_end;
+    longint all_tracking = -1;
+    int tracking = 0;
     longint first [8];
     longint last [8];
     longint count [8];
@@ -1118,9 +1123,21 @@ module harlane_ec_tb;
     if (response_index != response_count)
       fail($sformatf("%0d of %0d expected response bytes seen", response_index, response_count));
 
+    // the window opens once every port that tracks shows its first estimate
     if (steady) begin
+      for (int port = 0; port < ports; port++)
+        if (tracking_from[port] >= 0) begin
+          tracking++;
+          if (tracking_from[port] > all_tracking)
+            all_tracking = tracking_from[port];
+        end
+      if (rate && tracking != ports)
+        fail($sformatf("%0d of %0d ports tracked", tracking, ports));
       window_start = ((state_change_edge > cycle_zero) ? state_change_edge : cycle_zero) + SETTLE_CYCLES;
+      if (all_tracking > window_start)
+        window_start = all_tracking;
       window_end = end_edge;
+      $display("%0d ports tracking from cycle %0d", tracking, window_start - cycle_zero);
       if (window_end - window_start < 10 * SYMBOL_CYCLES) begin
         fail($sformatf("steady window from cycle %0d to %0d is too short", window_start - cycle_zero,
                        window_end - cycle_zero));
@@ -1994,8 +2011,10 @@ module harlane_ec_tb;
   endtask
 
   initial begin
-    for (int port = 0; port < ports; port++)
+    for (int port = 0; port < ports; port++) begin
       background_next[port] = 0;
+      tracking_from[port] = -1;
+    end
     read_period();
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
