@@ -120,3 +120,8 @@ from = ["trst_n"]
 to = ["u_tck_reset_sync.stage1", "u_tck_reset_sync.stage2"]
 modes = ["func", "mbist"]
 reason = "trst_n is released into the tck domain through its two-stage synchronizer"
+
+# power over the stretch of the workload run in which all eight ports track
+[power]
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
