@@ -206,6 +206,12 @@ module harlane_ec_tb;
   // scheduled inputs of directed runs
   input_event_t scheduled[$];
   logic [7:0] background_ports = '0;
+
+  // one port at a fixed period with two-level symbols and small samples, for long activations
+  int stream_port = 0;
+  longint stream_left = 0;
+  longint stream_period = SYMBOL_CYCLES;
+  longint stream_next = 0;
   longint background_next [8];
   logic [15:0] lfsr = 16'hace1;
 
@@ -570,6 +576,17 @@ module harlane_ec_tb;
   endfunction
 
   // down ports get a symbol and a sample in one cycle every 172 to 235 cycles
+  function automatic void stream_step(input longint next_edge);
+    logic [15:0] value;
+    if (stream_left == 0 || next_edge < stream_next || fe_rx_valid || fe_tx_valid)
+      return;
+    value = next_random();
+    apply_input(1, stream_port, value[0] ? 48'h1f : 48'h00, next_edge);
+    apply_input(2, stream_port, 48'(14'(signed'(value[15:13]))), next_edge);
+    stream_left--;
+    stream_next = next_edge + stream_period;
+  endfunction
+
   function automatic void background_step(input longint next_edge);
     for (int port = 0; port < ports; port++) begin
       if (!background_ports[port]) begin
@@ -618,6 +635,7 @@ module harlane_ec_tb;
     if (player_active && cycle_zero >= 0)
       player_step(next_edge);
     apply_scheduled(next_edge);
+    stream_step(next_edge);
     background_step(next_edge);
     drive_cfg_in(next_edge);
     drive_cfg_out_ready();
@@ -1212,6 +1230,9 @@ module harlane_ec_tb;
   localparam int STEP_PASS_THROUGH = 35;
   localparam int STEP_NOT_WORD = 36;
   localparam int STEP_FROZEN = 37;
+  localparam int STEP_STREAM = 38;
+  localparam int STEP_COEF_KEEP = 39;
+  localparam int STEP_COEF_LOADED = 40;
 
   typedef struct {
     int kind;
@@ -1228,6 +1249,7 @@ module harlane_ec_tb;
   } step_t;
 
   step_t steps[$];
+  logic [31:0] kept_words [256];
   bit step_running = 1'b0;
   int step_number = 0;
   longint mark_edge = 0;
@@ -1384,6 +1406,20 @@ module harlane_ec_tb;
       if (status[7 + macro] && step.status_mask[7 + macro])
         fail($sformatf("%s: BIST reports macro %0d failing", step_text(step), macro));
   endtask
+
+  // load pass: h = sat_20(c * 2^(10 - A)) up to A = 10, sat_20(round_(A - 10)(c)) above, and g = 0
+  function automatic logic [31:0] loaded_word(input logic [31:0] correlation, input int activation_length);
+    longint value = longint'($signed(correlation));
+    if (activation_length <= 10)
+      value = value <<< (10 - activation_length);
+    else
+      value = (value + (longint'(1) <<< (activation_length - 11))) >>> (activation_length - 10);
+    if (value > 524287)
+      value = 524287;
+    if (value < -524288)
+      value = -524288;
+    return {value[19:0], 12'h000};
+  endfunction
 
   task automatic perform(input step_t step);
     longint start = edges;
@@ -1565,6 +1601,29 @@ module harlane_ec_tb;
                              last_packet[1][6:0]};
         if (word == step.value[31:0])
           fail($sformatf("%s: coefficient word is %h", step_text(step), word));
+      end
+      STEP_STREAM: begin
+        stream_port = port;
+        stream_period = step.limit;
+        stream_next = edges + 2;
+        stream_left = step.count;
+        wait (stream_left == 0);
+        cycles(2);
+      end
+      STEP_COEF_KEEP: begin
+        expect_packet('{header(OP_COEF_DATA, port), 8'h00, 8'h00, 8'h00, 8'h00, 8'h00}, '{8'hff, 8'h80, 8'h80, 8'h80, 8'h80, 8'hf0});
+        push_request({header(OP_COEF_READ, port), value_bytes(35'(step.address), 2)});
+        wait_responses();
+        kept_words[step.address] = {last_packet[5][3:0], last_packet[4][6:0], last_packet[3][6:0], last_packet[2][6:0],
+                                    last_packet[1][6:0]};
+      end
+      STEP_COEF_LOADED: begin
+        logic [31:0] word = loaded_word(kept_words[step.address], step.code);
+        $display("tap %0d of port %0d: correlation %0d, loaded at A = %0d to %h", step.address, port,
+                 $signed(kept_words[step.address]), step.code, word);
+        expect_packet({header(OP_COEF_DATA, port), value_bytes({3'b000, word}, 5)}, full_mask(6));
+        push_request({header(OP_COEF_READ, port), value_bytes(35'(step.address), 2)});
+        wait_responses();
       end
       STEP_FROZEN: begin
         longint transfers = transfers_out;
@@ -1779,6 +1838,65 @@ module harlane_ec_tb;
     add(STEP_WAIT_STATE, 3, 0, 0, 0, 0, 4000);
     write_register(3, REG_STATUS, 3, 0);
     check_register(3, REG_STATUS, 0);
+
+    // every port's overrun flag, cleared only by a status write to its own port
+    for (int port = 0; port < ports; port++) begin
+      add(STEP_BACKGROUND, 0, 0, 0, 8'hff & ~(8'h01 << port));
+      add(STEP_ALLOW, port, 0, 0, EVENT_OVERRUN, (port == 3) ? 3 : 1, (port == 3) ? 3 : 1);
+      add(STEP_WAIT, 0, 0, 0, 0, 0, 300);
+      write_register(port, REG_STATE, 1, 0);
+      add(STEP_TRAFFIC, port, 0, 0, 0, 12, 20);
+      add(STEP_WAIT, 0, 0, 0, 0, 0, 600);
+      write_register(port, REG_STATE, 0, 0);
+      add(STEP_WAIT_STATE, port, 0, 0, 0, 0, 4000);
+    end
+    add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
+    for (int port = 0; port < ports; port++) begin
+      write_register(port, REG_STEP, 5, 0);
+      write_register(port, REG_BULK_DELAY, 17, 0);
+      write_register(port, REG_STATUS, 2, 0);
+    end
+    for (int port = 0; port < ports; port++)
+      check_register(port, REG_STATUS, 1);
+    for (int port = 0; port < ports; port++) begin
+      write_register(port, REG_STATUS, 1, 0);
+      check_register(port, REG_STATUS, 0);
+      check_register((port + 1) % ports, REG_STATUS, (port + 1 < ports) ? 1 : 0);
+    end
+    for (int port = 0; port < ports; port++) begin
+      add(STEP_EVENT_COUNT, port, 0, 0, EVENT_OVERRUN, (port == 3) ? 3 : 1);
+      write_register(port, REG_STEP, 4, 0);
+      write_register(port, REG_BULK_DELAY, 16, 0);
+    end
+
+    // the activation's clear pass zeroed port 1, whose tap 17 the later steps read
+    read_coefficient(1, 17, 0, 32'h0, 1'b1);
+    write_coefficient(1, 17, 35'h7_8765_4321, 0);
+
+    // activation length above 10: the load pass rounds the correlation sums, one tap a lane
+    add(STEP_BACKGROUND, 0, 0, 0, 8'hbf);
+    add(STEP_WAIT, 0, 0, 0, 0, 0, 300);
+    write_register(6, REG_BULK_DELAY, 3, 0);
+    write_register(6, REG_ACTIVATION_LENGTH, 11, 0);
+    add(STEP_ALLOW, 6, 0, 0, EVENT_ACTIVATION_DONE, 1, 1);
+    write_register(6, REG_STATE, 1, 0);
+    add(STEP_STREAM, 6, 0, 0, 0, 1 + 3 + 240 + 2048, SYMBOL_CYCLES);
+    add(STEP_WAIT, 0, 0, 0, 0, 0, 2 * SYMBOL_CYCLES);
+    check_register(6, REG_STATE, 1);
+    for (int lane = 0; lane < 12; lane++)
+      add(STEP_COEF_KEEP, 6, 13 * lane);
+    add(STEP_STREAM, 6, 0, 0, 0, 1, SYMBOL_CYCLES);
+    add(STEP_WAIT, 0, 0, 0, 0, 0, 2 * SYMBOL_CYCLES);
+    check_register(6, REG_STATE, 2);
+    check_register(6, REG_STATUS, 2);
+    add(STEP_EVENT_COUNT, 6, 0, 0, EVENT_ACTIVATION_DONE, 1);
+    for (int lane = 0; lane < 12; lane++)
+      add(STEP_COEF_LOADED, 6, 13 * lane, 0, 11);
+    write_register(6, REG_STATE, 0, 0);
+    add(STEP_WAIT_STATE, 6, 0, 0, 0, 0, 2000);
+    write_register(6, REG_STATUS, 3, 0);
+    write_register(6, REG_BULK_DELAY, 16, 0);
+    write_register(6, REG_ACTIVATION_LENGTH, 10, 0);
     add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
 
     // cfg_out_ready held low: responses wait and nothing is lost
@@ -1810,6 +1928,11 @@ module harlane_ec_tb;
   endfunction
 
   // memory bist run
+  function automatic void background_words(input int port, input bit checkerboard);
+    for (int tap = 0; tap < 24; tap++)
+      read_coefficient(port, tap, 0, !checkerboard ? 32'h0 : (tap < 12) ? 32'haaaa_aaaa : 32'h5555_5555, 1'b1);
+  endfunction
+
   function automatic void mbist_script();
     tdr_check(TDR_IDLE, 24'hffffff, "after trst_n");
     add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
@@ -1834,13 +1957,19 @@ module harlane_ec_tb;
     bist_result(TDR_MARKER | 24'h6, 24'hffffff, 40000, "algorithm 0");
     add_status(STEP_LASTED, '0, '0, 3000, "algorithm 0");
 
+    // the march leaves every lane word in its background: solid zeros, or the
+    // checkerboard with 10 in the bit pairs of even addresses and 01 of odd ones
+    background_words(0, 1'b1);
+
     // functional access is back
     write_register(1, REG_STATE, 0, 0);
     write_coefficient(4, 6, 35'h1234_5678, 0);
     read_coefficient(4, 6, 0, 32'h1234_5678, 1'b1);
 
     bist_pass(1, 1'b1);
+    background_words(3, 1'b1);
     bist_pass(2, 1'b0);
+    background_words(2, 1'b0);
 
     // algorithm 3, and a port that is not down, are refused
     tdr_start(3, 1'b0);
@@ -1856,6 +1985,7 @@ module harlane_ec_tb;
 
     bist_pass(2, 1'b0);
     bist_pass(0, 1'b1);
+    background_words(7, 1'b1);
   endfunction
 
   // resets run
@@ -2024,7 +2154,7 @@ module harlane_ec_tb;
       "workload": run_case(test_name, 1'b1, 1'b1);
       "idle", "two_ports": run_case(test_name, 1'b1, 1'b0);
       "activation", "burst", "coef_access", "overrun", "bist_traffic": run_case(test_name, 1'b0, 1'b0);
-      "registers": run_directed(400000);
+      "registers": run_directed(1000000);
       "mbist": run_directed(200000);
       "resets": run_directed(400000);
       default: fail($sformatf("no run named %s", test_name));
