@@ -9,6 +9,7 @@ module ec_channel
   parameter int LANE_BITS = 4
 ) (
   input  logic clk,
+  input  logic check_clk,
   input  logic rst_n,
   input  logic scan_en,
   input  logic slot_start,
@@ -403,6 +404,7 @@ module ec_channel
       .PRODUCT_BITS (PRODUCT_BITS)
     ) u_lane (
       .clk               (clk),
+      .check_clk         (check_clk),
       .rst_n             (rst_n),
       .scan_en           (scan_en),
       .pin_clk           (pin_clk),

@@ -372,6 +372,7 @@ module ec_core
     .LANES (LANES)
   ) u_history (
     .clk             (history_clk),
+    .check_clk       (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .symbol_write    (symbol_write),
@@ -413,6 +414,7 @@ module ec_core
       .LANE_BITS    (LANE_BITS)
     ) u_channel (
       .clk                    (channel_clk[c]),
+      .check_clk              (clk),
       .rst_n                  (rst_n),
       .scan_en                (scan_en),
       .slot_start             (slot_cycle == '0),

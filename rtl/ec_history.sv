@@ -4,6 +4,7 @@ module ec_history
   parameter int LANES = 12
 ) (
   input  logic clk,
+  input  logic check_clk,
   input  logic rst_n,
   input  logic scan_en,
 
@@ -260,6 +261,7 @@ module ec_history
 
   ec_sram u_sram_low (
     .clk             (clk),
+    .check_clk       (check_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .a_enable        (a_enable_low),
@@ -285,6 +287,7 @@ module ec_history
 
   ec_sram u_sram_high (
     .clk             (clk),
+    .check_clk       (check_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .a_enable        (a_enable_high),

@@ -4,6 +4,7 @@ module ec_lane
   parameter int PRODUCT_BITS = 25
 ) (
   input  logic clk,
+  input  logic check_clk,
   input  logic rst_n,
   input  logic scan_en,
 
@@ -81,6 +82,7 @@ module ec_lane
 
   ec_sram u_sram (
     .clk             (clk),
+    .check_clk       (check_clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
     .a_enable        (a_enable),

@@ -2,6 +2,7 @@ module ec_sram
   import ec_pkg::*;
 (
   input  logic clk,
+  input  logic check_clk,
   input  logic rst_n,
   input  logic scan_en,
 
@@ -129,8 +130,10 @@ module ec_sram
   collision_free: assert property (@(posedge clk) disable iff (!rst_n)
     !(a_access && b_access && (a_target == b_target) && (a_writes || b_writes)));
 
-  // datasheet: no access in the cycle before and after a change of BIST_EN
-  bist_enable_quiet: assert property (@(posedge clk) disable iff (!rst_n)
+  // datasheet: no access in the cycle before and after a change of BIST_EN. Checked on
+  // the free-running clock, because clk stops across a reset and $past would then
+  // compare with the cycle before it
+  bist_enable_quiet: assert property (@(posedge check_clk) disable iff (!rst_n)
     (bist_enable != $past(bist_enable)) |->
       !(a_enable || b_enable || a_bist_access || b_bist_access) &&
       !$past(a_enable || b_enable || a_bist_access || b_bist_access));
