@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and again later from the same two documents. Each
-finding below was shown with a failing case. The specification has been
+The plan was reviewed twice from the requirements and the plan alone, the
+first time before design work. Each finding below comes with a failing case. The specification has been
 corrected for every finding except R11, which records why it stands. The last
 column names the test or run that covers the finding; the status of each is
 given in the README's table of open items.
@@ -145,7 +144,7 @@ after the read) and reviewed in the same way before it was built.
      - The rule was first written for 12 lanes. At 13 lanes group 14 of a pass would be written in cycle 0 of the next slot, against a coefficient write there, and at 14 lanes two groups would be written in one cycle.
      - minor
      - The write cycle is given in terms of ``G``, and ``D`` must be less than ``G``.
-     - Lint and the smoke simulation at 12, 13 and 14 lanes; assertion that port A writes at most once a cycle and never in cycle 0 except for configuration.
+     - Lint at 12, 13 and 14 lanes. The eight model-case runs of the bench pass at 12 lanes and, with the instance's LANES set to 13 or 14 in a copy of the bench, at 13 and 14 lanes too (the TDR runs there expect a 14-bit fail map and were not judged). Assertions ``single_write`` and ``cycle_zero_write`` on every channel: port A writes at most once a cycle and never in cycle 0 except for configuration.
    * - W2
      - A coefficient read in cycle 0 loads the read-data register while the previous pass's last groups are still in flight, so stalling the pipeline for the skipped cycle would write one port's word into another's or return the wrong tap.
      - minor
