@@ -623,7 +623,8 @@ module harlane_ec_tb;
   endfunction
 
   always @(negedge clk) begin
-    longint next_edge = edges + 1;
+    longint next_edge;
+    next_edge = edges + 1;
     fe_tx_valid = 1'b0;
     fe_rx_valid = 1'b0;
     if (ready_pending && rst_n && cfg_in_ready === 1'b1) begin
@@ -1228,7 +1229,6 @@ module harlane_ec_tb;
   localparam int STEP_TRST = 33;
   localparam int STEP_TCK_CYCLES = 34;
   localparam int STEP_PASS_THROUGH = 35;
-  localparam int STEP_NOT_WORD = 36;
   localparam int STEP_FROZEN = 37;
   localparam int STEP_STREAM = 38;
   localparam int STEP_COEF_KEEP = 39;
@@ -1596,12 +1596,6 @@ module harlane_ec_tb;
         while (edges < at + 16)
           @(posedge clk);
       end
-      STEP_NOT_WORD: begin
-        logic [31:0] word = {last_packet[5][3:0], last_packet[4][6:0], last_packet[3][6:0], last_packet[2][6:0],
-                             last_packet[1][6:0]};
-        if (word == step.value[31:0])
-          fail($sformatf("%s: coefficient word is %h", step_text(step), word));
-      end
       STEP_STREAM: begin
         stream_port = port;
         stream_period = step.limit;
@@ -1739,7 +1733,8 @@ module harlane_ec_tb;
     check_register(2, REG_STEP, 2);
 
     // coefficient taps; bits 34 to 32 of a written word are ignored
-    read_coefficient(1, 239, 0, 32'h0, 1'b0);
+    write_coefficient(1, 239, 35'h0, 0);
+    read_coefficient(1, 239, 0, 32'h0, 1'b1);
     read_coefficient(1, 240, 2, 32'h0, 1'b0);
     read_coefficient(1, 16383, 2, 32'h0, 1'b0);
     write_coefficient(1, 240, 35'h0, 2);
@@ -1783,6 +1778,7 @@ module harlane_ec_tb;
     end
 
     // write-while-down rules on an activating port
+    write_coefficient(5, 3, 35'h0, 0);
     add(STEP_BACKGROUND, 0, 0, 0, 8'hdf);
     add(STEP_WAIT, 0, 0, 0, 0, 0, 300);
     write_register(5, REG_STATE, 1, 0);
@@ -1799,7 +1795,7 @@ module harlane_ec_tb;
     check_register(5, REG_STEP, 6);
     write_coefficient(5, 3, 35'h5, 3);
     write_coefficient(5, 240, 35'h5, 2);
-    read_coefficient(5, 3, 0, 32'h0, 1'b0);
+    read_coefficient(5, 3, 0, 32'h0, 1'b1);
     read_coefficient(5, 240, 2, 32'h0, 1'b0);
     check_register(5, REG_BULK_DELAY, 16);
     write_register(5, REG_STATE, 0, 0);
@@ -1993,6 +1989,10 @@ module harlane_ec_tb;
     add(STEP_PASS_THROUGH);
     add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
 
+    // words that the steps below read, so that no read returns an unwritten word
+    write_coefficient(1, 9, 35'h0_1357_2468, 0);
+    write_coefficient(0, 5, 35'h0_0246_8ace, 0);
+
     // rst_n three bytes into a coefficient write; the controller then sends the rest
     write_register(2, REG_BULK_DELAY, 33, 0);
     write_register(1, REG_STEP, 6, 0);
@@ -2004,8 +2004,7 @@ module harlane_ec_tb;
     add(STEP_RESPONSES);
     for (int port = 0; port < ports; port++)
       register_defaults(port);
-    read_coefficient(1, 9, 0, 32'h0, 1'b0);
-    add(STEP_NOT_WORD, 0, 0, 64'haaaa_5555);
+    read_coefficient(1, 9, 0, 32'h1357_2468, 1'b1);
 
     // rst_n in mid-packet, then a fresh request offered in the first cycle after reset
     request(3, packed_bytes(header(OP_WRITE, 3), 8'(REG_STEP), 8'h01));
@@ -2115,7 +2114,8 @@ module harlane_ec_tb;
 
   // the list is built before any clock edge
   initial begin
-    string name = "";
+    string name;
+    name = "";
     void'($value$plusargs("test=%s", name));
     case (name)
       "registers": registers_script();
