@@ -147,3 +147,26 @@ targets-reset-x-case:
 	-$(RESET_X_RUN) +no_reset > $(TARGETS_DIR)/reset-x-case.log 2>&1
 	grep -q "^RESET X FAIL" $(TARGETS_DIR)/reset-x-case.log
 	grep -q "reset x: cycle 0 after release: unknown" $(TARGETS_DIR)/reset-x-case.log
+
+# the testbench in the simulator, four-state, each run built and run from the project's root;
+# a run passes on exit 0 with BENCH PASS
+SIMULATOR = poppy
+BENCH_SIM_DIR = $(BENCH_DIR)/poppy
+
+.PHONY: bench-poppy
+
+bench-poppy:
+	@mkdir -p $(BENCH_SIM_DIR); passed=0; failed=0; \
+	for run in $(BENCH_RUNS); do \
+	    $(SIMULATOR) sim --cache $(BENCH_SIM_DIR)/cache --top harlane_ec_tb --timescale 1ns/1ps \
+	        -DFUNCTIONAL -DUNIT_DELAY= --threads 1 --build-threads $(BENCH_JOBS) $(BENCH_SOURCES) \
+	        +test=$$run +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_SIM_DIR)/$$run.log 2>&1; status=$$?; \
+	    verdict=$$(grep -e '^BENCH PASS' -e '^BENCH FAIL' $(BENCH_SIM_DIR)/$$run.log | tail -1); \
+	    if [ $$status -eq 0 ] && [ "$$verdict" = "BENCH PASS" ]; then \
+	        echo "PASS $$run"; passed=$$((passed + 1)); \
+	    else \
+	        echo "FAIL $$run exit $$status: $$(grep -m1 -e '^ERROR' $(BENCH_SIM_DIR)/$$run.log)"; failed=$$((failed + 1)); \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
