@@ -1,21 +1,24 @@
-# target figures of the placed and routed design
+# target figures of the placed and the final design
 TARGETS_DIR = $(abspath $(FLOW_DIR)/../targets)
 PLACED_DEF = $(FLOW_DIR)/place/detail.def
-ROUTED_DEF = $(FLOW_DIR)/route/route.def
-ROUTED_NETLIST = $(FLOW_DIR)/route/route.v
+FINAL_LAYOUT = $(FLOW_DIR)/eco/eco.def
+FINAL_NETLIST = $(FLOW_DIR)/eco/eco.v
 TARGET_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # each target can be pointed at an earlier stage
 UTILIZATION_DEF ?= $(PLACED_DEF)
-TARGET_DEF ?= $(ROUTED_DEF)
-TARGET_NETLIST ?= $(ROUTED_NETLIST)
+TARGET_DEF ?= $(FINAL_LAYOUT)
+TARGET_NETLIST ?= $(FINAL_NETLIST)
+LAYOUT_STAGE = $(notdir $(basename $(TARGET_DEF)))
+NETLIST_STAGE = $(notdir $(basename $(TARGET_NETLIST)))
 
-TARGET_NAMES = utilization clock-gating hold-buffers clock-skew
+TARGET_NAMES = utilization clock-gating hold-buffers clock-skew power ir-drop scan-shift reset-x
 RUN_TARGET = mkdir -p $(TARGETS_DIR); set -o pipefail;
 
-.PHONY: targets targets-cases $(TARGET_NAMES:%=targets-%)
+.PHONY: targets targets-cases targets-scan-shift-case $(TARGET_NAMES:%=targets-%)
 
-# every target on the routed design; a miss passes only while signoff/pending lists it
+# every target on the final design after the ECO stage; a miss passes only while
+# signoff/pending lists it
 targets:
 	rm -f $(TARGET_NAMES:%=$(TARGETS_DIR)/%.log)
 	-$(MAKE) -k $(TARGET_NAMES:%=targets-%)
@@ -49,12 +52,16 @@ targets-cases:
 	python3 scripts/clock_skew.py --slow tests/cases/targets/arrivals_no_macros.tsv \
 	    --fast tests/cases/targets/arrivals_no_macros.tsv --macro $(SRAM_CELL) >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "clock_skew: cannot measure: no lane macro among the clock sinks" $(CASE_LOG)
+	python3 scripts/power_budget.py tests/cases/targets/power_cut >> $(CASE_LOG) 2>&1; test $$? -eq 2
+	grep -q "power_budget: cannot measure: .* has no Macro row" $(CASE_LOG)
+	python3 scripts/ir_drop.py tests/cases/targets/power_cut >> $(CASE_LOG) 2>&1; test $$? -eq 2
+	grep -q "ir_drop: cannot measure: .* has no drop report for VDD" $(CASE_LOG)
 
 # parasitics of the routed layout at the typical corner
-TARGET_SPEF ?= $(TARGETS_DIR)/extract/typical.spef
-$(TARGETS_DIR)/extract/typical.spef: $(TARGET_DEF) scripts/extract.tcl
+TARGET_SPEF ?= $(TARGETS_DIR)/extract/$(LAYOUT_STAGE).spef
+$(TARGETS_DIR)/extract/$(LAYOUT_STAGE).spef: $(TARGET_DEF) scripts/extract.tcl
 	mkdir -p $(dir $@)
-	TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$@ openroad -exit -no_init scripts/extract.tcl > $(dir $@)extract.log 2>&1
+	TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$@ openroad -exit -no_init scripts/extract.tcl > $(basename $@).log 2>&1
 
 # clock arrivals at both corners; TARGET_SPEF= estimates wires on a layout that is not routed
 SKEW_DIR = $(TARGETS_DIR)/skew
@@ -65,3 +72,99 @@ targets-clock-skew: $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF))
 	    openroad -exit -no_init scripts/clock_arrivals.tcl > $(SKEW_DIR)/$$corner.log 2>&1; done
 	$(RUN_TARGET) python3 scripts/clock_skew.py --slow $(SKEW_DIR)/slow.tsv --fast $(SKEW_DIR)/fast.tsv \
 	    --macro $(SRAM_CELL) | tee $(TARGETS_DIR)/clock-skew.log
+
+# gate-level simulation: cell models from the typical Liberty, the clock gate by hand,
+# the kit's memory model
+CELL_MODELS = $(TARGETS_DIR)/cells/cells.v
+SIM_LIBRARIES = -v $(CELL_MODELS) -v tb/models/sg13g2_slgcp_1.v -v $(KIT)/sg13g2_sram/verilog/$(SRAM_CELL).v \
+                -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
+SIM_THREADS = 4
+$(CELL_MODELS): $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+	mkdir -p $(dir $@)
+	yosys -q -p "read_liberty -ignore_miss_func $<; write_verilog -noattr $@"
+
+# the bench on the RTL gives each workload's power window
+RTL_BENCH = $(TARGETS_DIR)/rtl/obj/bench
+$(RTL_BENCH): $(RTL_FILES) tb/harlane_ec_tb.sv
+	mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j $(SIM_THREADS) --Mdir $(dir $@) -o bench \
+	    --top-module harlane_ec_tb $(RTL_FILES) tb/harlane_ec_tb.sv $(SIM_LIBRARIES) > $(dir $@)../build.log 2>&1
+
+# the bench on the netlist traces the window; the power window module is the second top
+GATE_NETLIST = $(TARGETS_DIR)/gate/$(NETLIST_STAGE)/netlist.v
+GATE_BENCH = $(TARGETS_DIR)/gate/$(NETLIST_STAGE)/obj/bench
+$(GATE_NETLIST): $(TARGET_NETLIST) scripts/sim_netlist.py
+	mkdir -p $(dir $@)
+	python3 scripts/sim_netlist.py $< $@
+
+$(GATE_BENCH): $(GATE_NETLIST) $(CELL_MODELS) tb/harlane_ec_tb.sv tests/gate/power_window.sv
+	mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -DFUNCTIONAL --trace-saif --trace-underscore -j $(SIM_THREADS) \
+	    --Mdir $(dir $@) -o bench tb/harlane_ec_tb.sv tests/gate/power_window.sv $(GATE_NETLIST) \
+	    $(SIM_LIBRARIES) > $(dir $@)../build.log 2>&1
+
+# each workload from a zero start, because the bench on the RTL fails from a random one
+WORKLOADS = workload idle two_ports
+POWER_DIR = $(TARGETS_DIR)/power/$(NETLIST_STAGE)
+SIM_START = +verilator+seed+1 +verilator+rand+reset+0
+$(POWER_DIR)/%/window.txt: $(RTL_BENCH)
+	mkdir -p $(dir $@)
+	$(RTL_BENCH) $(SIM_START) +test=$* +period_ns=7.5 > $(dir $@)rtl.log 2>&1
+	grep -q "^BENCH PASS" $(dir $@)rtl.log
+	awk '$$1 == "FIGURE" && $$2 ~ /^power_(from|to)_ns$$/ {print $$2, $$3}' $(dir $@)rtl.log > $@
+	test $$(wc -l < $@) -eq 2
+
+$(POWER_DIR)/%/window.saif: $(POWER_DIR)/%/window.txt $(GATE_BENCH)
+	from=$$(awk '$$1 == "power_from_ns" {print $$2}' $<) && to=$$(awk '$$1 == "power_to_ns" {print $$2}' $<) && \
+	$(GATE_BENCH) $(SIM_START) +test=$* +period_ns=7.5 +power_from_ns=$$from +power_to_ns=$$to \
+	    +power_saif=$(dir $@)trace.saif > $(dir $@)gate.log 2>&1 && \
+	grep -q "^POWER WINDOW" $(dir $@)gate.log && ! grep -q "ERROR\|BENCH FAIL" $(dir $@)gate.log && \
+	python3 scripts/saif_window.py --scope harlane_ec_tb/dut --from-ns $$from --to-ns $$to \
+	    $(dir $@)trace.saif $@ && rm $(dir $@)trace.saif
+
+FEED_POINTS = $(POWER_DIR)/VDD.sources
+$(FEED_POINTS): signoff/harlane_ec.toml scripts/feed_points.py
+	python3 scripts/feed_points.py $< $(dir $@)
+
+$(POWER_DIR)/%/power.log: $(POWER_DIR)/%/window.saif $(FEED_POINTS) $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF)) \
+                          scripts/workload_power.tcl
+	TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$(TARGET_SPEF) KIT=$(KIT) SAIF_FILE=$< SAIF_SCOPE=harlane_ec_tb/dut \
+	    SOURCES_DIR=$(POWER_DIR) OUT_DIR=$(dir $@) openroad -exit -no_init scripts/workload_power.tcl > $@.part 2>&1
+	mv $@.part $@
+
+POWER_LOGS = $(WORKLOADS:%=$(POWER_DIR)/%/power.log)
+targets-power:
+	rm -f $(POWER_LOGS)
+	-$(MAKE) -k $(POWER_LOGS)
+	$(RUN_TARGET) python3 scripts/power_budget.py $(POWER_DIR) | tee $(TARGETS_DIR)/power.log
+
+targets-ir-drop:
+	-$(MAKE) -k $(POWER_LOGS)
+	$(RUN_TARGET) python3 scripts/ir_drop.py $(POWER_DIR) | tee $(TARGETS_DIR)/ir-drop.log
+
+# scan shift through every chain of the netlist, each checked bit by bit at scan_out
+SCAN_DIR = $(TARGETS_DIR)/scan/$(NETLIST_STAGE)
+SCAN_BENCH = $(SCAN_DIR)/obj/bench
+$(SCAN_DIR)/scan_chains.svh: $(TARGET_NETLIST) scripts/scan_chains.py
+	mkdir -p $(dir $@)
+	python3 scripts/scan_chains.py --netlist $< --lef $(TARGET_LEFS) --include $@ > $(SCAN_DIR)/chains.log
+
+$(SCAN_BENCH): $(SCAN_DIR)/scan_chains.svh $(GATE_NETLIST) $(CELL_MODELS) tests/gate/scan_shift_tb.sv
+	mkdir -p $(dir $@)
+	verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j $(SIM_THREADS) --Mdir $(dir $@) -o bench \
+	    -I$(SCAN_DIR) --top-module scan_shift_tb tests/gate/scan_shift_tb.sv $(GATE_NETLIST) \
+	    $(SIM_LIBRARIES) > $(SCAN_DIR)/build.log 2>&1
+
+targets-scan-shift:
+	rm -f $(SCAN_DIR)/scan_chains.svh
+	-$(MAKE) $(SCAN_BENCH)
+	$(RUN_TARGET) { cat $(SCAN_DIR)/chains.log; python3 scripts/run_bench.py --name scan_shift \
+	    --pass-line "SCAN SHIFT PASS" -- $(SCAN_BENCH) +verilator+seed+1 +verilator+rand+reset+2; } \
+	    | tee $(TARGETS_DIR)/scan-shift.log
+
+# the shift must fail with chain 3 cut at its middle flop
+targets-scan-shift-case:
+	$(MAKE) $(SCAN_BENCH)
+	$(SCAN_BENCH) +verilator+seed+1 +verilator+rand+reset+2 +cut_chain > $(SCAN_DIR)/cut.log 2>&1
+	grep -q "^SCAN SHIFT FAIL" $(SCAN_DIR)/cut.log
+	grep -q "scan shift: chain 3, edge" $(SCAN_DIR)/cut.log

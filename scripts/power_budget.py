@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+"""Idle and two-port power of the final netlist against the full-load workload."""
+
+import argparse
+import os
+import re
+import sys
+
+WORKLOADS = ("workload", "idle", "two_ports")
+CELL_GROUPS = ("Sequential", "Combinational", "Clock")
+BUDGETS = [
+    ("idle", "cells", 15.0, "idle standard-cell power"),
+    ("two_ports", "cells", 40.0, "two-port standard-cell power"),
+    ("two_ports", "macros", 30.0, "two-port SRAM power"),
+]
+
+
+class MeasureError(Exception):
+    pass
+
+
+def read_power(path):
+    try:
+        with open(path) as handle:
+            text = handle.read()
+    except OSError as error:
+        raise MeasureError(f"cannot read {path}: {error.strerror}")
+    groups = {}
+    for name in CELL_GROUPS + ("Macro", "Total"):
+        match = re.search(rf"^{name}\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", text, re.M)
+        if not match:
+            raise MeasureError(f"{path} has no {name} row in its power report")
+        groups[name] = float(match.group(4)) * 1e3
+    annotated = re.search(r"^saif\s+(\d+)", text, re.M)
+    unannotated = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    parasitics = re.search(r"^workload_power: parasitics (.*)$", text, re.M)
+    if not annotated or not unannotated or not parasitics:
+        raise MeasureError(f"{path} lacks the activity annotation or the parasitics line")
+    return {
+        "cells": sum(groups[name] for name in CELL_GROUPS),
+        "macros": groups["Macro"],
+        "total": groups["Total"],
+        "annotated": int(annotated.group(1)),
+        "unannotated": int(unannotated.group(1)),
+        "parasitics": parasitics.group(1),
+    }
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="one subfolder a workload, each with power.log")
+    arguments = parser.parse_args()
+    try:
+        power = {name: read_power(os.path.join(arguments.folder, name, "power.log")) for name in WORKLOADS}
+    except MeasureError as error:
+        print(f"power_budget: cannot measure: {error}")
+        print("power_budget: FAIL")
+        return 2
+
+    print(f"power_budget: typical corner, parasitics {power['workload']['parasitics']}")
+    print(f"power_budget: {'run':10s} {'cells mW':>9s} {'SRAM mW':>9s} {'total mW':>9s} {'pins from trace':>16s}")
+    for name in WORKLOADS:
+        entry = power[name]
+        pins = entry["annotated"] + entry["unannotated"]
+        print(f"power_budget: {name:10s} {entry['cells']:9.3f} {entry['macros']:9.3f} {entry['total']:9.3f} "
+              f"{100.0 * entry['annotated'] / pins:15.1f}%")
+    misses = 0
+    for name, part, limit, label in BUDGETS:
+        share = 100.0 * power[name][part] / power["workload"][part]
+        verdict = "PASS" if share <= limit else "FAIL"
+        misses += verdict == "FAIL"
+        print(f"power_budget: {label} is {share:.1f}% of full load, against at most {limit:g}%: {verdict}")
+    verdict = "FAIL" if misses else "PASS"
+    print(f"power_budget: {verdict}")
+    return 1 if misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
