@@ -33,8 +33,10 @@ set spines {}
 foreach share {1 3 5} {
     set tap [expr {$die_width * $share / 6.0}]
     set start [expr {$tap - 2 * $spine_step + $spine_space / 2}]
-    lappend spines [list [expr {$start - 10.0}] [expr {$start + 4 * $spine_step + 10.0}]]
-    foreach net {VDD VSS} offset [list $start [expr {$start + 2 * $spine_step}]] {
+    lappend spines [list [expr {$start - 10.0}] [expr {$start + 4 * $spine_step + 11.0}]]
+    # the pairs stand a little further apart than the straps of a pair: at exactly the
+    # same space the grid generator dropped the first VSS strap of every spine
+    foreach net {VDD VSS} offset [list $start [expr {$start + 2 * $spine_step + 1.0}]] {
         add_pdn_stripe -grid core -layer TopMetal1 -nets $net -width $spine_width -spacing $spine_space \
             -pitch $spine_step -number_of_straps 2 -offset [expr {$offset - $core_left}]
     }
