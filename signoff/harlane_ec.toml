@@ -19,8 +19,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 [power.sources]
 VDD = [["TopMetal1", 416.34, 8.0], ["TopMetal1", 1280.02, 8.0], ["TopMetal1", 2143.70, 8.0],
        ["TopMetal1", 416.34, 1613.6], ["TopMetal1", 1280.02, 1613.6], ["TopMetal1", 2143.70, 1613.6]]
-VSS = [["TopMetal1", 433.34, 8.0], ["TopMetal1", 1297.02, 8.0], ["TopMetal1", 2160.70, 8.0],
-       ["TopMetal1", 433.34, 1613.6], ["TopMetal1", 1297.02, 1613.6], ["TopMetal1", 2160.70, 1613.6]]
+VSS = [["TopMetal1", 434.34, 8.0], ["TopMetal1", 1298.02, 8.0], ["TopMetal1", 2161.70, 8.0],
+       ["TopMetal1", 434.34, 1613.6], ["TopMetal1", 1298.02, 1613.6], ["TopMetal1", 2161.70, 1613.6]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
