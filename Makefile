@@ -62,7 +62,7 @@ pictures: $(ECO_DB)
 	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=doc/layout.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl
 	python3 scripts/congestion_map.py --guides $(FLOW_DIR)/groute/route.guide \
-	    --report $(FLOW_DIR)/groute/congestion_repair.rpt --def $(FLOW_DIR)/groute/groute.def \
+	    --report $(FLOW_DIR)/groute/congestion.rpt --def $(FLOW_DIR)/groute/groute.def \
 	    --lef $(ADDITIONAL_LEFS) --adjustments $(ROUTING_ADJUSTMENTS) --scale 3 --out runs/congestion.png
 
 # the whole sign-off from a clean checkout; every build that the sign-off reads is a

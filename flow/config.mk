@@ -60,7 +60,10 @@ export CLOCK_MACRO_LEAD = 1.0
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-export ROUTING_ADJUSTMENTS = Metal2 0.5 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Metal2 and Metal3 keep 0.4 of their tracks for pin access: at 0.5 the global route left
+# one or two tracks over on a few edges, which moved with every small change of the placement,
+# where the detailed route then closed at once with no violation
+export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 

@@ -152,6 +152,16 @@ keep_halo [lindex $history 0] MX
 place_sram [lindex $history 1] $left $history_high R0
 keep_halo [lindex $history 1] R0
 
+# wires from the aligner channel turn round the east ends of the history macros; soft
+# blockages keep the placer's cells off those corners
+foreach inst $history {
+    set box [$inst getBBox]
+    set reach [ord::microns_to_dbu 60]
+    set blockage [odb::dbBlockage_create $block [expr {[$box xMax] - [ord::microns_to_dbu 30]}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + [ord::microns_to_dbu 40]}] [expr {[$box yMax] + $reach}]]
+    $blockage setSoft
+}
+
 # lanes 13 and 14 take the facing pair kept free in the north of the west strip
 foreach entry [lrange $lanes 12 end] {
     lassign $entry lane inst

@@ -40,25 +40,21 @@ detailed_placement
 puts "global route: $count diodes at memory inputs"
 
 # global route
-# Metal2 and Metal3 carry the pin access of the rows, so they give up more capacity
+# Metal2 and Metal3 carry the pin access of the rows, so they give up more capacity;
+# the router writes its report only where it overflows, and an overflow stops the stage
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+file delete -force $reports/congestion.rpt
 global_route -congestion_report_file $reports/congestion.rpt -verbose
+if {[file exists $reports/congestion.rpt] && [file size $reports/congestion.rpt] > 0} {
+    error "global route: overflow, see $reports/congestion.rpt"
+}
+close [open $reports/congestion.rpt w]
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
-
-# repair on the global routes, for what the routes added to the tree stage's estimate
-global_route -start_incremental
-repair_design
-repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-estimate_parasitics -global_routing
+report_corners
 
 # antennas
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
@@ -70,9 +66,8 @@ global_connect
 check_placement -verbose
 
 estimate_parasitics -global_routing
-report_worst_slack -max -digits 3
+report_corners
 report_tns -max -digits 3
-report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_design_area
 write_guides $reports/route.guide
