@@ -192,32 +192,8 @@ puts "clock tree: $count macro clock buffers"
 # macro lead
 # a unit whose macros still lead its registers by less than CLOCK_MACRO_LEAD at the slow
 # corner gets one more buffer at a time on its register side
-proc arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 6 $pin]
-    set at [string first "(clk ^) r " $text]
-    if {$at < 0} { return "" }
-    scan [string range $text [expr {$at + 10}] end] %f:%f early late
-    expr {($early + $late) / 2}
-}
-
 proc unit_lead {macros} {
-    set lead 1e9
-    foreach macro $macros {
-        regexp {^(.*u_lane\.|.*u_history\.)} [$macro getName] -> prefix
-        set times {}
-        foreach inst [[ord::get_db_block] getInsts] {
-            if {[llength $times] >= 100} break
-            if {[string first $prefix [$inst getName]] != 0} continue
-            if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-            set time [arrival [get_pins [$inst getName]/CLK]]
-            if {$time ne ""} { lappend times $time }
-        }
-        set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        foreach pin {A_CLK B_CLK} {
-            set lead [expr {min($lead, $mean - [arrival [get_pins [$macro getName]/$pin]])}]
-        }
-    }
-    return $lead
+    tcl::mathfunc::min {*}[lmap macro $macros { macro_lead $macro }]
 }
 
 estimate_parasitics -placement
@@ -231,7 +207,7 @@ dict for {net_name gates} $macro_gates {
     }
     set lead [unit_lead $macros]
     set added 0
-    while {$lead < $::env(CLOCK_MACRO_LEAD) && $added < 4} {
+    while {$lead < $::env(CLOCK_MACRO_LEAD) && $added < 8} {
         # the new stage goes between the unit gate and the chain, so the macro buffers keep their place
         set head [dict get $lead_heads $net_name]
         lassign [[$block findInst $head] getLocation] x y
@@ -257,12 +233,13 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# setup repair leaves rebuffered nets over the fanout limit of 8
+repair_design
 detailed_placement
 check_placement -verbose
 
-report_worst_slack -max -digits 3
+report_corners
 report_tns -max -digits 3
-report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_design_area
 

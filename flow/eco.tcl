@@ -9,16 +9,18 @@ file mkdir $reports
 # extracted wires at both corners, from the platform's rules
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 extract_parasitics -for_timing
-report_worst_slack -max -digits 3
-report_worst_slack -min -digits 3
+report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
 # repair on the routed database: fill out, edits, the touched nets routed again, fill back
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup
+# sign-off reads the slow corner with 12% more capacitance than these rules give
+repair_design -cap_margin 15 -slew_margin 15
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# hold buffers eat into setup, and sign-off's slow corner has 12% more capacitance
+repair_timing -setup -setup_margin 0.1
 detailed_placement
 global_route -end_incremental
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
@@ -29,10 +31,19 @@ check_placement -verbose
 check_antennas -report_file $reports/antenna.rpt
 
 extract_parasitics -for_timing
-report_worst_slack -max -digits 3
+report_corners
 report_tns -max -digits 3
-report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 report_design_area
+
+# lead of every memory's clock over its registers, on the extracted wires
+set leads {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(SRAM_CELL)} continue
+    set lead [macro_lead $inst]
+    lappend leads $lead
+    puts [format "macro lead: %s %.3f ns" [$inst getName] $lead]
+}
+puts [format "macro lead: least %.3f ns over %d memories" [tcl::mathfunc::min {*}$leads] [llength $leads]]
 
 save_stage $reports eco
