@@ -2,6 +2,7 @@ from . import packets
 from .hexfiles import (
     CONFIG_BYTE,
     CONFIG_BYTE_TIMED,
+    CONFIG_OUT_READY,
     END,
     FREEZE,
     SAMPLE,
@@ -84,7 +85,10 @@ class Block:
     # running
 
     def run(self, records):
-        order = {CONFIG_BYTE: 3, CONFIG_BYTE_TIMED: 3, SYMBOL: 1, SAMPLE: 2, TDR_UPDATE: 4, TDR_CHECK: 4, END: 5, FREEZE: 0}
+        order = {
+            FREEZE: 0, SYMBOL: 1, SAMPLE: 2, CONFIG_BYTE: 3, CONFIG_BYTE_TIMED: 3, CONFIG_OUT_READY: 3,
+            TDR_UPDATE: 4, TDR_CHECK: 4, END: 5,
+        }
         records = sorted(records, key=lambda record: (record.cycle, order[record.kind], record.port))
         for record in records:
             self.execute_pending(record.cycle)

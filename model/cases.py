@@ -5,7 +5,7 @@ from pathlib import Path
 import numpy as np
 
 from . import channel, packets, schedule
-from .block import TDR_PASSED, CaseError
+from .block import STATUS_SETTLE_CYCLES, TDR_PASSED, CaseError
 from .hexfiles import (
     EVENT_DIGITS,
     RESIDUAL_DIGITS,
@@ -23,6 +23,13 @@ from .stimulus import RunBuilder, seed_of
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 PERIOD = 172
+
+# coefficient words at the limits of h, with gradient zero
+COEFFICIENT_HIGH = 0x7FFFF << 12
+COEFFICIENT_LOW = 0x80000 << 12
+
+# cycles that the handler is given after a coefficient read of a down port
+COEFFICIENT_READ_COST = 42
 
 # a coefficient read of an active port keeps this far from its block ends
 READ_AFTER_BLOCK_END = 300
@@ -300,6 +307,15 @@ def activation():
         run.command(port, 1)
     block = run.build(end, activation_lengths=lengths)
     loaded = [tracking_start(block, port) for port in active]
+
+    # port 1's activation-done event is held on cfg_out while a register read waits behind it
+    load_1 = [entry.cycle for entry in block.ports[1].pass_log if entry.kind == "load"][0]
+    run.out_ready(load_1 - 100, 0)
+    run.register_read(4, packets.STEP, at=load_1 + STATUS_SETTLE_CYCLES + 100)
+    run.out_ready(load_1 + STATUS_SETTLE_CYCLES + 300, 1)
+    if load_1 + STATUS_SETTLE_CYCLES + 400 > min(loaded[0], loaded[2]):
+        raise CaseError("activation: the held event meets the loads of ports 0 and 2")
+
     cycle = max(loaded) + 600
     for port in active:
         run.register_read(port, packets.STATE, at=cycle)
@@ -476,6 +492,58 @@ def bist_traffic():
     return run, block
 
 
+def saturation():
+    levels = [32, 16, 32, 32, 16, 32, 16, 16]
+    delays = [16, 16, 16, 3, 16, 16, 9, 16]
+    run = RunBuilder("saturation", levels, delays)
+    staggered_traffic(run, range(8), 260, 250000)
+    tracking = (3, 6)
+
+    # port 6 sees six times the usual echo, so its samples clip at full scale
+    run.ports[6].response = 6 * run.ports[6].response
+
+    # port 3 at the coefficient limits tap by tap, a block end every pass
+    set_parameters(run, 3, bulk_delay=3, step=0, block_length=1)
+    run.load_coefficients(3, [COEFFICIENT_HIGH if tap % 2 == 0 else COEFFICIENT_LOW for tap in range(TAPS)])
+
+    # port 6 at random limits with random gradients, a block end every second pass
+    set_parameters(run, 6, bulk_delay=9, step=1, block_length=2)
+    rng = np.random.default_rng(seed_of("saturation limits and gradients"))
+    limits = rng.choice([COEFFICIENT_HIGH, COEFFICIENT_LOW], size=TAPS)
+    gradients = rng.integers(-(1 << 11), 1 << 11, size=TAPS)
+    run.load_coefficients(6, [int(limit) | (int(gradient) & 0xFFF) for limit, gradient in zip(limits, gradients)])
+
+    for port in tracking:
+        run.command(port, 2)
+    stop = window_end(run, tracking, symbols=24)
+
+    # each port goes down in a gap of its traffic, then its words are read exactly
+    for port in tracking:
+        gap = min(cycle for cycle in run.ports[port].sample_cycles if cycle >= max(stop, run.cursor + 300)) + 10
+        run.pause(port, gap, 800)
+        last = run.command(port, 0, at=gap + 400)
+        run.cursor = last + 600
+        for tap in (0, 1, 2, 3, 120, 239):
+            run.packet(packets.coefficient_read(port, tap), COEFFICIENT_READ_COST)
+        run.register_read(port, packets.STATE)
+    end = run.cursor + 1000
+    block = run.build(end)
+    check_timing(run, block)
+
+    # a case whose estimates or residuals miss a limit on either port is refused
+    run.figures = {}
+    for port in tracking:
+        counted = [item for item in block.residuals if item.port == port and item.n is not None]
+        estimates = [item.estimate for item in counted]
+        residuals = [item.value for item in counted]
+        for name, values in (("estimates", estimates), ("residuals", residuals)):
+            limits = (values.count(32767), values.count(-32768))
+            if 0 in limits:
+                raise CaseError(f"saturation: port {port} {name} at +32767 and -32768: {limits}")
+            run.figures[f"port {port} {name} at +32767 / -32768"] = limits
+    return run, block
+
+
 RUNS = {
     "workload": workload,
     "idle": idle,
@@ -485,6 +553,7 @@ RUNS = {
     "coef_access": coef_access,
     "overrun": overrun,
     "bist_traffic": bist_traffic,
+    "saturation": saturation,
 }
 
 

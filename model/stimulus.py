@@ -7,6 +7,7 @@ from .block import EXECUTE_DELAY, Block, CaseError
 from .hexfiles import (
     CONFIG_BYTE,
     CONFIG_BYTE_TIMED,
+    CONFIG_OUT_READY,
     END,
     SAMPLE,
     SYMBOL,
@@ -171,6 +172,10 @@ class RunBuilder:
         last = self.timed_packet(packets.coefficient_read(port, tap), COEFFICIENT_COST, at=at)
         self.coefficient_reads.append((last, port, tap))
         return last
+
+    def out_ready(self, cycle, level):
+        """cfg_out_ready from the cycle on; the model keeps only the order of responses."""
+        self.records.append(Record(cycle, CONFIG_OUT_READY, 0, level))
 
     def tdr_update(self, cycle, value):
         self.records.append(Record(cycle, TDR_UPDATE, 0, value))
