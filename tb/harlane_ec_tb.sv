@@ -1233,6 +1233,7 @@ module harlane_ec_tb;
   localparam int STEP_STREAM = 38;
   localparam int STEP_COEF_KEEP = 39;
   localparam int STEP_COEF_LOADED = 40;
+  localparam int STEP_START_CUT = 41;
 
   typedef struct {
     int kind;
@@ -1342,6 +1343,13 @@ module harlane_ec_tb;
     command[0] = 1'b1;
     command[6:5] = 2'(algorithm);
     add_status(STEP_TDR_START, command, '0, 0, "");
+  endfunction
+
+  // trst_n withdraws the start once the clk side has seen the request at the given number of edges
+  function automatic void tdr_start_cut(input int algorithm, input int seen);
+    tdr_start(algorithm, 1'b0);
+    steps[steps.size() - 1].kind = STEP_START_CUT;
+    steps[steps.size() - 1].count = seen;
   endfunction
 
   function automatic void bist_pass(input int algorithm, input bit ones);
@@ -1588,6 +1596,21 @@ module harlane_ec_tb;
         trst_n = step.code[0];
       end
       STEP_TCK_CYCLES: repeat (step.count) @(negedge tck);
+      STEP_START_CUT: begin
+        tdr_scan(step.status, 1'b0, status);
+        @(negedge tck);
+        tdr_sel = 1'b1;
+        tdr_update = 1'b1;
+        @(posedge tck);
+        repeat (step.count) @(posedge clk);
+        #1 trst_n = 1'b0;
+        @(negedge tck);
+        tdr_update = 1'b0;
+        tdr_sel = 1'b0;
+        repeat (3) @(negedge tck);
+        trst_n = 1'b1;
+        repeat (4) @(negedge tck);
+      end
       STEP_PASS_THROUGH: begin
         longint at;
         @(negedge clk);
@@ -1973,11 +1996,19 @@ module harlane_ec_tb;
     add(STEP_BACKGROUND, 0, 0, 0, 8'hbf);
     add(STEP_WAIT, 0, 0, 0, 0, 0, 300);
     write_register(6, REG_STATE, 1, 0);
+    tdr_start_cut(0, 2);
+    tdr_check(TDR_IDLE, 24'hffffff, "after trst_n withdrew a start refused for port 6");
+    check_register(6, REG_STATE, 1);
     tdr_start(0, 1'b0);
     bist_result(TDR_MARKER | 24'h14, 24'hffffff, 2000, "start with port 6 activating");
     write_register(6, REG_STATE, 0, 0);
     add(STEP_WAIT_STATE, 6, 0, 0, 0, 0, 2000);
     add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
+
+    // a start withdrawn by trst_n while the controller decides may run or not, but leaves it free
+    tdr_start_cut(0, 1);
+    tdr_check(TDR_IDLE, 24'hffffff, "after trst_n withdrew algorithm 0");
+    add(STEP_UNTIL_NO_BIST, 1, 0, 0, 0, 0, 40000);
 
     bist_pass(2, 1'b0);
     bist_pass(0, 1'b1);
@@ -2153,7 +2184,7 @@ module harlane_ec_tb;
     case (test_name)
       "workload": run_case(test_name, 1'b1, 1'b1);
       "idle", "two_ports": run_case(test_name, 1'b1, 1'b0);
-      "activation", "burst", "coef_access", "overrun", "bist_traffic": run_case(test_name, 1'b0, 1'b0);
+      "activation", "burst", "coef_access", "overrun", "bist_traffic", "saturation": run_case(test_name, 1'b0, 1'b0);
       "registers": run_directed(1000000);
       "mbist": run_directed(200000);
       "resets": run_directed(400000);
