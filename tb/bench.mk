@@ -1,7 +1,7 @@
 # testbench in Verilator, built with the options of the sign-off check
 
 BENCH_DIR = $(abspath $(realpath build))/tb
-BENCH_RUNS = workload idle two_ports activation burst coef_access overrun bist_traffic registers mbist resets
+BENCH_RUNS = workload idle two_ports activation burst coef_access overrun bist_traffic saturation registers mbist resets
 BENCH_SOURCES = tb/models/sg13g2_slgcp_1.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
