@@ -65,6 +65,7 @@
       "+test=coef_access",
       "+test=overrun",
       "+test=bist_traffic",
+      "+test=saturation",
       "+test=registers",
       "+test=mbist",
       "+test=resets"
