@@ -125,3 +125,39 @@ reason = "trst_n is released into the tck domain through its two-stage synchroni
 [power]
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+
+# coverage: branches that no input at the ports reaches at 12 lanes
+[[coverage.exclude]]
+module = "ec_bist_collar"
+text = ["BACKGROUND_COLUMN: stripes = ALTERNATE;"]
+reason = "the controller sends only the solid and checkerboard backgrounds, which are all that March C- and MATS+ use, so no run selects the column code"
+
+[[coverage.exclude]]
+module = "ec_bist_collar"
+text = ["else if (mismatch)"]
+reason = "a mismatch needs a macro that returns other data than the march wrote; the bench's macro model is ideal and a run refuses every functional access, so no input reaches it, and no project check plants a faulty macro yet"
+
+[[coverage.exclude]]
+module = "ec_coef_access"
+text = ["if (accept) begin"]
+reason = "the unit's clock is gated by busy, which is coef_valid while the state is IDLE, so every edge in IDLE has accept high; only scan shift, with scan_en opening the gate, clocks the unit while idle"
+
+[[coverage.exclude]]
+module = "ec_history"
+text = ["if (align_group + 5'(LEAD) >= 5'(A_WORDS + 1))"]
+reason = "at 12 lanes A_WORDS is 1 and LEAD is 3, so the condition always holds; the other arm serves 14 lanes, where A_WORDS is 4"
+
+[[coverage.exclude]]
+module = "ec_history"
+text = ["if (int'(a_newest) - int'(align_base) - i == k)"]
+reason = "at 12 lanes the port A window is one word (A_DEPTH = 1), read only with a_newest, align_base and i all 0, so the index always matches; it misses at 13 and 14 lanes, whose window is deeper"
+
+[[coverage.exclude]]
+module = "ec_history"
+text = ["align_offset <= offset_carry ?"]
+reason = "at 12 lanes a group spans exactly one history word (STEP = 0), so the offset stays at the pass's start offset of 0 to 11 and never carries; it carries at 13 and 14 lanes"
+
+[[coverage.exclude]]
+module = "ec_reset_sync"
+text = ["assign rst_n_out = test_mode ? async_rst_n : stage2;"]
+reason = "test_mode is low in functional and BIST operation (the func and mbist constraints tie it to 0, and the bench holds it low); the bypass serves scan alone, which the shift mode times with test_mode at 1, and no committed simulation raises test_mode yet"
