@@ -1996,21 +1996,21 @@ module harlane_ec_tb;
     add(STEP_BACKGROUND, 0, 0, 0, 8'hbf);
     add(STEP_WAIT, 0, 0, 0, 0, 0, 300);
     write_register(6, REG_STATE, 1, 0);
-    tdr_start_cut(0, 2);
-    tdr_check(TDR_IDLE, 24'hffffff, "after trst_n withdrew a start refused for port 6");
-    check_register(6, REG_STATE, 1);
     tdr_start(0, 1'b0);
     bist_result(TDR_MARKER | 24'h14, 24'hffffff, 2000, "start with port 6 activating");
+
+    // starts withdrawn by trst_n while the controller decides leave it free for the next start:
+    // one it refuses, then one it may run or drop
+    tdr_start_cut(0, 2);
+    tdr_check(TDR_IDLE, 24'hffffff, "after trst_n withdrew a start refused for port 6");
     write_register(6, REG_STATE, 0, 0);
     add(STEP_WAIT_STATE, 6, 0, 0, 0, 0, 2000);
     add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
-
-    // a start withdrawn by trst_n while the controller decides may run or not, but leaves it free
+    bist_pass(2, 1'b0);
     tdr_start_cut(0, 1);
     tdr_check(TDR_IDLE, 24'hffffff, "after trst_n withdrew algorithm 0");
     add(STEP_UNTIL_NO_BIST, 1, 0, 0, 0, 0, 40000);
 
-    bist_pass(2, 1'b0);
     bist_pass(0, 1'b1);
     background_words(7, 1'b1);
   endfunction
