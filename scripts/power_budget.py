@@ -13,6 +13,12 @@ BUDGETS = [
     ("two_ports", "cells", 40.0, "two-port standard-cell power"),
     ("two_ports", "macros", 30.0, "two-port SRAM power"),
 ]
+# The memory's access energies sit on its clock pins under conditions on A_MEN, A_WEN
+# and A_REN, which the power analysis weighs by their average level. A gated memory
+# clock only rises in access cycles, where these pins are high, so the figure falls
+# with the square of the access rate and is only near the truth at full load.
+UNJUDGED = {("two_ports", "macros"): "the analysis weighs each access energy by the average level of "
+                                     "A_MEN, A_WEN and A_REN, not by their level at the gated clock's edge"}
 
 
 class MeasureError(Exception):
@@ -67,6 +73,11 @@ def main():
     misses = 0
     for name, part, limit, label in BUDGETS:
         share = 100.0 * power[name][part] / power["workload"][part]
+        if (name, part) in UNJUDGED:
+            misses += 1
+            print(f"power_budget: {label} reads {share:.1f}% of full load, against at most {limit:g}%, "
+                  f"but cannot be judged: {UNJUDGED[(name, part)]}: FAIL")
+            continue
         verdict = "PASS" if share <= limit else "FAIL"
         misses += verdict == "FAIL"
         print(f"power_budget: {label} is {share:.1f}% of full load, against at most {limit:g}%: {verdict}")

@@ -132,6 +132,9 @@ $(POWER_DIR)/%/power.log: $(POWER_DIR)/%/window.saif $(FEED_POINTS) $(filter $(T
 	    SOURCES_DIR=$(POWER_DIR) OUT_DIR=$(dir $@) openroad -exit -no_init scripts/workload_power.tcl > $@.part 2>&1
 	mv $@.part $@
 
+# the windows and their traces stay for a later look and a rerun of the power analysis alone
+.SECONDARY: $(WORKLOADS:%=$(POWER_DIR)/%/window.txt) $(WORKLOADS:%=$(POWER_DIR)/%/window.saif)
+
 POWER_LOGS = $(WORKLOADS:%=$(POWER_DIR)/%/power.log)
 targets-power:
 	rm -f $(POWER_LOGS)

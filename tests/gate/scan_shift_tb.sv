@@ -90,9 +90,11 @@ module scan_shift_tb;
     for (int edge_index = 0; edge_index < cycles; edge_index++) begin
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++) begin
-        int entered = edge_index - CHAIN_LENGTH[chain];
+        int entered;
+        logic expected;
+        entered = edge_index - CHAIN_LENGTH[chain];
         if (entered >= 0) begin
-          logic expected = history[entered][chain] ^ CHAIN_INVERTED[chain];
+          expected = history[entered][chain] ^ CHAIN_INVERTED[chain];
           checked[chain]++;
           if (scan_out[chain] !== expected) begin
             if (errors[chain] < 3)
