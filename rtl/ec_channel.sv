@@ -485,8 +485,9 @@ module ec_channel
   cycle_zero_write: assert property (@(posedge clk) disable iff (!rst_n)
     slot_start && pin_write |-> $past(entry_coefficient_write));
 
-  // every updated word reaches the write register or the spare as it leaves the block stage
-  word_taken: assert property (@(posedge clk) disable iff (!rst_n)
+  // every updated word reaches the write register or the spare as it leaves the block stage.
+  // Checked on the free-running clock, which has a cycle of history at the gated clock's first edge
+  word_taken: assert property (@(posedge check_clk) disable iff (!rst_n)
     $past(product_valid && product_update) == ((entry_write && !entry_clear && !entry_spare) || lane_spare));
 
 endmodule
