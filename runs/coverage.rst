@@ -125,6 +125,7 @@ controller decides on algorithm 0. A trial of the mbist steps showed it, as
 a down command at cycle 20,090 drew error 4 where an acknowledge was
 expected. The committed run does not include that start.
 
-Not checked here: the mutant, gate-level and four-state runs of the
-enlarged bench, the BIST collar's compare against a faulty macro, and any
-run at 13 or 14 lanes.
+The saturation, activation and mbist runs also pass in four states on the
+simulator. Not checked here: the mutant and gate-level runs of the enlarged
+bench, the four-state runs of the other nine, the BIST collar's compare
+against a faulty macro, and any run at 13 or 14 lanes.
