@@ -41,6 +41,7 @@ module ec_mbist_controller
     CONTROL_SETTLE,
     CONTROL_UNARMED,
     CONTROL_IDLE,
+    CONTROL_CONFIRM,
     CONTROL_DECIDE,
     CONTROL_REFUSE,
     CONTROL_CLEAR,
@@ -64,7 +65,9 @@ module ec_mbist_controller
     .sync_out (request_seen)
   );
 
-  // the tck side holds the algorithm while its request is up
+  // The tck side holds the algorithm while its request is up, but trst_n clears both
+  // at once. The decision waits until the synchronizer shows the request at the
+  // capture edge, so an algorithm cleared by trst_n before that edge is never run.
   logic [1:0] run_algorithm;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -98,7 +101,9 @@ module ec_mbist_controller
           control_state <= request_seen ? CONTROL_ANSWER : CONTROL_IDLE;
         CONTROL_IDLE:
           if (request_seen)
-            control_state <= CONTROL_DECIDE;
+            control_state <= CONTROL_CONFIRM;
+        CONTROL_CONFIRM:
+          control_state <= request_seen ? CONTROL_DECIDE : CONTROL_IDLE;
         CONTROL_DECIDE:
           if (accept)
             control_state <= CONTROL_CLEAR;

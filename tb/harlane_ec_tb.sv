@@ -2011,6 +2011,12 @@ module harlane_ec_tb;
     tdr_check(TDR_IDLE, 24'hffffff, "after trst_n withdrew algorithm 0");
     add(STEP_UNTIL_NO_BIST, 1, 0, 0, 0, 0, 40000);
 
+    // trst_n clears the algorithm with the request, so a reserved start withdrawn just
+    // after the clk side saw it must start no run: a state command right after is served
+    tdr_start_cut(3, 2);
+    tdr_check(TDR_IDLE, 24'hffffff, "after trst_n withdrew algorithm 3");
+    write_register(6, REG_STATE, 0, 0);
+
     bist_pass(0, 1'b1);
     background_words(7, 1'b1);
   endfunction
