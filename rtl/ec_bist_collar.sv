@@ -33,7 +33,6 @@ module ec_bist_collar
     polarity = bist_data;
     stripes = '0;
     case (bist_background)
-      BACKGROUND_COLUMN: stripes = ALTERNATE;
       BACKGROUND_CHECKER: begin
         stripes = ALTERNATE;
         polarity = bist_data ^ bist_address[0];

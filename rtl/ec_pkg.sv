@@ -39,7 +39,6 @@ package ec_pkg;
 
   // bist data backgrounds
   localparam logic [1:0] BACKGROUND_SOLID = 2'd0;
-  localparam logic [1:0] BACKGROUND_COLUMN = 2'd1;
   localparam logic [1:0] BACKGROUND_CHECKER = 2'd2;
 
   function automatic int taps_per_lane(input int lanes);

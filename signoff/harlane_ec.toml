@@ -129,11 +129,6 @@ to_ns = "power_to_ns"
 # coverage: branches that no input at the ports reaches at 12 lanes
 [[coverage.exclude]]
 module = "ec_bist_collar"
-text = ["BACKGROUND_COLUMN: stripes = ALTERNATE;"]
-reason = "the controller sends only the solid and checkerboard backgrounds, which are all that March C- and MATS+ use, so no run selects the column code"
-
-[[coverage.exclude]]
-module = "ec_bist_collar"
 text = ["else if (mismatch)"]
 reason = "a mismatch needs a macro that returns other data than the march wrote; the bench's macro model is ideal and a run refuses every functional access, so no input reaches it, and no project check plants a faulty macro yet"
 
