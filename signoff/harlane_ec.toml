@@ -156,3 +156,8 @@ reason = "at 12 lanes a group spans exactly one history word (STEP = 0), so the 
 module = "ec_reset_sync"
 text = ["assign rst_n_out = test_mode ? async_rst_n : stage2;"]
 reason = "test_mode is low in functional and BIST operation (the func and mbist constraints tie it to 0, and the bench holds it low); the bypass serves scan alone, which the shift mode times with test_mode at 1, and no committed simulation raises test_mode yet"
+
+# a macro output stuck high, as the BIST collars see it, must fail the march
+[[fault]]
+patch = "tests/faults/stuck_macro_bit.patch"
+fails = "bench:run/test=mbist"
