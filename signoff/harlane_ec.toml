@@ -130,7 +130,7 @@ to_ns = "power_to_ns"
 [[coverage.exclude]]
 module = "ec_bist_collar"
 text = ["else if (mismatch)"]
-reason = "a mismatch needs a macro that returns other data than the march wrote; the bench's macro model is ideal and a run refuses every functional access, so no input reaches it, and no project check plants a faulty macro yet"
+reason = "a mismatch needs a macro that returns other data than the march wrote; the bench's macro model is ideal and a run refuses every functional access, so no input reaches it in the bench; the fault tests/faults/stuck_macro_bit.patch plants such a macro, and the mbist run fails on it"
 
 [[coverage.exclude]]
 module = "ec_coef_access"
