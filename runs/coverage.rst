@@ -31,11 +31,11 @@ Seven items are excluded because no input at the ports reaches them at
      - outcome
      - by or because
    * - ``ec_bist_collar.sv:36`` column background
-     - excluded
-     - the controller sends only the solid and checkerboard backgrounds
+     - removed
+     - the controller sends only the solid and checkerboard backgrounds, so the case was dead and was taken out of the RTL (6a11427)
    * - ``ec_bist_collar.sv:74`` mismatch
      - excluded
-     - needs a macro that returns other data than the march wrote
+     - needs a macro that returns other data than the march wrote; the sign-off fault ``stuck_macro_bit`` plants one, and the mbist run fails on it
    * - ``ec_cfg_handler.sv:324`` reply not granted
      - test
      - activation, event held on ``cfg_out`` ahead of a register read
@@ -119,13 +119,13 @@ zero. The mbist run fails when the controller stays in its refuse state, since
 the next MATS+ start then reads as refused.
 
 A start of algorithm 3 that ``trst_n`` withdraws two ``clk`` edges after the
-request is seen is not refused but runs. ``trst_n`` clears the test data
-register's algorithm field before the controller loads it, so the
-controller decides on algorithm 0. A trial of the mbist steps showed it, as
-a down command at cycle 20,090 drew error 4 where an acknowledge was
-expected. The committed run does not include that start.
+request is seen was not refused but ran. ``trst_n`` clears the test data
+register's algorithm field with the request, and the controller took the
+algorithm as 0. A trial of the mbist steps showed it, as a down command at
+cycle 20,090 drew error 4 where an acknowledge was expected. The controller
+now decides only once the request is seen at the capture edge (490b741), and
+the mbist run carries that start.
 
 The saturation, activation and mbist runs also pass in four states on the
 simulator. Not checked here: the mutant and gate-level runs of the enlarged
-bench, the four-state runs of the other nine, the BIST collar's compare
-against a faulty macro, and any run at 13 or 14 lanes.
+bench, the four-state runs of the other nine, and any run at 13 or 14 lanes.
