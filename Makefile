@@ -11,15 +11,17 @@ SIGNOFF_OUT = $(FLOW_DIR)/../signoff
 
 .PHONY: ci function early early-global check-floorplan check-floorplan-global check-floorplan-case gds pictures signoff
 
-# the landing check: model, bench and mutants, then the flow through global placement
+# the landing check: model, bench, coverage and mutants, then the flow through placement.
+# Keep-outs are held on the legalized placement, since global placement may leave cells
+# in a macro halo that legalization then moves out
 ci: model-test cases-check function ci-flow
 	$(MAKE) eqcheck-placed STAGE=global
 	$(MAKE) early-global
-	$(MAKE) check-floorplan-global
+	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # constraints and taps of a placed design in every mode
 early: $(DETAIL_DB)
