@@ -61,7 +61,7 @@ $(GDS): $(ECO_DB)
 
 # pictures of the final layout and of the global router's use of the tracks; both are committed
 pictures: $(ECO_DB)
-	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=doc/layout.png PICTURE_WIDTH=900 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(FINAL_DEF) PICTURE_FILE=doc/layout.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl
 	python3 scripts/congestion_map.py --guides $(FLOW_DIR)/groute/route.guide \
 	    --report $(FLOW_DIR)/groute/congestion.rpt --def $(FLOW_DIR)/groute/groute.def \

@@ -48,7 +48,7 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
 rows up to the ECO give one figure for both. The global-route rows are the
-first route of each run, before repair; ``global_route_congestion.rst``
-records the causes of the overflow. Run 5 repaired timing on its global
+first route of each run, before repair; the record Global-route congestion
+gives the causes of the overflow. Run 5 repaired timing on its global
 routes, which left 15 tracks over, and then routed with no violation.
-``signoff_first.rst`` records its sign-off.
+The record First whole sign-off gives its sign-off.
