@@ -21,6 +21,12 @@ def read_drops(path):
             text = handle.read()
     except OSError as error:
         raise MeasureError(f"cannot read {path}: {error.strerror}")
+    traced = re.search(r"^saif\s+(\d+)", text, re.M)
+    untraced = re.search(r"^unannotated\s+(\d+)", text, re.M)
+    if not traced or not untraced:
+        raise MeasureError(f"{path} lacks the activity annotation")
+    if int(traced.group(1)) < 0.95 * (int(traced.group(1)) + int(untraced.group(1))):
+        raise MeasureError(f"{path}: under 95% of pins have traced activity, so the layout is not the traced netlist")
     drops = {}
     for block in re.findall(r"#+ IR report #+(.*?)#{10,}", text, re.S):
         net = re.search(r"Net\s*:\s*(\S+)", block)

@@ -7,6 +7,8 @@ import re
 import sys
 
 WORKLOADS = ("workload", "idle", "two_ports")
+# below this share of pins with traced activity the layout and the traced netlist differ
+TRACED = 95.0
 CELL_GROUPS = ("Sequential", "Combinational", "Clock")
 BUDGETS = [
     ("idle", "cells", 15.0, "idle standard-cell power"),
@@ -71,6 +73,13 @@ def main():
         print(f"power_budget: {name:10s} {entry['cells']:9.3f} {entry['macros']:9.3f} {entry['total']:9.3f} "
               f"{100.0 * entry['annotated'] / pins:15.1f}%")
     misses = 0
+    for name in WORKLOADS:
+        entry = power[name]
+        share = 100.0 * entry["annotated"] / (entry["annotated"] + entry["unannotated"])
+        if share < TRACED:
+            misses += 1
+            print(f"power_budget: {name} has activity from the trace on {share:.1f}% of pins, under {TRACED:g}%, "
+                  f"so the layout is not the traced netlist: FAIL")
     for name, part, limit, label in BUDGETS:
         share = 100.0 * power[name][part] / power["workload"][part]
         if (name, part) in UNJUDGED:
