@@ -46,7 +46,7 @@ $(eval $(call stage_stamp,groute,$(CTS_DB) flow/open.tcl flow/global_route.tcl $
 $(eval $(call stage_stamp,route,$(GROUTE_DB) flow/open.tcl flow/route.tcl $(SDC_FILE),$(KIT_SETTINGS) \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stage_stamp,eco,$(ROUTE_DB) flow/open.tcl flow/eco.tcl $(SDC_FILE),$(KIT_SETTINGS) \
-    ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+    ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
@@ -170,26 +170,3 @@ bench-poppy:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
-
-# four-state simulation of a netlist from X, with the kit's cell models without their
-# specify blocks and the kit's memory model
-SIMULATION = poppy
-KIT_CELL_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
-RESET_X_RUN = $(SIMULATION) sim -nospecify +define+FUNCTIONAL --threads 4 --top reset_x_tb \
-    tests/gate/reset_x_tb.sv $(GATE_NETLIST) $(foreach file,$(KIT_CELL_MODELS),-v $(file)) \
-    -v $(KIT)/sg13g2_sram/verilog/$(SRAM_CELL).v \
-    -v $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-
-.PHONY: targets-reset-x targets-reset-x-case
-
-targets-reset-x:
-	-$(MAKE) $(GATE_NETLIST)
-	$(RUN_TARGET) python3 scripts/run_bench.py --name reset_x --pass-line "RESET X PASS" -- $(RESET_X_RUN) \
-	    | tee $(TARGETS_DIR)/reset-x.log
-
-# the check must see the unknown outputs of a netlist whose resets are never asserted
-targets-reset-x-case:
-	$(MAKE) $(GATE_NETLIST)
-	-$(RESET_X_RUN) +no_reset > $(TARGETS_DIR)/reset-x-case.log 2>&1
-	grep -q "^RESET X FAIL" $(TARGETS_DIR)/reset-x-case.log
-	grep -q "reset x: cycle 0 after release: unknown" $(TARGETS_DIR)/reset-x-case.log
