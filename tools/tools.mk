@@ -170,3 +170,64 @@ bench-poppy:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# hand-off views of the routed block. One session a corner extracts the parasitics and
+# writes the timing model, one writes the abstract and the netlist, and one session a
+# mode and corner the constraints; a fresh session then reads them all back against the
+# netlist, and the pin tables are held against the routed DEF
+HANDOFF_DIR = $(abspath $(FLOW_DIR)/../handoff)
+HANDOFF_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift mbist
+HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib)
+HANDOFF_SDCS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.$(corner).sdc))
+HANDOFF_INPUT = $(HANDOFF_DIR)/input
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_INPUT)/eco.odb HANDOFF_RULES=$(HANDOFF_RULES)
+HANDOFF_CHECK = openroad -exit -no_init scripts/check_handoff.tcl
+
+.PHONY: handoff handoff-case
+
+# every session reads one copy of the routed database, taken whole while the flow may be
+# writing a new one: the copy must equal its source, the DEF must be the one that the ECO
+# log names, and the GDS must be newer than the database
+$(HANDOFF_INPUT)/eco.odb: $(ECO_DB)
+	rm -rf $(HANDOFF_INPUT) && mkdir -p $(HANDOFF_INPUT)
+	cp -p $(ECO_DB) $(FINAL_DEF) $(FLOW_DIR)/eco/eco.log $(GDS) $(HANDOFF_INPUT)/
+	cmp $(ECO_DB) $(HANDOFF_INPUT)/eco.odb && cmp $(FINAL_DEF) $(HANDOFF_INPUT)/eco.def
+	grep -q "^wrote .*/eco.def sha256=$$(sha256sum < $(HANDOFF_INPUT)/eco.def | cut -d' ' -f1)" $(HANDOFF_INPUT)/eco.log
+	test $(HANDOFF_INPUT)/$(DESIGN_NAME).gds -nt $(HANDOFF_INPUT)/eco.odb
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib: $(HANDOFF_INPUT)/eco.odb flow/handoff.tcl constraints/func.sdc
+	$(HANDOFF_RUN) HANDOFF_CORNER=$* $(LAYOUT) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/$*.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_INPUT)/eco.odb flow/handoff_abstract.tcl
+	$(HANDOFF_RUN) $(LAYOUT) -exit flow/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/abstract.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.slow.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).slow.lib flow/handoff_sdc.tcl constraints/%.sdc
+	$(HANDOFF_RUN) HANDOFF_CORNER=slow HANDOFF_MODE=$* $(LAYOUT) -exit flow/handoff_sdc.tcl \
+	    > $(HANDOFF_DIR)/$*.slow.log 2>&1
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.fast.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).fast.lib flow/handoff_sdc.tcl constraints/%.sdc
+	$(HANDOFF_RUN) HANDOFF_CORNER=fast HANDOFF_MODE=$* $(LAYOUT) -exit flow/handoff_sdc.tcl \
+	    > $(HANDOFF_DIR)/$*.fast.log 2>&1
+
+handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+	cp $(HANDOFF_INPUT)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/
+	CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v CHECK_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	    CHECK_LIBS="$(HANDOFF_MODELS)" CHECK_SPEFS="$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.spef)" \
+	    CHECK_SDCS="$(HANDOFF_SDCS)" $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_DIR)/check.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/pin_table.py --def $(HANDOFF_INPUT)/eco.def --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	    | tee $(HANDOFF_DIR)/pins.log; test $${PIPESTATUS[0]} -eq 0
+
+# the read-back must refuse an abstract and a model that disagree with the netlist
+handoff-case:
+	mkdir -p $(HANDOFF_DIR)
+	-CHECK_NETLIST=tests/cases/handoff/harlane_ec.v CHECK_LEF=tests/cases/handoff/turned_pin.lef \
+	    CHECK_LIBS=tests/cases/handoff/missing_pin.lib CHECK_SPEFS= CHECK_SDCS= \
+	    $(HANDOFF_CHECK) > $(HANDOFF_DIR)/case.log 2>&1
+	grep -q "^handoff check: FAIL abstract .* turns 1 pins: {eq_res_valid input}" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL abstract .* blocks TopMetal2" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL model .* lacks 1 ports of the netlist: tdr_tdo" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL, 3 faults" $(HANDOFF_DIR)/case.log
