@@ -17,10 +17,11 @@ remove_fillers
 global_route -start_incremental
 # sign-off reads the slow corner with 12% more capacitance than these rules give
 repair_design -cap_margin 15 -slew_margin 15
-repair_timing -setup -setup_margin 0.1
+# sign-off's slow corner has 12% more capacitance than these rules give, which cost the
+# BIST broadcast across the die 0.32 ns in run 6; hold buffers eat into setup too
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-# hold buffers eat into setup, and sign-off's slow corner has 12% more capacitance
-repair_timing -setup -setup_margin 0.1
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 detailed_placement
 global_route -end_incremental
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
