@@ -3,6 +3,7 @@ module ec_bist_collar
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic scan_en,
 
   // broadcast from the bist controller
   input  logic bist_enable,
@@ -47,7 +48,17 @@ module ec_bist_collar
   logic compare_b;
   logic [MEM_DATA_BITS-1:0] expected;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // the collar runs only in a BIST run, and for the cycle that clears its compare flags
+  logic collar_clk;
+
+  ec_clock_gate u_collar_gate (
+    .clk         (clk),
+    .enable      (bist_enable | bist_clear | compare_a | compare_b),
+    .test_enable (scan_en),
+    .gated_clk   (collar_clk)
+  );
+
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n) begin
       compare_a <= 1'b0;
       compare_b <= 1'b0;
@@ -65,7 +76,7 @@ module ec_bist_collar
   assign mismatch = (compare_a & (a_read_data != expected)) | (compare_b & (b_read_data != expected));
 
   // sticky fail flag
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge collar_clk or negedge rst_n) begin
     if (!rst_n)
       fail <= 1'b0;
     else if (bist_clear)

@@ -37,6 +37,7 @@ module ec_sram
   ec_bist_collar u_collar (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .bist_enable     (bist_enable),
     .bist_a_access   (bist_a_access),
     .bist_a_write    (bist_a_write),
