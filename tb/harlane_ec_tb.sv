@@ -409,9 +409,18 @@ module harlane_ec_tb;
     end
   endtask
 
+  // At power-up test_mode bypasses the reset synchronizers for a moment, so that the
+  // resets fall at every register as an edge, also behind a clock gate that starts
+  // closed, and no clock edge passes before the resets are asserted.
   task automatic power_up();
+    test_mode = 1'b1;
+    rst_n = 1'b1;
+    trst_n = 1'b1;
+    #1;
     rst_n = 1'b0;
     trst_n = 1'b0;
+    #1;
+    test_mode = 1'b0;
     fork
       begin
         repeat (4) @(posedge tck);
