@@ -155,7 +155,7 @@ reason = "at 12 lanes a group spans exactly one history word (STEP = 0), so the 
 [[coverage.exclude]]
 module = "ec_reset_sync"
 text = ["assign rst_n_out = test_mode ? async_rst_n : stage2;"]
-reason = "test_mode is low in functional and BIST operation (the func and mbist constraints tie it to 0, and the bench holds it low); the bypass serves scan alone, which the shift mode times with test_mode at 1, and no committed simulation raises test_mode yet"
+reason = "test_mode is low in functional and BIST operation (the func and mbist constraints tie it to 0, and the bench holds it low); the bypass serves scan alone, which the shift mode times with test_mode at 1, and the bench raises test_mode only for the first 2 ns of power-up, before any clock edge, to give the resets an edge"
 
 # a macro output stuck high, as the BIST collars see it, must fail the march
 [[fault]]
