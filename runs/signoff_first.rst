@@ -32,7 +32,20 @@ shift    fast 1.32 V      +23.784     +0.109
 The clocks check passed (built tree, clock-pin slew, port registers near the
 mean arrival), and so did the constraints, exceptions, crossings, equivalence
 with the synthesized netlist and with the RTL (scan held off), gate-level
-simulation, placement, macros, grid, antennas, routing and LVS.
+simulation, placement, macros, grid, antennas, routing, power, LVS, DRC
+(50 minutes, the kit's deck with its extra rules) and the goals. The run
+took 50 minutes in all and ended
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 2980 s
+         note: density was not checked
+   ERROR record       0 of 1 items passed, 0 s
+         error run: runs/signoff.csv has no row for harlane_ec: run once with --record, and commit it
+   figures: ... die_area_um2=4.2017e+06 core_area_um2=4.1317e+06 cell_area_um2=9.1475e+05
+            wire_length_um=3.9259e+06 power_mw=14.237 period_ns=7.5 setup_slack_ns=0.35267 hold_slack_ns=0.10894
+   SIGNOFF FAIL harlane_ec (not signed off): 24 passed; failed: coverage, mutants, ir, electrical, record;
+         open: bench; not applicable: frozen, rebuilt, levels, faults
 
 These items failed:
 
@@ -74,10 +87,12 @@ The bench, coverage and mutant items belong to the RTL and the testbench:
 the memory wrapper's BIST_EN check was mended in the RTL after this run, and
 the mutant score is the bench's.
 
+The record check had no figures to compare with yet; the next whole run
+writes them with ``--record``.
+
 Not checked
 -----------
 
-The DRC deck's result is given in ``runs.rst`` with the next run. The memory
-macros are black boxes to LVS. The crossings check does not search the shift
-mode, and equivalence compares the scan outputs not at all and the rest only
-with ``scan_en`` low.
+The memory macros are black boxes to DRC and LVS, and metal density was not
+checked. The crossings check does not search the shift mode, and equivalence
+compares the scan outputs not at all and the rest only with ``scan_en`` low.
