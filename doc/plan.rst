@@ -349,6 +349,53 @@ needs, ``cfg_in_ready`` is low and samples and symbols are dropped. In
 ``test_mode`` the synchronizers are bypassed so the tester controls reset
 directly.
 
+Floorplan
+---------
+
+The outline is a rectangle, 1.6:1 east-west. Its core holds the 14 macros
+(702.83 x 136.97 um, 1.348 mm2) and the placed cells at 53% utilization.
+The cell area counts every flop at its scan twin's size and a growth of 6%
+for the buffers that repair and the clock tree add, so the core area is
+``(1.06 x cells + macros) / 0.53``. The core stands 10 um inside the die on
+every side. Macros are placed by the floorplan script from these rules, found
+by master and instance name, and stand on the placement grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+     - size
+   * - west strip
+     - history macros flush with the west core edge, facing each other (MX below, R0 above) across the aligner channel at mid-height, the pass sequencer, port state and activation sequencer beside the aligner, the configuration handler, BIST controller and TDR at the south edge; the north part is kept for the facing pair of lanes 13 and 14
+     - one macro width plus the corridor
+   * - corridor
+     - free of macros, for the window and error feeds of the north and south channels past the history pair
+     - ``W - 3 x 702.83 - 40 - 170`` um, at least 75 um
+   * - lane array
+     - two columns of six macros with a 40 um gap, rows alternating MX (pins north) and R0 (pins south), so that each facing pair serves a channel of four lanes; rows 2 and 3, and 4 and 5, stand back to back 10 um apart
+     - channels of ``(H - 6 x 136.97 - 2 x 10) / 3`` um, at least 160 um
+   * - east strip
+     - tree root, accumulators, estimate queues, subtract and the east pins, at mid-height
+     - 170 um
+
+Each macro keeps a 20 um halo on its pin edge only. The 40 um gap between
+the lane columns has no rows, so it is a routing passage between the
+channels, and the trunk of the clock tree runs up it. Soft blockages keep
+cells off the east ends of the history macros, around which the aligner's
+wires turn. Signals use Metal1 to Metal5.
+
+Pins are placed by edge and by neighbour: the front-end ports on the west
+edge on Metal3, centred at mid-height; the equalizer ports on the east edge on
+Metal3, centred at mid-height; the configuration, TDR, test and scan pins on
+the south edge on Metal2, under the west strip; ``clk`` and ``rst_n`` on the
+south edge on Metal4, under the column gap where the clock trunk starts.
+
+The derived sizes of the current layout are given in the README and the run
+records. The channel formula above replaces the plan's earlier
+``(H - 6 x 136.97 - 40) / 3``, which counted the two back-to-back gaps as 20 um
+each.
+
 Clocking
 --------
 
