@@ -1,0 +1,167 @@
+set name $::env(DESIGN_NAME)
+set faults {}
+proc fault {text} {
+    global faults
+    lappend faults $text
+    puts "handoff check: FAIL $text"
+}
+
+proc compare {what expected found} {
+    set missing [lmap key [dict keys $expected] { expr {[dict exists $found $key] ? [continue] : $key} }]
+    set extra [lmap key [dict keys $found] { expr {[dict exists $expected $key] ? [continue] : $key} }]
+    set turned {}
+    dict for {key direction} $expected {
+        if {[dict exists $found $key] && [dict get $found $key] ne $direction} {
+            lappend turned "$key [dict get $found $key]"
+        }
+    }
+    if {[llength $missing]} { fault "$what lacks [llength $missing] ports of the netlist: [lrange $missing 0 4]" }
+    if {[llength $extra]} { fault "$what has [llength $extra] pins that the netlist lacks: [lrange $extra 0 4]" }
+    if {[llength $turned]} { fault "$what turns [llength $turned] pins: [lrange $turned 0 4]" }
+    if {![llength $missing] && ![llength $extra] && ![llength $turned]} {
+        puts "handoff check: $what has the netlist's [dict size $expected] ports with their directions"
+    }
+}
+
+# netlist on the kit's cells
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+}
+foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+}
+read_verilog $::env(CHECK_NETLIST)
+link_design $name
+set ports {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+    dict set ports [$bterm getName] [string tolower [$bterm getIoType]]
+}
+puts "handoff check: netlist $::env(CHECK_NETLIST) has [dict size $ports] ports"
+if {![dict size $ports]} { fault "netlist has no ports" }
+
+# abstract: the netlist's ports, supplies on TopMetal1, TopMetal2 free for the chip's grid
+read_lef $::env(CHECK_LEF)
+set master ""
+foreach lib [[ord::get_db] getLibs] {
+    set candidate [$lib findMaster $name]
+    if {$candidate ne "NULL" && [$candidate isBlock]} { set master $candidate }
+}
+if {$master eq ""} {
+    fault "$::env(CHECK_LEF) has no block $name"
+} else {
+    set pins {}
+    set supplies {}
+    foreach mterm [$master getMTerms] {
+        set use [$mterm getSigType]
+        if {$use in {POWER GROUND}} {
+            dict set supplies [$mterm getName] $use
+            foreach mpin [$mterm getMPins] {
+                foreach box [$mpin getGeometry] {
+                    if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+                        fault "supply pin [$mterm getName] has a shape on [[$box getTechLayer] getName]"
+                        break
+                    }
+                }
+            }
+        } else {
+            dict set pins [$mterm getName] [string tolower [$mterm getIoType]]
+        }
+    }
+    compare "abstract $::env(CHECK_LEF)" $ports $pins
+    if {$supplies ne [dict create VDD POWER VSS GROUND]} {
+        fault "abstract supply pins are {$supplies}, not VDD POWER and VSS GROUND"
+    }
+    foreach box [$master getObstructions] {
+        if {[[$box getTechLayer] getName] eq "TopMetal2"} {
+            fault "abstract blocks TopMetal2, where the chip's grid joins the supply pins"
+            break
+        }
+    }
+}
+
+# timing models: one cell of the design's name, the netlist's ports, clk and tck as clocks
+foreach model $::env(CHECK_LIBS) {
+    set before [lmap cell [get_lib_cells -quiet */$name] { get_full_name $cell }]
+    read_liberty $model
+    set cell {}
+    foreach candidate [get_lib_cells -quiet */$name] {
+        if {[get_full_name $candidate] ni $before} { set cell $candidate }
+    }
+    if {$cell eq ""} {
+        fault "$model has no cell $name"
+        continue
+    }
+    # buses come both whole and bit by bit: the bits count
+    set pins {}
+    set clocks {}
+    foreach pin [get_lib_pins -of_objects $cell] {
+        dict set pins [get_name $pin] [get_property $pin direction]
+        if {[get_property $pin is_clock]} { lappend clocks [get_name $pin] }
+    }
+    foreach bus [dict keys $pins] {
+        if {[llength [dict keys $pins "$bus\\\[*"]]} { dict unset pins $bus }
+    }
+    compare "model $model" $ports $pins
+    if {[lsort $clocks] ne {clk tck}} { fault "$model marks {$clocks} as clocks, not clk and tck" }
+}
+
+# parasitics: every driver annotated, but for drivers without a load, which have no wire
+set libraries [lmap lib $::env(SLOW_LIB_FILES) { file rootname [file tail $lib] }]
+foreach spef $::env(CHECK_SPEFS) {
+    set tag [file rootname [file tail $spef]]
+    read_spef -name $tag $spef
+    define_scene $tag -liberty $libraries -spef $tag
+    with_output_to_variable report [list report_parasitic_annotation -name $tag -report_unannotated]
+    if {![regexp {Found (\d+) unannotated drivers} $report -> count]} {
+        fault "no annotation report for $spef"
+        continue
+    }
+    set loaded {}
+    foreach line [split $report \n] {
+        set pin [string trim $line]
+        if {$pin eq "" || [string match Found* $pin]} continue
+        if {[llength [get_pins -quiet $pin]]} {
+            set net [get_nets -of_objects [get_pins $pin]]
+        } else {
+            set net [get_nets -quiet $pin]
+        }
+        if {![llength $net]} {
+            fault "$spef: no net for the unannotated driver $pin"
+            continue
+        }
+        if {[llength [get_pins -of_objects $net -filter "direction == input"]] ||
+            [llength [get_ports -of_objects $net -filter "direction == output"]]} {
+            lappend loaded $pin
+        }
+    }
+    if {[llength $loaded]} {
+        fault "$spef leaves [llength $loaded] loaded drivers without parasitics: [lrange $loaded 0 4]"
+    } else {
+        puts "handoff check: $spef annotates every loaded driver ($count drivers without a load)"
+    }
+}
+
+# constraints: each file in a mode of its own, with the clocks of that mode
+foreach sdc $::env(CHECK_SDCS) {
+    set mode [file rootname [file tail $sdc]]
+    read_sdc -mode $mode $sdc
+    set_mode $mode
+    set clk_period [expr {[string match *.shift.* $sdc] ? 40.0 : 7.5}]
+    foreach {clock period} [list clk $clk_period tck 50.0] {
+        set found [get_clocks -quiet $clock]
+        if {![llength $found]} {
+            fault "$sdc defines no clock $clock"
+        } elseif {abs([get_property $found period] - $period) > 1e-3} {
+            fault "$sdc gives $clock a period of [get_property $found period] ns, not $period"
+        }
+    }
+    puts "handoff check: $sdc read in mode $mode"
+}
+
+if {[llength $faults]} {
+    puts "handoff check: FAIL, [llength $faults] faults"
+    exit 1
+}
+puts "handoff check: PASS"
