@@ -218,16 +218,26 @@ handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 	CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v CHECK_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
 	    CHECK_LIBS="$(HANDOFF_MODELS)" CHECK_SPEFS="$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.spef)" \
 	    CHECK_SDCS="$(HANDOFF_SDCS)" $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_DIR)/check.log; test $${PIPESTATUS[0]} -eq 0
+	! grep -E "^\[(WARNING|ERROR)" $(HANDOFF_DIR)/check.log
 	python3 scripts/pin_table.py --def $(HANDOFF_INPUT)/eco.def --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
 	    | tee $(HANDOFF_DIR)/pins.log; test $${PIPESTATUS[0]} -eq 0
 
-# the read-back must refuse an abstract and a model that disagree with the netlist
+# the read-back must refuse views that disagree with the netlist or the mode, and the pin
+# check an abstract whose pins stand elsewhere than in the DEF
 handoff-case:
 	mkdir -p $(HANDOFF_DIR)
-	-CHECK_NETLIST=tests/cases/handoff/harlane_ec.v CHECK_LEF=tests/cases/handoff/turned_pin.lef \
-	    CHECK_LIBS=tests/cases/handoff/missing_pin.lib CHECK_SPEFS= CHECK_SDCS= \
+	-CHECK_NETLIST=tests/cases/handoff_ports.v CHECK_LEF=tests/cases/handoff_turned_pin.lef \
+	    CHECK_LIBS=tests/cases/handoff_missing_pin.lib CHECK_SPEFS=tests/cases/handoff_ports.spef \
+	    CHECK_SDCS=tests/cases/handoff_ports.shift.sdc \
 	    $(HANDOFF_CHECK) > $(HANDOFF_DIR)/case.log 2>&1
 	grep -q "^handoff check: FAIL abstract .* turns 1 pins: {eq_res_valid input}" $(HANDOFF_DIR)/case.log
-	grep -q "^handoff check: FAIL abstract .* blocks TopMetal2" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL abstract blocks TopMetal2" $(HANDOFF_DIR)/case.log
 	grep -q "^handoff check: FAIL model .* lacks 1 ports of the netlist: tdr_tdo" $(HANDOFF_DIR)/case.log
-	grep -q "^handoff check: FAIL, 3 faults" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL .*spef leaves 3 loaded drivers without parasitics" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL .*sdc gives clk a period of 7.5.* ns, not 40" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL .*sdc defines no clock tck" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL, 6 faults" $(HANDOFF_DIR)/case.log
+	python3 scripts/pin_table.py --def tests/cases/handoff_ports.def --lef tests/cases/handoff_turned_pin.lef \
+	    > $(HANDOFF_DIR)/case_pins.log; test $$? -eq 1
+	grep -q "^pin table: FAIL .*: pin eq_freeze has shapes" $(HANDOFF_DIR)/case_pins.log
+	grep -q "^pin table: FAIL .*: pin eq_res_valid is input, not output" $(HANDOFF_DIR)/case_pins.log
