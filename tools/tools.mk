@@ -174,7 +174,8 @@ bench-poppy:
 # hand-off views of the routed block. One session a corner extracts the parasitics and
 # writes the timing model, one writes the abstract and the netlist, and one session a
 # mode and corner the constraints; a fresh session then reads them all back against the
-# netlist, and the pin tables are held against the routed DEF
+# netlist. The pin tables come from the routed DEF and must equal the integration notes' copy,
+# so that a pin that moves stops the hand-off
 HANDOFF_DIR = $(abspath $(FLOW_DIR)/../handoff)
 HANDOFF_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 HANDOFF_CORNERS = slow fast
@@ -220,10 +221,12 @@ handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 	    CHECK_SDCS="$(HANDOFF_SDCS)" $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_DIR)/check.log; test $${PIPESTATUS[0]} -eq 0
 	! grep -E "^\[(WARNING|ERROR)" $(HANDOFF_DIR)/check.log
 	python3 scripts/pin_table.py --def $(HANDOFF_INPUT)/eco.def --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	    --feeds $(SIGNOFF_CONFIG) --rst $(HANDOFF_DIR)/pins.rst --source build/flow/eco/eco.def \
 	    | tee $(HANDOFF_DIR)/pins.log; test $${PIPESTATUS[0]} -eq 0
+	diff -u doc/integration_pins.rst $(HANDOFF_DIR)/pins.rst
 
 # the read-back must refuse views that disagree with the netlist or the mode, and the pin
-# check an abstract whose pins stand elsewhere than in the DEF
+# check an abstract whose pins stand elsewhere than in the DEF and a feed point off its rail
 handoff-case:
 	mkdir -p $(HANDOFF_DIR)
 	-CHECK_NETLIST=tests/cases/handoff_ports.v CHECK_LEF=tests/cases/handoff_turned_pin.lef \
@@ -241,3 +244,7 @@ handoff-case:
 	    > $(HANDOFF_DIR)/case_pins.log; test $$? -eq 1
 	grep -q "^pin table: FAIL .*: pin eq_freeze has shapes" $(HANDOFF_DIR)/case_pins.log
 	grep -q "^pin table: FAIL .*: pin eq_res_valid is input, not output" $(HANDOFF_DIR)/case_pins.log
+	python3 scripts/pin_table.py --def tests/cases/handoff_ports.def --feeds tests/cases/handoff_feeds.toml \
+	    > $(HANDOFF_DIR)/case_feeds.log; test $$? -eq 1
+	grep -q "^pin table: FAIL feed point VSS (40.0, 50.0) on TopMetal1 meets no pin shape of VSS" \
+	    $(HANDOFF_DIR)/case_feeds.log
