@@ -1,0 +1,331 @@
+Harlane-EC integration notes
+============================
+
+``harlane_ec`` is delivered as one hard block in IHP SG13G2: a flat layout of
+about 46,000 cells and 14 two-port SRAMs, routed on Metal1 to Metal5, with its
+supply grid on TopMetal1. It runs on ``clk`` at 133.33 MHz and on the test
+clock ``tck`` at 20 MHz. The block is placed in the chip floorplan as it is
+delivered: its outline, pins and supply pins must not be moved, mirrored or
+re-pinned, because its pin order was written for its three neighbours.
+
+Outline
+-------
+
+The origin is the lower-left corner of the die, and the block is placed in
+orientation N. All coordinates below are in micrometres from that origin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - lower left
+     - upper right
+     - size
+   * - die (the abstract's SIZE)
+     - (0, 0)
+     - (2589.6, 1621.62)
+     - 2589.6 x 1621.62
+   * - core (rows and cells)
+     - (9.6, 7.56)
+     - (2580.0, 1614.06)
+     - 2570.4 x 1606.5
+
+The abstract blocks Metal1 to Metal5 over the whole die, and TopMetal1
+everywhere but on the supply pins and a spacing of 1.64 um round them.
+TopMetal2 is free over the block, so the chip's grid can cross it there.
+
+Edges and neighbours
+--------------------
+
+Every functional input and output is registered next to its pin inside the
+block, with no logic between pin and register, except ``cfg_out_ready``,
+which drives the load enable of the ``cfg_out`` registers directly. The
+interface specification gives the protocols.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - neighbour
+     - pins
+     - layer
+     - span (um)
+   * - west
+     - front end
+     - received samples (``fe_rx_*``) and transmit symbols (``fe_tx_*``), 27 pins at a 2.52 um pitch
+     - Metal3
+     - y = 778.26 to 843.78
+   * - east
+     - receive equalizer
+     - residuals out (``eq_res_*``) and freeze flags in (``eq_freeze``), 28 pins at a 2.52 um pitch
+     - Metal3
+     - y = 777.0 to 845.04
+   * - south
+     - configuration controller, the chip's TAP and the test controller
+     - packets (``cfg_*``), test data register (``tck``, ``trst_n``, ``tdr_*``) and test pins (``scan_*``, ``test_mode``), 46 pins at a 2.4 um pitch under the west strip
+     - Metal2
+     - x = 433.44 to 541.44
+   * - south
+     - the chip's clock and reset
+     - ``clk`` and ``rst_n``, 9.6 um apart, under the gap between the lane columns
+     - Metal4
+     - x = 1682.88 to 1692.48
+   * - north
+     - none
+     - no pins
+     -
+     -
+
+Every signal pin is a 0.2 x 0.72 um rectangle on the die edge. The pin tables
+at the end of this document give each pin's position.
+
+Timing budgets
+--------------
+
+The budgets below are the port delays of the sign-off constraints. They
+count from the mean clock arrival at the block's registers: an input must be
+stable at its pin from its max input delay after that arrival, and an output
+leaves its pin at most the max output delay before the next one. The
+delivered constraints carry this reference as a ``-reference_pin`` on a
+register of the block, resolved once for each corner. Every input is driven
+by ``sg13g2_buf_2`` in sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - input delay, max / min (ns)
+     - output delay, max / min (ns)
+     - load (fF)
+   * - ``fe_rx_*``, ``fe_tx_*``
+     - ``clk``
+     - 3.4 / 0.0
+     - 
+     - 
+   * - ``eq_freeze``
+     - ``clk``
+     - 3.0 / 0.0
+     - 
+     - 
+   * - ``eq_res_*``
+     - ``clk``
+     - 
+     - 3.0 / 0.0
+     - 20
+   * - ``cfg_in_data``, ``cfg_in_valid``, ``cfg_out_ready``
+     - ``clk``
+     - 4.1 / 0.0
+     - 
+     - 
+   * - ``cfg_in_ready``, ``cfg_out_data``, ``cfg_out_valid``
+     - ``clk``
+     - 
+     - 4.1 / 0.0
+     - 50
+   * - ``scan_in``, ``scan_en``, ``test_mode``
+     - ``clk``
+     - 4.1 / 0.0
+     - 
+     - 
+   * - ``scan_out``
+     - ``clk``
+     - 
+     - 4.1 / 0.0
+     - 20
+   * - ``tdr_tdi``, ``tdr_sel``, ``tdr_capture``, ``tdr_shift``, ``tdr_update``
+     - ``tck``
+     - 25.0 / 0.0
+     - 
+     - 
+   * - ``tdr_tdo``
+     - ``tck``
+     - 
+     - 25.0 / 0.0
+     - 20
+   * - ``rst_n``
+     - 
+     - at most 7.5 ns from the pin to the synchronizer, no hold check
+     - 
+     - 
+   * - ``trst_n``
+     - 
+     - at most 25.0 ns from the pin to the synchronizer, no hold check
+     - 
+     - 
+
+The configuration budget is larger because the controller sits across the
+die. Of the 4.1 ns on ``cfg_out_ready``, about 3.4 ns remain inside the block
+for the enable logic. The scan pins keep the configuration budget in every
+mode, and scan shift runs ``clk`` at 40 ns.
+
+The timing models give the block's clock insertion delay. At zero input
+slew they are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest sink (ns)
+     - latest sink (ns)
+   * - ``clk``
+     - slow (1.08 V, 125 C)
+     - 0.97
+     - 2.93
+   * - ``clk``
+     - fast (1.32 V, -40 C)
+     - 0.40
+     - 1.17
+   * - ``tck``
+     - slow
+     - 0.57
+     - 0.59
+   * - ``tck``
+     - fast
+     - 0.24
+     - 0.25
+
+The earliest ``clk`` sinks are the memories' clock pins, which are tapped
+ahead of the register tree by design. The chip's clock tree must allow for
+the latest sink when it balances ``clk`` against the neighbours' registers.
+
+Supplies
+--------
+
+The block has one supply, VDD at 1.2 V nominal, and one ground, VSS. Both
+are pins on TopMetal1 and run from south to north over the whole core.
+Under each of the chip's three feed taps, at x = W/6, W/2 and 5W/6
+(W = 2589.6 um), each rail has two 14 um spine straps, and a mesh of 4 um
+straps at a 60 um pitch joins the spines. The memories' array supply joins
+VDD inside the block.
+
+The chip feeds each rail from TopMetal2 at six taps, three on the north and
+three on the south end of the spines, and joins the spines with TopVia2. It
+may also drop vias onto the mesh straps wherever its own TopMetal2 straps
+cross them. The spine pairs are not centred on the tap positions: at each
+tap the VDD pair lies west of the VSS pair, and the tap's x falls on a VSS
+strap. The chip's TopMetal2 feed of each rail must therefore cross a strap of
+its own rail, as the feed points of the block's drop analysis do (last table
+below). The block's IR-drop reports are computed from exactly these points.
+
+Clocks and resets
+-----------------
+
+``clk`` enters on the south edge on Metal4, under the 40 um gap between the
+lane columns. A trunk runs north through the gap, with taps for the lane
+channels and for the west and east strips. The memory clock pins are tapped
+ahead of the register tree, and most registers sit behind two levels of
+clock gates (``sg13g2_slgcp_1``) that ``scan_en`` opens in shift.
+
+``tck`` enters on the south edge on Metal2, among the test data register
+pins. It is asynchronous to ``clk``. The two domains meet only in the memory
+BIST handshake, through two-flop synchronizers with held data.
+
+``rst_n`` (beside ``clk``) resets the ``clk`` domain and ``trst_n`` (beside
+``tck``) the test data register. Both are active low, asserted
+asynchronously and released through two-stage synchronizers inside the
+block, so the chip may drive them from any clock. In ``test_mode`` the
+synchronizers are bypassed and the tester drives the resets directly.
+
+Test pins
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode (constraint file)
+     - ``scan_en``
+     - ``test_mode``
+     - ``clk`` period
+     - use
+   * - func
+     - 0
+     - 0
+     - 7.5 ns
+     - normal operation
+   * - mbist
+     - 0
+     - 0
+     - 7.5 ns
+     - memory BIST, started and read through the test data register on ``tck``
+   * - shift
+     - 1
+     - 1
+     - 40 ns
+     - scan shift through 8 chains on ``clk``, ``scan_in[i]`` to ``scan_out[i]``
+
+The scan chains are stitched by location and each ends on an ordinary
+register. The test data register is reached only through the ``tdr_*`` pins
+from the chip's TAP, which retimes ``tdr_tdo`` on the falling edge of
+``tck``. It is not on a scan chain. Capture has no constraint file of its
+own. A chip that ties off scan must hold ``scan_en`` and ``test_mode`` low.
+
+Hand-off files
+--------------
+
+``make handoff`` writes every view into ``build/handoff/`` from the routed
+database after the ECO stage, and reads each back before it passes. The GDS
+is built by ``make gds`` and copied with the views. The power and IR-drop
+reports of the three workloads (``workload``, ``idle`` and ``two_ports``)
+are written by ``make targets-power targets-ir-drop`` into ``build/targets/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+   * - ``harlane_ec.gds``
+     - layout, with the cells' and the memories' layouts merged
+   * - ``harlane_ec.lef``
+     - abstract: outline, signal pins on their layers, VDD and VSS on TopMetal1, blockages
+   * - ``harlane_ec.slow.lib``, ``harlane_ec.fast.lib``
+     - timing models, one cell ``harlane_ec`` each, libraries ``harlane_ec_slow`` and ``harlane_ec_fast``
+   * - ``harlane_ec.v``
+     - final netlist without the fill cells, which hold no devices
+   * - ``harlane_ec.slow.spef``, ``harlane_ec.fast.spef``
+     - parasitics of the routed layout
+   * - ``harlane_ec.MODE.CORNER.sdc``
+     - constraints of each mode (func, shift, mbist) at each corner, as signed off
+   * - ``pins.rst``
+     - the pin tables below, generated afresh
+
+The parasitics are extracted with the PDK's OpenRCX rules, which hold one
+nominal model. The slow file has 12% more capacitance and the fast file 12%
+less, as sign-off times these corners. Resistance is nominal at both
+corners, with the via resistances of the technology LEF.
+
+Each timing model is written in a session with only its own corner loaded,
+so the fast model holds the fast clock-to-output delays. It is written in
+the func mode from the func constraints without their driving cells, which
+would otherwise be counted into every arc. ``scan_en`` and ``test_mode``
+therefore carry no arcs, because the func mode holds them at 0. The
+``clk``-to-``tck`` crossing exceptions are left out of the model, which makes
+it slightly tighter than the block. Scan shift and memory BIST timing at the
+chip are judged with the netlist, the parasitics and the mode's constraints.
+
+Read-back
+~~~~~~~~~
+
+Before ``make handoff`` passes, a fresh OpenROAD session reads the netlist
+on the kit's cells and checks the other views against it. The abstract and
+both models must hold exactly the netlist's ports, with their directions. The
+abstract must have VDD and VSS on TopMetal1 alone and no blockage on
+TopMetal2, and both models must mark ``clk`` and ``tck`` as clocks. Both
+parasitic files must annotate every driver that has a load. Each constraint
+file must give ``clk`` and ``tck`` the periods of its mode. Any warning in
+that session fails the check. The abstract's outline and every pin shape are
+then compared with the routed DEF, and every feed point must meet a strap of
+its own rail. The pin tables are regenerated and must equal the ones in
+this document, so a pin that moves stops the hand-off. ``make handoff-case``
+runs the same checks on small bad views (``tests/cases/handoff_*``) and
+passes only if each fault is reported.
+
+Pin tables
+----------
+
+The tables below are generated from the routed DEF by
+``scripts/pin_table.py`` and are included from ``integration_pins.rst``,
+which must not be edited by hand. Positions are pin centres along the edge.
+
+.. include:: integration_pins.rst
