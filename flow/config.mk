@@ -67,7 +67,7 @@ export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL = sg13g2_antennanp
 
 # ECO on the routed database
-export ECO_SETUP_MARGIN = 0.35
+export ECO_SETUP_MARGIN = 0.6
 export ANTENNA_MARGIN = 10
 
 # fill: plain fill cells, because the decap cells break rule M1.b

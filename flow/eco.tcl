@@ -18,7 +18,7 @@ global_route -start_incremental
 # sign-off reads the slow corner with 12% more capacitance than these rules give
 repair_design -cap_margin 15 -slew_margin 15
 # sign-off's slow corner has 12% more capacitance than these rules give, which cost the
-# BIST broadcast across the die 0.32 ns in run 6; hold buffers eat into setup too
+# BIST broadcast across the die 0.3 to 0.4 ns in runs 6 and 7; hold buffers eat into setup too
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
