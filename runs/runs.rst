@@ -14,6 +14,8 @@ Run  RTL       Stage reached         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DR
 3    1c8a899   detailed placement    +0.097    0.000     -0.636     0.0992    --    2,573,848
 4    c80bd33   detailed placement    -0.320    -0.323    -0.633     0.0991    --    2,196,409
 5    c80bd33   detailed placement    +0.003    0.000     -0.630     0.0992    --    2,196,054
+6    c4f3e6f   detailed placement    -0.050    -0.090    -0.632     0.0992    --    2,198,763
+7    eae8166   detailed placement    +0.070    0.000     -0.617     0.0991    --    2,194,007
 ===  ========  ====================  ========  ========  =========  ========  ====  ============
 
 Area counts cells and the 14 memories. Run 2 is run 3's placement without
@@ -22,7 +24,10 @@ From run 4 the write-back change (c80bd33) has shrunk the design to 46,312
 cells, and the outline, derived at 53% utilization and 1.6:1, to a core of
 2571.8 x 1606.5 um. Run 4's worst path was a single configuration read word
 whose last gate drove a long wire. Run 5 has no rows in the column gap beside
-the macros, and its placement met setup.
+the macros, and its placement met setup. Run 6 was synthesized from the
+working tree between c4f3e6f and eae8166, whose RTL changes touched checks and
+the BIST only; run 7 is the RTL of eae8166. Run 6 missed setup by 0.05 ns at
+three BIST collar compares, which the tree stage's repair closed.
 
 Routed runs
 -----------
@@ -44,11 +49,22 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 5    c80bd33   global route   +0.467                  -0.018                41        --
 5    c80bd33   ECO            +0.584                  +0.109                15        0
 5    c80bd33   sign-off       +0.353      +2.321      +0.325     +0.109     15        0
+6    c4f3e6f   clock tree     +0.538      +2.148      +0.161     +0.100     --        --
+6    c4f3e6f   global route   +0.630      +2.230      -0.097     -0.028     0         --
+6    c4f3e6f   ECO            +0.433      +2.280      +0.322     +0.108     0         0
+6    c4f3e6f   sign-off       +0.373      +2.354      +0.322     +0.100     0         0
+7    eae8166   clock tree     +0.415      +2.019      +0.237     +0.100     --        --
+7    eae8166   global route   +0.552      +2.342      +0.107     -0.023     0         --
+7    eae8166   ECO            +0.595      +2.126      +0.326     +0.110     0         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
 rows up to the ECO give one figure for both. The global-route rows are the
 first route of each run, before repair; the record Global-route congestion
 gives the causes of the overflow. Run 5 repaired timing on its global
-routes, which left 15 tracks over, and then routed with no violation.
+routes, which left 15 tracks over, and then routed with no violation. From
+run 6 each stage logs both corners, and timing repair after the tree waits
+for the ECO stage's extracted wires. Run 6's ECO repaired setup to 0.35 ns on
+the flow's extraction, and its sign-off row is the slack and electrical
+checks alone. Run 7's ECO repairs setup to 0.6 ns.
 The record First whole sign-off gives its sign-off.
