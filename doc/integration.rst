@@ -23,12 +23,12 @@ orientation N. All coordinates below are in micrometres from that origin.
      - size
    * - die (the abstract's SIZE)
      - (0, 0)
-     - (2589.6, 1621.62)
-     - 2589.6 x 1621.62
+     - (2590.56, 1621.62)
+     - 2590.56 x 1621.62
    * - core (rows and cells)
      - (9.6, 7.56)
-     - (2580.0, 1614.06)
-     - 2570.4 x 1606.5
+     - (2580.96, 1614.06)
+     - 2571.36 x 1606.5
 
 The abstract blocks Metal1 to Metal5 over the whole die, and TopMetal1
 everywhere but on the supply pins and a spacing of 1.64 um round them.
@@ -64,12 +64,12 @@ interface specification gives the protocols.
      - configuration controller, the chip's TAP and the test controller
      - packets (``cfg_*``), test data register (``tck``, ``trst_n``, ``tdr_*``) and test pins (``scan_*``, ``test_mode``), 46 pins at a 2.4 um pitch under the west strip
      - Metal2
-     - x = 433.44 to 541.44
+     - x = 433.92 to 541.92
    * - south
      - the chip's clock and reset
      - ``clk`` and ``rst_n``, 9.6 um apart, under the gap between the lane columns
      - Metal4
-     - x = 1682.88 to 1692.48
+     - x = 1683.84 to 1693.44
    * - north
      - none
      - no pins
@@ -160,7 +160,7 @@ for the enable logic. The scan pins keep the configuration budget in every
 mode, and scan shift runs ``clk`` at 40 ns.
 
 The timing models give the block's clock insertion delay. At zero input
-slew they are:
+slew they are, for the database recorded in the hand-off run record:
 
 .. list-table::
    :header-rows: 1
@@ -171,20 +171,20 @@ slew they are:
      - latest sink (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 0.97
-     - 2.93
+     - 0.98
+     - 3.48
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.40
-     - 1.17
+     - 0.42
+     - 1.35
    * - ``tck``
      - slow
-     - 0.57
-     - 0.59
+     - 0.56
+     - 0.58
    * - ``tck``
      - fast
      - 0.24
-     - 0.25
+     - 0.24
 
 The earliest ``clk`` sinks are the memories' clock pins, which are tapped
 ahead of the register tree by design. The chip's clock tree must allow for
@@ -196,7 +196,7 @@ Supplies
 The block has one supply, VDD at 1.2 V nominal, and one ground, VSS. Both
 are pins on TopMetal1 and run from south to north over the whole core.
 Under each of the chip's three feed taps, at x = W/6, W/2 and 5W/6
-(W = 2589.6 um), each rail has two 14 um spine straps, and a mesh of 4 um
+(W = 2590.56 um), each rail has two 14 um spine straps, and a mesh of 4 um
 straps at a 60 um pitch joins the spines. The memories' array supply joins
 VDD inside the block.
 
