@@ -72,8 +72,9 @@ def main():
             verdict = "PASS" if percent <= limit else "FAIL"
             misses += verdict == "FAIL"
             print(f"ir_drop: {name:10s} {net} {1e3 * drop:7.2f} mV {percent:5.2f}%, against at most {limit:g}%: {verdict}")
-    # the drop follows the power analysis, whose memory figure at two ports reads low
-    print("ir_drop: note: the two-port memory power reads low, as power_budget says, so its drop is a lower bound")
+    # the drop follows the power analysis, whose macro figure at two ports reads low
+    print("ir_drop: note: the drop takes the power analysis's macro power, which at two ports is far under "
+          "the counted figure that power_budget prints beside it, so the two-port drop is a lower bound")
     verdict = "FAIL" if misses else "PASS"
     print(f"ir_drop: {verdict}")
     return 1 if misses else 0

@@ -52,8 +52,11 @@ targets-cases:
 	python3 scripts/clock_skew.py --slow tests/cases/targets/arrivals_no_macros.tsv \
 	    --fast tests/cases/targets/arrivals_no_macros.tsv --macro $(SRAM_CELL) >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "clock_skew: cannot measure: no lane macro among the clock sinks" $(CASE_LOG)
-	python3 scripts/power_budget.py tests/cases/targets/power_cut >> $(CASE_LOG) 2>&1; test $$? -eq 2
+	python3 scripts/power_budget.py tests/cases/targets/power_cut $(SRAM_POWER) >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "power_budget: cannot measure: .* has no Macro row" $(CASE_LOG)
+	python3 scripts/power_budget.py tests/cases/targets/sram_uncounted $(SRAM_POWER) >> $(CASE_LOG) 2>&1; \
+	    test $$? -eq 2
+	grep -q "power_budget: cannot measure: .*/workload/gate.log has no memory access count" $(CASE_LOG)
 	python3 scripts/ir_drop.py tests/cases/targets/power_cut >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "ir_drop: cannot measure: .* has no drop report for VDD" $(CASE_LOG)
 
@@ -90,18 +93,19 @@ $(RTL_BENCH): $(RTL_FILES) tb/harlane_ec_tb.sv
 	verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j $(SIM_THREADS) --Mdir $(dir $@) -o bench \
 	    --top-module harlane_ec_tb $(RTL_FILES) tb/harlane_ec_tb.sv $(SIM_LIBRARIES) > $(dir $@)../build.log 2>&1
 
-# the bench on the netlist traces the window; the power window module is the second top
+# the bench on the netlist traces the window; the power window module is the second top,
+# and a counter bound into every macro counts its accesses over the window
 GATE_NETLIST = $(TARGETS_DIR)/gate/$(NETLIST_STAGE)/netlist.v
 GATE_BENCH = $(TARGETS_DIR)/gate/$(NETLIST_STAGE)/obj/bench
+GATE_SOURCES = tb/harlane_ec_tb.sv tests/gate/power_window.sv tests/gate/sram_accesses.sv
 $(GATE_NETLIST): $(TARGET_NETLIST) scripts/sim_netlist.py
 	mkdir -p $(dir $@)
 	python3 scripts/sim_netlist.py $< $@
 
-$(GATE_BENCH): $(GATE_NETLIST) $(CELL_MODELS) tb/harlane_ec_tb.sv tests/gate/power_window.sv
+$(GATE_BENCH): $(GATE_NETLIST) $(CELL_MODELS) $(GATE_SOURCES)
 	mkdir -p $(dir $@)
 	verilator --binary --timing -Wno-fatal -DFUNCTIONAL --trace-saif --trace-underscore -j $(SIM_THREADS) \
-	    --Mdir $(dir $@) -o bench tb/harlane_ec_tb.sv tests/gate/power_window.sv $(GATE_NETLIST) \
-	    $(SIM_LIBRARIES) > $(dir $@)../build.log 2>&1
+	    --Mdir $(dir $@) -o bench $(GATE_SOURCES) $(GATE_NETLIST) $(SIM_LIBRARIES) > $(dir $@)../build.log 2>&1
 
 # each workload from a zero start, because the bench on the RTL fails from a random one
 WORKLOADS = workload idle two_ports
@@ -135,11 +139,14 @@ $(POWER_DIR)/%/power.log: $(POWER_DIR)/%/window.saif $(FEED_POINTS) $(filter $(T
 # the windows and their traces stay for a later look and a rerun of the power analysis alone
 .SECONDARY: $(WORKLOADS:%=$(POWER_DIR)/%/window.txt) $(WORKLOADS:%=$(POWER_DIR)/%/window.saif)
 
+# the standard cells from the power analysis, the macros from their counted accesses,
+# both at the typical corner
 POWER_LOGS = $(WORKLOADS:%=$(POWER_DIR)/%/power.log)
+SRAM_POWER = --liberty $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_typ_1p20V_25C.lib --cell $(SRAM_CELL)
 targets-power:
 	rm -f $(POWER_LOGS)
 	-$(MAKE) -k $(POWER_LOGS)
-	$(RUN_TARGET) python3 scripts/power_budget.py $(POWER_DIR) | tee $(TARGETS_DIR)/power.log
+	$(RUN_TARGET) python3 scripts/power_budget.py $(POWER_DIR) $(SRAM_POWER) | tee $(TARGETS_DIR)/power.log
 
 targets-ir-drop:
 	-$(MAKE) -k $(POWER_LOGS)
