@@ -72,6 +72,6 @@ pictures: $(ECO_DB)
 
 # the whole sign-off from a clean checkout; every build that the sign-off reads is a
 # prerequisite, and later builds join SIGNOFF_INPUTS
-SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS)
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) targets
 signoff: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
