@@ -82,13 +82,28 @@ def leads(rows, macro_cell):
     return result
 
 
+def read_parasitics(path):
+    """Which extraction each corner's arrivals were timed on, as corner_parasitics.py wrote it."""
+    try:
+        with open(path) as handle:
+            rows = [line.rstrip("\n").split("\t") for line in handle if line.strip()]
+    except OSError as error:
+        raise MeasureError(f"cannot read {path}: {error.strerror}")
+    sources = {row[0]: row[1:] for row in rows if len(row) == 3}
+    if len(rows) != 2 or set(sources) != {"slow", "fast"}:
+        raise MeasureError(f"{path} does not name the parasitics of the slow and the fast corner")
+    return sources
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--slow", required=True)
     parser.add_argument("--fast", required=True)
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--parasitics", required=True, help="table of each corner's extraction")
     arguments = parser.parse_args()
     try:
+        sources = read_parasitics(arguments.parasitics)
         corners = {"slow": read_arrivals(arguments.slow), "fast": read_arrivals(arguments.fast)}
         grouped = {corner: regions(rows, arguments.macro) for corner, rows in corners.items()}
         unit_leads = {corner: leads(rows, arguments.macro) for corner, rows in corners.items()}
@@ -97,6 +112,12 @@ def main():
         print("clock_skew: FAIL")
         return 2
 
+    for corner in ("slow", "fast"):
+        spef, source = sources[corner]
+        if source.startswith(("the sign-off", "the flow")):
+            print(f"clock_skew: {corner} corner on {source}: {spef}")
+        else:
+            print(f"clock_skew: note: {corner} corner: {source}")
     print(f"clock_skew: {'region':22s} {'corner':6s} {'sinks':>6s} {'min ns':>8s} {'mean ns':>8s} "
           f"{'max ns':>8s} {'skew ns':>8s}")
     for region in sorted(grouped["slow"]):

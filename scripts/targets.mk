@@ -50,7 +50,8 @@ targets-cases:
 	    >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "hold_buffers: cannot measure: no cell is named holdN" $(CASE_LOG)
 	python3 scripts/clock_skew.py --slow tests/cases/targets/arrivals_no_macros.tsv \
-	    --fast tests/cases/targets/arrivals_no_macros.tsv --macro $(SRAM_CELL) >> $(CASE_LOG) 2>&1; test $$? -eq 2
+	    --fast tests/cases/targets/arrivals_no_macros.tsv --parasitics tests/cases/targets/parasitics_typical.tsv \
+	    --macro $(SRAM_CELL) >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "clock_skew: cannot measure: no lane macro among the clock sinks" $(CASE_LOG)
 	python3 scripts/power_budget.py tests/cases/targets/power_cut $(SRAM_POWER) >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "power_budget: cannot measure: .* has no Macro row" $(CASE_LOG)
@@ -66,15 +67,23 @@ $(TARGETS_DIR)/extract/$(LAYOUT_STAGE).spef: $(TARGET_DEF) scripts/extract.tcl
 	mkdir -p $(dir $@)
 	TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$@ openroad -exit -no_init scripts/extract.tcl > $(basename $@).log 2>&1
 
-# clock arrivals at both corners; TARGET_SPEF= estimates wires on a layout that is not routed
+# clock arrivals at both corners, each on the sign-off's extraction of that corner when a
+# sign-off run has read this very layout, else both on TARGET_SPEF, which the log then
+# says; TARGET_SPEF= estimates wires on a layout that is not routed
 SKEW_DIR = $(TARGETS_DIR)/skew
+SKEW_CORNERS = $(SKEW_DIR)/parasitics.tsv
+corner_name = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(firstword $(1))))
 targets-clock-skew: $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF))
 	mkdir -p $(SKEW_DIR) && rm -f $(SKEW_DIR)/*.tsv
+	-python3 scripts/corner_parasitics.py --def $(TARGET_DEF) --typical "$(TARGET_SPEF)" \
+	    --slow-corner $(call corner_name,$(SLOW_LIB_FILES)) --fast-corner $(call corner_name,$(FAST_LIB_FILES)) \
+	    --runs $(wildcard $(abspath $(FLOW_DIR)/../signoff)/*) --flow $(FLOW_DIR) > $(SKEW_CORNERS)
 	-for corner in slow fast; do \
-	    CORNER=$$corner TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$(TARGET_SPEF) OUT_FILE=$(SKEW_DIR)/$$corner.tsv \
+	    spef=$$(awk -F '\t' -v corner=$$corner '$$1 == corner {print $$2}' $(SKEW_CORNERS)); \
+	    CORNER=$$corner TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$$spef OUT_FILE=$(SKEW_DIR)/$$corner.tsv \
 	    openroad -exit -no_init scripts/clock_arrivals.tcl > $(SKEW_DIR)/$$corner.log 2>&1; done
 	$(RUN_TARGET) python3 scripts/clock_skew.py --slow $(SKEW_DIR)/slow.tsv --fast $(SKEW_DIR)/fast.tsv \
-	    --macro $(SRAM_CELL) | tee $(TARGETS_DIR)/clock-skew.log
+	    --parasitics $(SKEW_CORNERS) --macro $(SRAM_CELL) | tee $(TARGETS_DIR)/clock-skew.log
 
 # gate-level simulation: cell models from the typical Liberty, the clock gate by hand,
 # the kit's memory model
