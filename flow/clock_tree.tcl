@@ -15,6 +15,20 @@ proc place_at {inst x y} {
     $inst setPlacementStatus PLACED
 }
 
+# the trunk's own cells stay where they are put: repair once carried the head of a lead
+# chain 1300 um to its registers and left the unit gate to drive the wire
+proc firm_clock_cells {} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match clk_*_buffer* $name]} {
+            $inst setPlacementStatus FIRM
+        } elseif {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+            set clock [[$inst findITerm CLK] getNet]
+            if {$clock ne "NULL" && [string match clk_tap_* [$clock getName]]} { $inst setPlacementStatus FIRM }
+        }
+    }
+}
+
 proc driver_of {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getInst] }
@@ -151,6 +165,7 @@ dict for {net_name gates} $macro_gates {
 set unit_nets [lmap gate [dict values $unit_gates] { [[$gate findITerm GCLK] getNet] getName }]
 set_dont_touch [get_nets $unit_nets]
 detailed_placement
+firm_clock_cells
 
 # register tree
 # the trunk stays as it is; the tree builder balances every branch below the taps
@@ -162,6 +177,7 @@ clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
 # register tree, so that the macros see the edge before their lanes' registers
 set sram_buffer [$db findMaster sg13g2_buf_8]
 set count 0
+set macro_buffers {}
 unset_dont_touch [get_nets $unit_nets]
 dict for {net_name gates} $macro_gates {
     set unit_net [[[dict get $unit_gates $net_name] findITerm GCLK] getNet]
@@ -176,6 +192,7 @@ dict for {net_name gates} $macro_gates {
         $net setSigType CLOCK
         [$buffer findITerm A] connect $unit_net
         [$buffer findITerm X] connect $net
+        lappend macro_buffers [list $buffer $unit_net]
         foreach gate $members {
             [$gate findITerm CLK] connect $net
         }
@@ -187,16 +204,17 @@ dict for {net_name gates} $macro_gates {
 }
 global_connect
 detailed_placement
+firm_clock_cells
 puts "clock tree: $count macro clock buffers"
 
 # macro lead
 # a unit whose macros still lead its registers by less than CLOCK_MACRO_LEAD at the slow
-# corner gets one more buffer at a time on its register side
+# corner gets one more buffer at a time between its gate and its chain
 proc unit_lead {macros} {
     tcl::mathfunc::min {*}[lmap macro $macros { macro_lead $macro }]
 }
 
-estimate_parasitics -placement
+set unit_macros {}
 dict for {net_name gates} $macro_gates {
     set macros {}
     foreach gate $gates {
@@ -205,23 +223,70 @@ dict for {net_name gates} $macro_gates {
             if {$inst ni $macros} { lappend macros $inst }
         }
     }
-    set lead [unit_lead $macros]
-    set added 0
-    while {$lead < $::env(CLOCK_MACRO_LEAD) && $added < 8} {
-        # the new stage goes between the unit gate and the chain, so the macro buffers keep their place
-        set head [dict get $lead_heads $net_name]
-        lassign [[$block findInst $head] getLocation] x y
-        set head [insert_buffer -buffer_cell $lead_buffer -load_pins [get_pins $head/A] \
-            -location [list [to_um $x] [expr {[to_um $y] + 3.78}]] -buffer_name clk_lead_buffer -net_name clk_lead]
-        dict set lead_heads $net_name [get_full_name $head]
+    dict set unit_macros $net_name $macros
+}
+
+proc add_lead {limit} {
+    global unit_macros lead_heads lead_buffer unit_gates block
+    set total 0
+    dict for {net_name macros} $unit_macros {
         estimate_parasitics -placement
         set lead [unit_lead $macros]
-        incr added
+        set added 0
+        while {$lead < $::env(CLOCK_MACRO_LEAD) && $added < $limit} {
+            set head [dict get $lead_heads $net_name]
+            lassign [[$block findInst $head] getLocation] x y
+            set head [insert_buffer -buffer_cell $lead_buffer -load_pins [get_pins $head/A] \
+                -location [list [to_um $x] [expr {[to_um $y] + 3.78}]] -buffer_name clk_lead_buffer -net_name clk_lead]
+            dict set lead_heads $net_name [get_full_name $head]
+            estimate_parasitics -placement
+            set lead [unit_lead $macros]
+            incr added
+        }
+        puts [format "clock tree: %s leads its registers by %.3f ns with %d more stages" \
+                  [[dict get $unit_gates $net_name] getName] $lead $added]
+        incr total $added
     }
-    puts [format "clock tree: %s leads its registers by %.3f ns with %d more stages" \
-              [[dict get $unit_gates $net_name] getName] $lead $added]
+    return $total
 }
+
+# the nets inside a unit's lead chain, from its head to the buffer that drives the register tree
+proc chain_nets {head} {
+    set nets {}
+    set inst [[ord::get_db_block] findInst $head]
+    while 1 {
+        set net [[$inst findITerm X] getNet]
+        set loads [loads_of $net]
+        if {[llength $loads] != 1 || ![string match clk_lead_buffer* [[[lindex $loads 0] getInst] getName]]} break
+        lappend nets [$net getName]
+        set inst [[lindex $loads 0] getInst]
+    }
+    return $nets
+}
+
+set added [add_lead 8]
 detailed_placement
+firm_clock_cells
+
+# stages added behind a built tree make their unit's registers late against all others, so
+# the register tree is built again with the longer chains in place and the macros held back
+if {$added > 0} {
+    foreach entry $macro_buffers {
+        [[lindex $entry 0] findITerm A] disconnect
+    }
+    set held [concat $unit_nets [concat {*}[lmap head [dict values $lead_heads] { chain_nets $head }]]]
+    set_dont_touch [get_nets $held]
+    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+    unset_dont_touch [get_nets $held]
+    foreach entry $macro_buffers {
+        lassign $entry buffer unit_net
+        [$buffer findITerm A] connect $unit_net
+    }
+    detailed_placement
+    add_lead 2
+    detailed_placement
+    firm_clock_cells
+}
 
 # port budgets count from the mean arrival of the built tree
 set ::clock_tree_built 1
