@@ -60,10 +60,11 @@ export CLOCK_MACRO_LEAD = 1.0
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-# Metal2 and Metal3 keep 0.4 of their tracks for pin access: at 0.5 the global route left
-# one or two tracks over on a few edges, which moved with every small change of the placement,
-# where the detailed route then closed at once with no violation
-export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.4 Metal4 0.15 Metal5 0.15
+# Metal2 keeps 0.4 of its tracks and Metal3 0.3 for pin access: with more in reserve the
+# global route left one or two tracks over on a single edge of the densest channel, at a
+# place that moved with every small change of the placement, where the detailed route then
+# closed at once with no violation
+export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
 export ANTENNA_CELL = sg13g2_antennanp
 
 # ECO on the routed database
