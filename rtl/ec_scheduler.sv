@@ -421,4 +421,8 @@ module ec_scheduler
   counting_start: assert property (@(posedge clk) disable iff (!rst_n)
     pick |-> counting[pick_port]);
 
+  // a coefficient write never meets a pass of its port that could still write back over it
+  coefficient_write_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    coefficient_issue && coefficient_write_request |-> !in_flight[coefficient_address / MEM_ADDR_BITS'(GROUPS)]);
+
 endmodule
