@@ -1,0 +1,162 @@
+Target figures of run 7
+=======================
+
+Run 7 is the layout of RTL eae8166, the commit that gates each BIST collar's
+clock. Every target was measured with ``make targets`` on the ECO stage's DEF
+and netlist and on the detailed placement's DEF, taken as copies whose SHA-256
+equals the one the ECO log wrote (``eco.def`` 57114c14, ``eco.v`` a65971b7):
+
+.. code-block:: text
+
+   make targets TARGET_DEF=build/targets/input/eco.def TARGET_NETLIST=build/targets/input/eco.v \
+       UTILIZATION_DEF=build/targets/input/detail.def
+
+The target scripts were those of aeb6c86. The power windows come from the
+bench on the RTL of eae8166. The drop target derived them again after
+a40ccf4 added an assertion to the scheduler, and got the same windows and
+the same figures.
+
+Results
+-------
+
+=============  ==================================================  =======================  =======  ===================
+Target         Figure                                              Limit                    Verdict  Layout stage
+=============  ==================================================  =======================  =======  ===================
+utilization    53.11%, aspect 1.6006:1                             53% +/- 2, 1.6:1 +/- 1%  PASS     detailed placement
+clock gating   92.55% of 6590 flops behind two gate levels         at least 90%             PASS     ECO netlist
+hold buffers   3135 buffers, 23,453 um2, 2.58% of cell area        under 10%                PASS     ECO
+clock skew     macro lead 1.094 ns (history) to 1.557 ns, slow     at least 0.9 ns slow     PASS     ECO
+power          idle cells 6.9%, two-port cells 33.8%               15%, 40% of full load    PASS     ECO
+power          two-port SRAM 25.1%                                 30% of full load         PASS     ECO
+IR drop        idle 0.12% (VDD), two-port 0.20% (VDD)              1.6%                     PASS     ECO
+scan shift     6542 flops on 8 chains, 0 bits wrong                every bit                PASS     ECO netlist
+reset from X   0 of 2000 cycles with an unknown control output     none                     PASS     ECO netlist
+=============  ==================================================  =======================  =======  ===================
+
+Every row ran on RTL eae8166. The summary ended
+
+.. code-block:: text
+
+   targets: clock-gating: PASS, so the row targets-clock-gating must leave signoff/pending
+   targets: power: PASS, so the row targets-power must leave signoff/pending
+   targets: FAIL
+
+and both rows were removed from ``signoff/pending``, after which the summary
+passes. No target misses on run 7, so the list has no target row.
+
+Clock gating
+------------
+
+The collar gate puts the BIST collars' flops behind a second gate level. The
+ECO netlist measured before it, whose 85.1% stood in the pending list, had
+514 flops behind one level, and run 7 has 24, all in the test data register
+on tck. The configuration handler (343 flops), the BIST controller (56) and
+the core's pin and slot registers (40) still have no gate.
+
+=========================  ==============  ==============  ===============  =======
+Netlist                    Flops, no gate  One gate level  Two gate levels  Share
+=========================  ==============  ==============  ===============  =======
+before the collar gate     467             514             5609             85.11%
+run 7                      467             24              6099             92.55%
+=========================  ==============  ==============  ===============  =======
+
+Memory power
+------------
+
+The power analysis prices each macro's access energy at its clock pins under
+conditions on MEN, WEN and REN, weighted by the average level of those pins
+over the window. The memory clocks are gated and rise only in access
+cycles, so the analysis's figure falls with the square of the access rate
+and read 2.2% of full load at two ports. The memory part is now counted.
+
+A counter bound into every macro in the gate-level run of each window counts
+the rising and falling edges at A_CLK, B_CLK, A_BIST_CLK and B_BIST_CLK and
+the toggles at every other input, each by the levels of its port's MEN, WEN
+and REN at that moment. Each count is priced with the internal-power arc of
+that pin whose ``when`` condition holds, read from
+``RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib``, the typical corner at
+which the analysis prices the standard cells. The library gives energies in
+pJ (1 pF times 1 V squared). The clock pins' ``rise_power`` values are:
+
+==================  ======================  ==========
+Access              Condition               Energy
+==================  ======================  ==========
+read                MEN & !WEN & REN        26.006 pJ
+write               MEN & WEN & !REN        33.4496 pJ
+read and write      MEN & WEN & REN         37.728 pJ
+none                !MEN & !WEN & !REN      0
+==================  ======================  ==========
+
+Every ``fall_power`` of the clock pins is 0, and the three arcs with MEN low
+but WEN or REN high (0.30 to 1.14 pJ) are priced too, though no run reaches
+them. The BIST clock pins carry the same arcs under the BIST enables, which
+are low in every functional run. The other inputs' energies are per toggle,
+for example 0.1176 pJ rising and 0.0493 pJ falling at each A_DIN bit with
+A_MEN high. The cell's ``cell_leakage_power`` of 159.45 nW is added for each of
+the 14 macros. The counted edges of every clock pin must equal its toggles in
+the window's SAIF trace, and a workload folder whose run printed no count
+fails (``make targets-cases``).
+
+=========  ========  =======  ========  =======  ==========  ==========  =========
+Workload   A reads   A wr.    B reads   B wr.    Access mW   Pins mW     Total mW
+=========  ========  =======  ========  =======  ==========  ==========  =========
+workload   724       87,432   102,210   0        93.780      1.827       95.609
+idle       0         0        0         0        0.000       0.000       0.002
+two_ports  182       21,938   25,663    0        23.538      0.457       23.997
+=========  ========  =======  ========  =======  ==========  ==========  =========
+
+=========  ==============  ===============  ===================
+Workload   Cells mW        SRAM mW before   SRAM mW counted
+=========  ==============  ===============  ===================
+workload   62.738          79.789           95.609
+idle       4.300           0.008            0.002
+two_ports  21.233          1.750 (2.2%)     23.997 (25.1%)
+=========  ==============  ===============  ===================
+
+The analysis reads low at full load too. The lane macros' port A writes in
+91% of the cycles, and the analysis takes the write condition's weight as
+the product of the MEN and WEN levels (0.91 times 0.91, or 83%), so it
+prices 83% of the writes (79.8 against 95.6 mW). The standard-cell
+figures are the analysis's Sequential, Combinational and Clock groups, as
+before. Every pin of the layout had traced activity in all three windows.
+
+Clock skew
+----------
+
+Each corner is now timed on the sign-off's own extraction of that corner,
+taken from the newest sign-off run whose ``report.json`` lists the DEF's
+SHA-256 (run 7's timing run, ``slow_1p08V_125C.spef`` and
+``fast_1p32V_m40C.spef``). The flow writes no extraction by corner. Before,
+both corners were timed on the target's typical extraction of the same
+layout, which also uses the platform's extraction rules where the sign-off
+uses the kit's, so the change mixes corner and rules.
+
+=========================  ======================  ======================
+Figure                     Typical at both         Extraction by corner
+=========================  ======================  ======================
+history lead, slow         1.103 ns                1.094 ns
+lane leads, slow           1.369 to 1.488 ns       1.425 to 1.557 ns
+history lead, fast         0.493 ns                0.489 ns
+west strip skew, slow      1.114 ns                1.223 ns
+macro clock pins, slow     1.167 to 2.453 ns       1.205 to 2.633 ns
+=========================  ======================  ======================
+
+When no sign-off run has read the layout, both corners keep the typical
+extraction and the log begins with a note that says so.
+
+Not checked
+-----------
+
+- The drop target still feeds the grid the analysis's macro power, which at
+  two ports is about a fourteenth of the counted figure, so its two-port drop
+  (0.20%) is a lower bound. The full-load drop is the sign-off's.
+- The standard-cell part was kept. Its own conditional energies, such as
+  the flops' clock-pin arcs on D and Q, are weighted by the analysis in the
+  same way and were not compared with a count.
+- The switching power of the nets that the macros' outputs drive is in
+  neither memory figure, since the analysis gives the Macro group none.
+- Power is at the typical corner only, from a zero-delay run, so glitches are
+  not counted.
+- Utilization is measured on the detailed placement, not on the ECO stage.
+- The clock-tree and global-route changes of 21cf6cd and 82946be came after
+  run 7, and no layout with them was measured.
