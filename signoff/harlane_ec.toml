@@ -15,12 +15,14 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
 # the chip feeds each rail at six points, on the north and south ends of the TopMetal1
-# spines at a sixth, a half and five sixths of the die width (2591.04 um), VDD beside VSS
+# spines at a sixth, a half and five sixths of the die width (2590.56 um), VDD beside VSS;
+# each point is the centre of a 14 um strap, so an outline a few microns wider or narrower
+# still puts it on the strap
 [power.sources]
-VDD = [["TopMetal1", 416.34, 8.0], ["TopMetal1", 1280.02, 8.0], ["TopMetal1", 2143.70, 8.0],
-       ["TopMetal1", 416.34, 1613.6], ["TopMetal1", 1280.02, 1613.6], ["TopMetal1", 2143.70, 1613.6]]
-VSS = [["TopMetal1", 434.34, 8.0], ["TopMetal1", 1298.02, 8.0], ["TopMetal1", 2161.70, 8.0],
-       ["TopMetal1", 434.34, 1613.6], ["TopMetal1", 1298.02, 1613.6], ["TopMetal1", 2161.70, 1613.6]]
+VDD = [["TopMetal1", 416.26, 8.0], ["TopMetal1", 1279.78, 8.0], ["TopMetal1", 2143.30, 8.0],
+       ["TopMetal1", 416.26, 1613.6], ["TopMetal1", 1279.78, 1613.6], ["TopMetal1", 2143.30, 1613.6]]
+VSS = [["TopMetal1", 434.26, 8.0], ["TopMetal1", 1297.78, 8.0], ["TopMetal1", 2161.30, 8.0],
+       ["TopMetal1", 434.26, 1613.6], ["TopMetal1", 1297.78, 1613.6], ["TopMetal1", 2161.30, 1613.6]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
