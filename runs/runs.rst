@@ -56,6 +56,10 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 7    eae8166   clock tree     +0.415      +2.019      +0.237     +0.100     --        --
 7    eae8166   global route   +0.552      +2.342      +0.107     -0.023     0         --
 7    eae8166   ECO            +0.595      +2.126      +0.326     +0.110     0         0
+7    eae8166   sign-off       +0.219      +2.059      +0.326     +0.109     0         0
+8    a40ccf4   clock tree     +0.389      +2.075      +0.217     +0.101     --        --
+8    a40ccf4   global route   +0.626      +2.270      +0.090     -0.032     0         --
+8    a40ccf4   ECO            +0.593      +2.340      +0.326     +0.110     0         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -66,5 +70,10 @@ routes, which left 15 tracks over, and then routed with no violation. From
 run 6 each stage logs both corners, and timing repair after the tree waits
 for the ECO stage's extracted wires. Run 6's ECO repaired setup to 0.35 ns on
 the flow's extraction, and its sign-off row is the slack and electrical
-checks alone. Run 7's ECO repairs setup to 0.6 ns.
+checks alone. Run 7's ECO repairs setup to 0.6 ns. Run 7's whole sign-off
+failed only the clock skew at two port registers of the history unit (0.89 ns
+against 0.5); the record Clock tree and macro lead gives the cause. Run 8
+keeps run 7's placement, since a40ccf4 added only a check and synthesis gave
+the same netlist, and builds the tree anew with Metal3 keeping 0.3 of its
+tracks.
 The record First whole sign-off gives its sign-off.
