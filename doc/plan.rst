@@ -391,8 +391,33 @@ Metal3, centred at mid-height; the configuration, TDR, test and scan pins on
 the south edge on Metal2, under the west strip; ``clk`` and ``rst_n`` on the
 south edge on Metal4, under the column gap where the clock trunk starts.
 
-The derived sizes of the current layout are given in the README and the run
-records. The channel formula above replaces the plan's earlier
+The RTL is frozen as of a40ccf4, and the netlist last changed at eae8166.
+At freeze the outline is fixed from that netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cell area counted for the outline (scan twins)
+     - 795,946 um2
+   * - core
+     - 2571.36 x 1606.5 um (4.131 mm2)
+   * - die
+     - 2590.56 x 1621.62 um (4.201 mm2)
+   * - placed cell area, detailed placement
+     - 0.846 mm2 (53.1% with the macros)
+   * - lane channels
+     - 252.4, 256.1 and 252.4 um
+   * - corridor, east strip
+     - 253.3 um, 169.3 um
+   * - feed points, north and south edges
+     - VDD at x = 416.26, 1279.78 and 2143.30 um, VSS at x = 434.26, 1297.78 and 2161.30 um, the strap pairs under the taps at W/6, W/2 and 5W/6 (431.76, 1295.28 and 2158.80 um)
+
+After freeze an RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
+
+The channel formula above replaces the plan's earlier
 ``(H - 6 x 136.97 - 40) / 3``, which counted the two back-to-back gaps as 20 um
 each.
 
