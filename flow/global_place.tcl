@@ -7,6 +7,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 source $flow/scan.tcl
 stitch_scan_chains
 
+# the placer stops at a tenth of overflow and leaves some cells in the macros' halos, which
+# this stage's checks refuse: a first legalization moves them out
+detailed_placement
+
 # a gap in the constraints stops the flow here, where continuous integration ends
 with_output_to_variable gaps {
     check_setup -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks -verbose
