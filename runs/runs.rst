@@ -16,6 +16,7 @@ Run  RTL       Stage reached         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DR
 5    c80bd33   detailed placement    +0.003    0.000     -0.630     0.0992    --    2,196,054
 6    c4f3e6f   detailed placement    -0.050    -0.090    -0.632     0.0992    --    2,198,763
 7    eae8166   detailed placement    +0.070    0.000     -0.617     0.0991    --    2,194,007
+9    a40ccf4   detailed placement    +0.124    0.000     -0.615     0.0991    --    2,197,912
 ===  ========  ====================  ========  ========  =========  ========  ====  ============
 
 Area counts cells and the 14 memories. Run 2 is run 3's placement without
@@ -60,6 +61,9 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 8    a40ccf4   clock tree     +0.389      +2.075      +0.217     +0.101     --        --
 8    a40ccf4   global route   +0.626      +2.270      +0.090     -0.032     0         --
 8    a40ccf4   ECO            +0.593      +2.340      +0.326     +0.110     0         0
+9    a40ccf4   clock tree     +0.793      +2.142      +0.201     +0.100     --        --
+9    a40ccf4   global route   +0.643      +2.263      +0.134     +0.034     0         --
+9    a40ccf4   ECO            +0.642      +2.237      +0.326     +0.110     0         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -75,5 +79,8 @@ failed only the clock skew at two port registers of the history unit (0.89 ns
 against 0.5); the record Clock tree and macro lead gives the cause. Run 8
 keeps run 7's placement, since a40ccf4 added only a check and synthesis gave
 the same netlist, and builds the tree anew with Metal3 keeping 0.3 of its
-tracks.
+tracks. Run 8's slack, electrical and clock checks passed, and its whole
+sign-off was stopped for run 9, whose global placement ends with a
+legalization: at the outline of c80bd33 the placer had left about 950 cells
+in the macros' halos, which the landing check's floorplan test refuses.
 The record First whole sign-off gives its sign-off.
