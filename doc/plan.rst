@@ -400,7 +400,7 @@ At freeze the outline is fixed from that netlist:
    * - figure
      - value
    * - cell area counted for the outline (scan twins)
-     - 795,946 um2
+     - 795,291 um2
    * - core
      - 2571.36 x 1606.5 um (4.131 mm2)
    * - die
