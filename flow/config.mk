@@ -31,6 +31,8 @@ export CLOCK_GATE_CELL = sg13g2_slgcp_1
 
 # floorplan
 export CORE_UTILIZATION = 53
+# the outline fixed at RTL freeze from 53% and 1.6:1, width and height of the core in um
+export FROZEN_CORE = 2571.36 1606.5
 export CORE_ASPECT = 1.6
 export PLACE_GROWTH = 1.06
 export CORE_MARGIN = 10

@@ -42,6 +42,13 @@ set macro_area [expr {[llength $macros] * $macro_width * $macro_height}]
 set core_area [expr {($cell_area * $::env(PLACE_GROWTH) + $macro_area) / ($::env(CORE_UTILIZATION) / 100.0)}]
 set core_width [on_grid [expr {sqrt($core_area * $::env(CORE_ASPECT))}] $site_width]
 set core_height [on_grid [expr {$core_width / $::env(CORE_ASPECT)}] $row_height]
+
+# from RTL freeze the outline is an input, so that the block keeps its place in the chip
+# whatever later repair does to the cell area; the derived outline is only reported
+if {[info exists ::env(FROZEN_CORE)] && $::env(FROZEN_CORE) ne ""} {
+    puts [format "floorplan: the cell area gives a core of %.2f x %.2f um" $core_width $core_height]
+    lassign $::env(FROZEN_CORE) core_width core_height
+}
 set margin_x [on_grid $::env(CORE_MARGIN) $site_width]
 set margin_y [on_grid $::env(CORE_MARGIN) $row_height]
 puts [format "floorplan: cells %.0f um2 with scan, macros %.0f um2, core %.1f x %.1f um" \
