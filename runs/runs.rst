@@ -64,6 +64,7 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 9    a40ccf4   clock tree     +0.793      +2.142      +0.201     +0.100     --        --
 9    a40ccf4   global route   +0.643      +2.263      +0.134     +0.034     0         --
 9    a40ccf4   ECO            +0.642      +2.237      +0.326     +0.110     0         0
+9    a40ccf4   sign-off       +0.317      +2.254      +0.326     +0.109     0         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -82,5 +83,6 @@ the same netlist, and builds the tree anew with Metal3 keeping 0.3 of its
 tracks. Run 8's slack, electrical and clock checks passed, and its whole
 sign-off was stopped for run 9, whose global placement ends with a
 legalization: at the outline of c80bd33 the placer had left about 950 cells
-in the macros' halos, which the landing check's floorplan test refuses.
+in the macros' halos, which the landing check's floorplan test refuses. Run
+9 passed the whole sign-off; the record Sign-off of run 9 gives its figures.
 The record First whole sign-off gives its sign-off.
