@@ -30,9 +30,11 @@ What was left after these was one or two tracks on two to five edges, at the
 history corners, in the 9.6 um die margin west of the history macros and at
 the mouths of the channels. The places moved with every small change of the
 placement, and the detailed router closed each of these layouts with no
-violation in its first pass. Metal2 and Metal3 now keep 0.4 of their tracks in
-reserve for pin access in place of 0.5, and the global route of run 6 has no
-overflow. An overflow now stops the stage.
+violation in its first pass. Metal2 and Metal3 kept 0.4 of their tracks in
+reserve for pin access in place of 0.5 from run 6, whose global route had no
+overflow. A change of the clock tree then left one track over on a single
+edge of the middle channel, so Metal3 keeps 0.3 from run 8. The global routes
+of runs 6 to 9 have no overflow, and an overflow now stops the stage.
 
 Timing repair on the global routes added about 300 hold buffers and left one
 or two tracks over in the channels, so the repairs now wait for the extracted
@@ -57,6 +59,8 @@ Run 5 after timing repair on the global routes         15          14
 Metal3 reserve 0.4                                     2           2
 Soft blockages at the history corners                  0 to 2      0 to 2
 Metal2 and Metal3 reserve 0.4 (run 6)                  0           0
+Same, clock tree held in place                         1           1
+Metal3 reserve 0.3 (runs 8 and 9)                      0           0
 =====================================================  ==========  ======
 
 Every gcell edge over the adjusted capacity had free tracks in the raw
