@@ -10,7 +10,9 @@ fast corners, with
 
    signoff run signoff/harlane_ec.toml --out build/signoff/full --record
 
-which also wrote ``runs/signoff.csv``. The run took 45 minutes, most of them
+which also wrote ``runs/signoff.csv``. A fresh checkout of 427a53d, whose
+floorplan takes the frozen outline as an input, rebuilds the same DEF with
+``make gds`` in under two minutes. The run took 45 minutes, most of them
 in the DRC deck, and ended
 
 .. code-block:: text
