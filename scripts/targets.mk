@@ -97,7 +97,7 @@ $(CELL_MODELS): $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 
 # the bench on the RTL gives each workload's power window
 RTL_BENCH = $(TARGETS_DIR)/rtl/obj/bench
-$(RTL_BENCH): $(RTL_FILES) tb/harlane_ec_tb.sv
+$(RTL_BENCH): $(RTL_FILES) tb/harlane_ec_tb.sv $(CELL_MODELS)
 	mkdir -p $(dir $@)
 	verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j $(SIM_THREADS) --Mdir $(dir $@) -o bench \
 	    --top-module harlane_ec_tb $(RTL_FILES) tb/harlane_ec_tb.sv $(SIM_LIBRARIES) > $(dir $@)../build.log 2>&1
