@@ -85,4 +85,7 @@ sign-off was stopped for run 9, whose global placement ends with a
 legalization: at the outline of c80bd33 the placer had left about 950 cells
 in the macros' halos, which the landing check's floorplan test refuses. Run
 9 passed the whole sign-off; the record Sign-off of run 9 gives its figures.
-The record First whole sign-off gives its sign-off.
+The record First whole sign-off gives run 5's sign-off. ``make signoff``
+from a clean checkout of db0c20f rebuilt run 9's DEF byte for byte and
+ended in SIGNOFF PASS; the record make signoff from a clean checkout gives
+it.
