@@ -61,3 +61,10 @@ max = 4
 [[goal]]
 figure = "bench_max_latency_spread_cycles"
 max = 0
+
+# outline at RTL freeze: 53% utilization at 1.6:1 over the frozen netlist's placed
+# cells and the 14 memories gives a die of about 4.20 mm2; the block keeps it from here on
+[[goal]]
+figure = "die_area_um2"
+min = 4.18e6
+max = 4.22e6
