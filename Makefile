@@ -36,12 +36,18 @@ check-floorplan: $(DETAIL_DB)
 check-floorplan-global: $(GLOBAL_DB)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/global.def --settings flow/config.mk
 
-# the check must refuse a layout with a lane macro turned the wrong way
+# the check must refuse a layout with a lane macro turned the wrong way, and one with a
+# port register moved away from its pin (a case written by scripts/floorplan_case.py)
 check-floorplan-case:
 	mkdir -p $(FLOW_DIR)
 	python3 scripts/check_floorplan.py --def tests/cases/floorplan_flipped_lane.def --settings flow/config.mk \
 	    > $(FLOW_DIR)/check_floorplan_case.log 2>&1; test $$? -eq 1
 	grep "FAIL lanes: lane 5 is turned MX" $(FLOW_DIR)/check_floorplan_case.log
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_moved_register.def --settings flow/config.mk \
+	    > $(FLOW_DIR)/check_floorplan_register.log 2>&1; test $$? -eq 1
+	grep "FAIL port registers: u_core.rx_sample\[3\]\$$_DFF_PP0_ stands 1214 um from its pin fe_rx_sample\[3\]" \
+	    $(FLOW_DIR)/check_floorplan_register.log
+	test $$(grep -c "FAIL port registers" $(FLOW_DIR)/check_floorplan_register.log) -eq 1
 
 # GDS: the final DEF merged with the cells' and the memory's layouts; the
 # technology file's LEF paths count from the DEF's folder

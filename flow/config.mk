@@ -44,6 +44,12 @@ export EAST_STRIP = 170
 export CHANNEL_MIN = 160
 export HISTORY_PATTERN = *history*
 export CHANNEL_LANES = 4
+# port registers within PORT_REGION_DEPTH of their edge and PORT_REGION_REACH beyond their
+# pin row; the residual and estimate units in the east strip, EAST_STRIP_HEIGHT about mid-height
+export PORT_REGION_DEPTH = 120
+export PORT_REGION_REACH = 30
+export EAST_STRIP_UNITS = u_core.u_residual.* u_core.u_estimate.*
+export EAST_STRIP_HEIGHT = 700
 export LANE_PATTERN = channel\\?\[(\d+)\\?\].*lane\\?\[(\d+)\\?\]
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5

@@ -236,6 +236,123 @@ place_pin_row {clk rst_n} Metal4 south $gap_middle 9.6
 # scan flops, before the grid
 swap_scan_flops
 
+# port registers
+# each register that takes a functional input or drives a functional output is held near
+# its pin row by a region, because the placer otherwise draws it towards the logic it
+# feeds and leaves the chip's side of the interface to depend on block wiring
+proc is_register {inst} {
+    string match sg13g2_*dfrbp* [[$inst getMaster] getName]
+}
+
+proc port_registers {port} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    set forward [expr {[$bterm getIoType] eq "INPUT"}]
+    set found {}
+    set nets [list [$bterm getNet]]
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {$master eq $::env(SRAM_CELL) || $master eq $::env(CLOCK_GATE_CELL)} continue
+            if {$forward && [$iterm isInputSignal]} {
+                if {[is_register $inst]} {
+                    if {[[$iterm getMTerm] getName] eq "D"} { dict set found $inst 1 }
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+                }
+            } elseif {!$forward && [$iterm isOutputSignal]} {
+                if {[is_register $inst]} {
+                    dict set found $inst 1
+                    continue
+                }
+                foreach other [$inst getITerms] {
+                    if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+                }
+            }
+        }
+    }
+    if {![dict size $found]} { error "floorplan: no register behind port $port" }
+    dict keys $found
+}
+
+proc snap_box {box} {
+    global left bottom site_width row_height
+    lassign $box x1 y1 x2 y2
+    list [expr {$left + [on_grid [expr {$x1 - $left}] $site_width]}] [expr {$bottom + [on_grid [expr {$y1 - $bottom}] $row_height]}] \
+        [expr {$left + [on_grid [expr {$x2 - $left}] $site_width]}] [expr {$bottom + [on_grid [expr {$y2 - $bottom}] $row_height]}]
+}
+
+proc hold_in_region {name boxes insts} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+        odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $insts { $group addInst $inst }
+    puts "floorplan: region $name holds [llength $insts] cells in [join [lmap box $boxes { format {(%.1f %.1f %.1f %.1f)} {*}$box }]]"
+}
+
+set port_depth $::env(PORT_REGION_DEPTH)
+set port_reach $::env(PORT_REGION_REACH)
+set held {}
+foreach {edge patterns} {
+    west {fe_*}
+    east {eq_res_* eq_freeze*}
+    south {cfg_in_* cfg_out_*}
+} {
+    set registers {}
+    set low 1e9
+    set high -1e9
+    foreach port [ports_in_order $patterns] {
+        foreach inst [port_registers $port] {
+            if {[dict exists $held $inst]} continue
+            dict set held $inst 1
+            lappend registers $inst
+        }
+        set box [[[ord::get_db_block] findBTerm $port] getBBox]
+        set along [expr {$edge eq "south" ? [$box xMin] : [$box yMin]}]
+        set low [expr {min($low, [ord::dbu_to_microns $along])}]
+        set high [expr {max($high, [ord::dbu_to_microns $along])}]
+    }
+    switch $edge {
+        west  { set box [list $left [expr {$low - $port_reach}] [expr {$left + $port_depth}] [expr {$high + $port_reach}]] }
+        east  { set box [list [expr {$right - $port_depth}] [expr {$low - $port_reach}] $right [expr {$high + $port_reach}]] }
+        south { set box [list [expr {$low - $port_reach}] $bottom [expr {$high + $port_reach}] [expr {$bottom + $port_depth}]] }
+    }
+    dict set port_boxes $edge [snap_box $box]
+    hold_in_region port_$edge [list [dict get $port_boxes $edge]] $registers
+}
+
+# east strip
+# the residual path and the estimate's root and queues stand between the east lane column
+# and the east pins, at mid-height, as the data flows
+set strip_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $held $inst]} continue
+    foreach pattern $::env(EAST_STRIP_UNITS) {
+        if {[string match $pattern [$inst getName]]} {
+            lappend strip_cells $inst
+            break
+        }
+    }
+}
+# regions may not overlap, so the strip's region runs round the east port registers
+set strip_half [expr {$::env(EAST_STRIP_HEIGHT) / 2.0}]
+lassign [snap_box [list [expr {$east_column + $macro_width + $site_width}] [expr {$middle - $strip_half}] \
+    $right [expr {$middle + $strip_half}]]] strip_left strip_bottom strip_right strip_top
+lassign [dict get $port_boxes east] port_left port_bottom port_right port_top
+hold_in_region east_strip [list \
+    [list $strip_left $strip_bottom $port_left $strip_top] \
+    [list $port_left $strip_bottom $strip_right $port_bottom] \
+    [list $port_left $port_top $strip_right $strip_top]] $strip_cells
+
 source $flow/grid.tcl
 
 save_stage $::env(FLOW_DIR)/floorplan floorplan

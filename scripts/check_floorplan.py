@@ -2,6 +2,8 @@
 """Hold a placed DEF and the flow settings to the floorplan and scan targets."""
 
 import argparse
+import collections
+import fnmatch
 import math
 import os
 import re
@@ -24,6 +26,10 @@ LANE_ROWS = ["MX", "R0", "MX", "R0", "MX", "R0"]
 MANUFACTURING_GRID = 0.005
 SOUTH_WEST_PORTS = ("cfg_", "tdr_", "scan_", "tck", "trst_n", "test_mode")
 NOT_PLACED = ("sg13g2_fill", "sg13g2_decap")
+PORT_REACH = 200.0
+INPUT_PORTS = ("fe_", "eq_freeze", "cfg_in_valid", "cfg_in_data", "cfg_out_ready")
+OUTPUT_PORTS = ("eq_res_", "cfg_in_ready", "cfg_out_valid", "cfg_out_data")
+REGISTER = re.compile(r"sg13g2_s?dfrbp")
 ORIENTATIONS = {"N": "R0", "S": "R180", "E": "R270", "W": "R90", "FN": "MY", "FS": "MX", "FE": "MX90", "FW": "MY90"}
 
 
@@ -85,6 +91,24 @@ def read_lef_sizes(paths):
     return sizes
 
 
+def read_lef_directions(paths):
+    directions = {}
+    for path in paths:
+        cell = pin = None
+        for line in read_text(path, "LEF").splitlines():
+            words = line.split()
+            if words[:1] == ["MACRO"] and len(words) > 1:
+                cell = words[1]
+                directions[cell] = {}
+            elif words[:1] == ["PIN"] and cell and len(words) > 1:
+                pin = words[1]
+            elif words[:1] == ["DIRECTION"] and cell and pin and len(words) > 1:
+                directions[cell][pin] = words[1]
+            elif words[:1] == ["END"] and len(words) > 1 and words[1] == pin:
+                pin = None
+    return directions
+
+
 def section(text, name):
     match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.S | re.M)
     if not match:
@@ -144,7 +168,7 @@ def read_def(path):
     nets = {}
     for entry in section(text, "NETS"):
         name = re.match(r"-\s+(\S+)", entry).group(1)
-        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry)
+        nets[name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])
         routed = re.findall(r"(?:ROUTED|NEW)\s+(\S+)", entry)
         nets[name] = (nets[name], routed)
     layout["nets"] = nets
@@ -197,7 +221,71 @@ def trace_chains(layout):
     return lengths
 
 
-def check(layout, settings, sizes, lanes_expected):
+def port_registers(layout, directions):
+    """The registers behind each functional port: those whose D input an input port reaches, and
+    those whose output reaches an output port, through any gates but no register or memory."""
+    masters = {name.replace("\\", ""): entry[0] for name, entry in layout["components"].items()}
+    net_of = {}
+    loads = collections.defaultdict(list)
+    driver = {}
+    for net, (connections, _) in layout["nets"].items():
+        for owner, pin in connections:
+            owner = owner.replace("\\", "")
+            pin = pin.replace("\\", "")
+            net_of[(owner, pin)] = net
+            if owner == "PIN":
+                continue
+            if owner not in masters:
+                raise CheckError(f"net {net} names {owner}, which is no component")
+            direction = directions.get(masters[owner], {}).get(pin)
+            if direction is None:
+                raise CheckError(f"no LEF direction for pin {pin} of {masters[owner]}")
+            if direction == "OUTPUT":
+                driver[net] = owner
+            else:
+                loads[net].append((owner, pin))
+
+    def stops(owner):
+        return masters[owner].startswith(("RM_", "sg13g2_slgcp", "sg13g2_antenna"))
+
+    def outputs(owner, wanted):
+        pins = directions[masters[owner]]
+        return [net_of[(owner, pin)] for pin, direction in pins.items()
+                if (direction == "OUTPUT") == wanted and (owner, pin) in net_of]
+
+    found = {}
+    for port in sorted(layout["pins"]):
+        forward = port.startswith(INPUT_PORTS)
+        if not forward and not port.startswith(OUTPUT_PORTS):
+            continue
+        registers = set()
+        todo = [net_of.get(("PIN", port))]
+        seen = set()
+        while todo:
+            net = todo.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            if forward:
+                for owner, pin in loads[net]:
+                    if REGISTER.match(masters[owner]):
+                        if pin == "D":
+                            registers.add(owner)
+                    elif not stops(owner):
+                        todo.extend(outputs(owner, True))
+            else:
+                owner = driver.get(net)
+                if owner is None:
+                    continue
+                if REGISTER.match(masters[owner]):
+                    registers.add(owner)
+                elif not stops(owner):
+                    todo.extend(outputs(owner, False))
+        found[port] = registers
+    return found
+
+
+def check(layout, settings, sizes, lanes_expected, directions):
     failures = []
     notes = []
 
@@ -380,6 +468,40 @@ def check(layout, settings, sizes, lanes_expected):
             need(near(y, die_bottom, 1.0) and len(columns) == 2 and x < columns[0],
                  f"pins: {name} is not on the south edge of the west strip")
 
+    # port registers: each within reach of its pin, as a wire runs (x plus y)
+    registers = port_registers(layout, directions)
+    plain = {name.replace("\\", ""): entry for name, entry in layout["components"].items()}
+    reaches = collections.defaultdict(float)
+    for port, owners in registers.items():
+        _, pin_x, pin_y = pins[port]
+        edge = "west" if port.startswith("fe_") else "east" if port.startswith("eq_") else "south"
+        if not owners:
+            failures.append(f"port registers: no register behind {port}")
+            continue
+        for owner in sorted(owners):
+            master, x, y, _ = plain[owner]
+            if x is None:
+                failures.append(f"port registers: {owner} behind {port} is not placed")
+                continue
+            cell_width, cell_height, _ = sizes[master]
+            reach = abs(x + cell_width / 2 - pin_x) + abs(y + cell_height / 2 - pin_y)
+            reaches[edge] = max(reaches[edge], reach)
+            need(reach <= PORT_REACH, f"port registers: {owner} stands {reach:.0f} um from its pin {port}, over {PORT_REACH:.0f}")
+    notes.append("port registers at most " + ", ".join(f"{reaches[edge]:.0f} um ({edge})" for edge in sorted(reaches))
+                 + f" from their pins, {sum(len(owners) for owners in registers.values())} behind {len(registers)} ports")
+
+    # east strip: the units the plan puts there stand east of the lane array
+    if len(columns) == 2:
+        strip_left = columns[1] + macro_width
+        patterns = settings.get("EAST_STRIP_UNITS", "").split()
+        need(patterns, "settings: EAST_STRIP_UNITS names no unit")
+        units = [(name, entry) for name, entry in layout["components"].items()
+                 if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
+        need(units, "east strip: no cell of the units that it should hold")
+        outside = [name for name, (_, x, _, _) in units if x is not None and x < strip_left]
+        notes.append(f"east strip holds {len(units) - len(outside)} of {len(units)} cells of its units")
+        need(not outside, f"east strip: {len(outside)} cells of its units stand west of it, such as {outside[:1]}")
+
     # routing layers of any wiring the DEF holds
     for name, (_, routed) in layout["nets"].items():
         above = [layer for layer in routed if layer not in SIGNAL_LAYERS and not layer.startswith("Via")]
@@ -410,8 +532,10 @@ def main():
         settings = read_settings(arguments.settings)
         lefs = [settings["SC_LEF"]] + settings["ADDITIONAL_LEFS"].split()
         sizes = read_lef_sizes(lefs)
+        directions = read_lef_directions(lefs)
         layout = read_def(arguments.def_file)
-        failures, notes = check(layout, settings, sizes, int(os.environ.get("LANES", settings.get("LANES", "12"))))
+        failures, notes = check(layout, settings, sizes, int(os.environ.get("LANES", settings.get("LANES", "12"))),
+                                directions)
     except (CheckError, KeyError, ValueError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2
