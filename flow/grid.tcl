@@ -32,7 +32,7 @@ set spine_step [expr {$spine_width + $spine_space}]
 set spines {}
 foreach share {1 3 5} {
     set tap [expr {$die_width * $share / 6.0}]
-    set start [expr {$tap - 2 * $spine_step + $spine_space / 2}]
+    set start [expr {$tap - (3 * $spine_step + 1.0) / 2}]
     lappend spines [list [expr {$start - 10.0}] [expr {$start + 4 * $spine_step + 11.0}]]
     # the pairs stand a little further apart than the straps of a pair: at exactly the
     # same space the grid generator dropped the first VSS strap of every spine

@@ -15,14 +15,14 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
 # the chip feeds each rail at six points, on the north and south ends of the TopMetal1
-# spines at a sixth, a half and five sixths of the die width (2590.56 um), VDD beside VSS;
-# each point is the centre of a 14 um strap, so an outline a few microns wider or narrower
-# still puts it on the strap
+# spines at a sixth, a half and five sixths of the die width (2590.56 um); each spine is
+# two VDD and two VSS straps centred on its tap column, and each point is the centre of
+# an inner 14 um strap, so an outline a few microns wider or narrower still puts it on the strap
 [power.sources]
-VDD = [["TopMetal1", 416.26, 8.0], ["TopMetal1", 1279.78, 8.0], ["TopMetal1", 2143.30, 8.0],
-       ["TopMetal1", 416.26, 1613.6], ["TopMetal1", 1279.78, 1613.6], ["TopMetal1", 2143.30, 1613.6]]
-VSS = [["TopMetal1", 434.26, 8.0], ["TopMetal1", 1297.78, 8.0], ["TopMetal1", 2161.30, 8.0],
-       ["TopMetal1", 434.26, 1613.6], ["TopMetal1", 1297.78, 1613.6], ["TopMetal1", 2161.30, 1613.6]]
+VDD = [["TopMetal1", 422.76, 8.0], ["TopMetal1", 1286.28, 8.0], ["TopMetal1", 2149.80, 8.0],
+       ["TopMetal1", 422.76, 1613.6], ["TopMetal1", 1286.28, 1613.6], ["TopMetal1", 2149.80, 1613.6]]
+VSS = [["TopMetal1", 440.76, 8.0], ["TopMetal1", 1304.28, 8.0], ["TopMetal1", 2167.80, 8.0],
+       ["TopMetal1", 440.76, 1613.6], ["TopMetal1", 1304.28, 1613.6], ["TopMetal1", 2167.80, 1613.6]]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
