@@ -49,6 +49,7 @@
   "bench": {
     "top": "harlane_ec_tb",
     "files": [
+      "tb/macro_port_check.sv",
       "tb/harlane_ec_tb.sv"
     ],
     "inc": [],

@@ -5,7 +5,7 @@ BENCH_RUNS = workload idle two_ports activation burst coef_access overrun bist_t
 BENCH_SOURCES = tb/models/sg13g2_slgcp_1.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-    $(RTL_FILES) tb/harlane_ec_tb.sv
+    $(RTL_FILES) tb/macro_port_check.sv tb/harlane_ec_tb.sv
 BENCH = $(BENCH_DIR)/obj/harlane_ec_tb
 BENCH_JOBS ?= 4
 BENCH_PERIOD_NS = 7.5
