@@ -207,8 +207,10 @@ module harlane_ec_tb;
   input_event_t scheduled[$];
   logic [7:0] background_ports = '0;
 
-  // one port at a fixed period with two-level symbols and small samples, for long activations
+  // one port at a fixed period, for long activations: two-level symbols and small samples,
+  // or full-scale levels and samples of alternating sign
   int stream_port = 0;
+  bit stream_full_scale = 1'b0;
   longint stream_left = 0;
   longint stream_period = SYMBOL_CYCLES;
   longint stream_next = 0;
@@ -246,6 +248,7 @@ module harlane_ec_tb;
   logic [7:0] expected_masks[$];
   logic [7:0] last_packet [8];
   int last_packet_length = 0;
+  logic [7:0] earlier_packet [8];
   int events_seen [8][16];
   int events_min [8][16];
   int events_max [8][16];
@@ -590,8 +593,13 @@ module harlane_ec_tb;
     if (stream_left == 0 || next_edge < stream_next || fe_rx_valid || fe_tx_valid)
       return;
     value = next_random();
-    apply_input(1, stream_port, value[0] ? 48'h1f : 48'h00, next_edge);
-    apply_input(2, stream_port, 48'(14'(signed'(value[15:13]))), next_edge);
+    if (stream_full_scale) begin
+      apply_input(1, stream_port, stream_left[0] ? 48'h10 : 48'h0f, next_edge);
+      apply_input(2, stream_port, stream_left[0] ? 48'h1fff : 48'h2000, next_edge);
+    end else begin
+      apply_input(1, stream_port, value[0] ? 48'h1f : 48'h00, next_edge);
+      apply_input(2, stream_port, 48'(14'(signed'(value[15:13]))), next_edge);
+    end
     stream_left--;
     stream_next = next_edge + stream_period;
   endfunction
@@ -732,6 +740,7 @@ module harlane_ec_tb;
     int expected_opcode;
 
     responses_received++;
+    earlier_packet = last_packet;
     for (int i = 0; i < length; i++)
       last_packet[i] = packet[i];
     last_packet_length = length;
@@ -1243,6 +1252,9 @@ module harlane_ec_tb;
   localparam int STEP_COEF_KEEP = 39;
   localparam int STEP_COEF_LOADED = 40;
   localparam int STEP_START_CUT = 41;
+  localparam int STEP_STOPPING_WRITE = 42;
+  localparam int STEP_STOPPING_CHECK = 43;
+  localparam int STEP_STOPPING_COUNT = 44;
 
   typedef struct {
     int kind;
@@ -1260,6 +1272,10 @@ module harlane_ec_tb;
 
   step_t steps[$];
   logic [31:0] kept_words [256];
+  int stopping_taps[3] = '{0, 120, 239};
+  bit stopping_refused = 1'b0;
+  int stopping_refusals = 0;
+  int stopping_acknowledged = 0;
   bit step_running = 1'b0;
   int step_number = 0;
   longint mark_edge = 0;
@@ -1436,6 +1452,10 @@ module harlane_ec_tb;
     if (value < -524288)
       value = -524288;
     return {value[19:0], 12'h000};
+  endfunction
+
+  function automatic logic [31:0] stopping_word(input int tap);
+    return 32'h5a5a_0000 | 32'(tap);
   endfunction
 
   task automatic perform(input step_t step);
@@ -1630,6 +1650,7 @@ module harlane_ec_tb;
       end
       STEP_STREAM: begin
         stream_port = port;
+        stream_full_scale = step.code[0];
         stream_period = step.limit;
         stream_next = edges + 2;
         stream_left = step.count;
@@ -1650,6 +1671,77 @@ module harlane_ec_tb;
         expect_packet({header(OP_COEF_DATA, port), value_bytes({3'b000, word}, 5)}, full_mask(6));
         push_request({header(OP_COEF_READ, port), value_bytes(35'(step.address), 2)});
         wait_responses();
+      end
+      STEP_STOPPING_WRITE: begin
+        longint at = edges + 4;
+        logic [15:0] value = next_random();
+        bytes_t command = '{header(OP_WRITE, port), 8'(REG_STATE), 8'h00, 8'h00, 8'h00};
+        bytes_t write = coefficient_write_request(port, step.address, step.value[34:0]);
+
+        // a sample that starts the clear pass, then the down command's last byte step.count edges on
+        // and the coefficient write queued right behind it
+        schedule(at, 1, port, int'(value[4:0]));
+        schedule(at, 2, port, int'(value[15:2]));
+        foreach (command[i]) begin
+          cfg_byte_t entry;
+          entry.data = command[i];
+          entry.at = at + step.count - command.size() + 1 + i;
+          entry.timed = (i == command.size() - 1);
+          cfg_queue.push_back(entry);
+        end
+        foreach (write[i]) begin
+          cfg_byte_t entry;
+          entry.data = write[i];
+          entry.at = at + step.count + 1;
+          entry.timed = 1'b0;
+          cfg_queue.push_back(entry);
+        end
+        expect_any_packet();
+        expect_any_packet();
+        wait_responses();
+
+        if (earlier_packet[0] != header(OP_ACK, port))
+          fail($sformatf("%s: down command answered with %h %h", step_text(step), earlier_packet[0],
+                         earlier_packet[1]));
+        stopping_refused = (last_packet[0] == header(OP_ERROR, port)) && (last_packet[1] == 8'h03);
+        if (stopping_refused)
+          stopping_refusals++;
+        else if (last_packet[0] == header(OP_ACK, port))
+          stopping_acknowledged++;
+        else
+          fail($sformatf("%s: coefficient write behind a down command answered with %h %h", step_text(step),
+                         last_packet[0], last_packet[1]));
+        $display("down command %0d cycles after the sample of port %0d: coefficient write %s", step.count, port,
+                 stopping_refused ? "refused" : "acknowledged");
+      end
+      STEP_STOPPING_CHECK: begin
+        bit cleared = 1'b1;
+        bit kept = 1'b1;
+        foreach (stopping_taps[i])
+          if (stopping_taps[i] != step.address) begin
+            cleared &= (kept_words[stopping_taps[i]] == '0);
+            kept &= (kept_words[stopping_taps[i]] == stopping_word(stopping_taps[i]));
+          end
+
+        // refused: every word as the clear pass wrote it back; acknowledged: the written word,
+        // the others cleared if the pass ran or untouched if the command cancelled it
+        if (stopping_refused && !(cleared && kept_words[step.address] == '0))
+          fail($sformatf("%s: after a refused write taps %0d, %0d and %0d read %h %h %h, not as the clear pass wrote them",
+                         step_text(step), stopping_taps[0], stopping_taps[1], stopping_taps[2],
+                         kept_words[stopping_taps[0]], kept_words[stopping_taps[1]], kept_words[stopping_taps[2]]));
+        if (!stopping_refused && kept_words[step.address] != step.value[31:0])
+          fail($sformatf("%s: tap %0d reads %h after its write of %h was acknowledged", step_text(step),
+                         step.address, kept_words[step.address], step.value[31:0]));
+        if (!stopping_refused && !cleared && !kept)
+          fail($sformatf("%s: taps %0d and %0d read %h %h, neither cleared nor as written before", step_text(step),
+                         stopping_taps[0], stopping_taps[1], kept_words[stopping_taps[0]],
+                         kept_words[stopping_taps[1]]));
+      end
+      STEP_STOPPING_COUNT: begin
+        $display("coefficient writes behind a down command: %0d refused, %0d acknowledged", stopping_refusals,
+                 stopping_acknowledged);
+        if (stopping_refusals == 0)
+          fail("no coefficient write reached a port in its stopping state");
       end
       STEP_FROZEN: begin
         longint transfers = transfers_out;
@@ -1837,6 +1929,25 @@ module harlane_ec_tb;
     write_register(5, REG_BULK_DELAY, 16, 0);
     write_register(5, REG_STEP, 4, 0);
 
+    // a coefficient write queued right behind a down command, swept over the slot grid, meets
+    // the clear pass in flight: refused while the port is stopping, and never overwritten once
+    // acknowledged
+    add(STEP_BACKGROUND, 0, 0, 0, 8'hfb);
+    add(STEP_WAIT, 0, 0, 0, 0, 0, 300);
+    for (int delay = 1; delay <= 42; delay++) begin
+      foreach (stopping_taps[i])
+        write_coefficient(2, stopping_taps[i], 35'(stopping_word(stopping_taps[i])), 0);
+      write_register(2, REG_STATE, 1, 0);
+      add(STEP_WAIT, 0, 0, 0, 0, 0, 20);
+      add(STEP_STOPPING_WRITE, 2, 239, longint'(32'hc3c3_0000 | 32'(delay)), 0, delay);
+      add(STEP_WAIT_STATE, 2, 0, 0, 0, 0, 2000);
+      foreach (stopping_taps[i])
+        add(STEP_COEF_KEEP, 2, stopping_taps[i]);
+      add(STEP_STOPPING_CHECK, 2, 239, longint'(32'hc3c3_0000 | 32'(delay)));
+    end
+    add(STEP_STOPPING_COUNT);
+    add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
+
     // resume also enters the activating state
     write_register(5, REG_STATE, 2, 0);
     check_register(5, REG_STATE, 1);
@@ -1925,6 +2036,26 @@ module harlane_ec_tb;
     write_register(6, REG_STATUS, 3, 0);
     write_register(6, REG_BULK_DELAY, 16, 0);
     write_register(6, REG_ACTIVATION_LENGTH, 10, 0);
+    add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
+
+    // correlation sums driven past both 32-bit limits. Levels of +-31 against full-scale samples
+    // of the other sign add about 253,900 a pass, so the sums clamp after 8,457 correlate passes,
+    // below on taps with B + k even and above on the others. The port runs at 44 cycles a symbol, which
+    // leaves every pass on time, to keep the run short.
+    add(STEP_BACKGROUND, 0, 0, 0, 8'hfe);
+    add(STEP_WAIT, 0, 0, 0, 0, 0, 300);
+    write_register(0, REG_BULK_DELAY, 3, 0);
+    write_register(0, REG_ACTIVATION_LENGTH, 14, 0);
+    write_register(0, REG_STATE, 1, 0);
+    add(STEP_STREAM, 0, 0, 0, 1, 1 + 3 + 240 + 8600, 44);
+    add(STEP_WAIT, 0, 0, 0, 0, 0, 200);
+    check_register(0, REG_STATE, 1);
+    for (int tap = 0; tap < 240; tap += (tap == 11) ? 217 : 1)
+      read_coefficient(0, tap, 0, tap[0] ? 32'h8000_0000 : 32'h7fff_ffff, 1'b1);
+    write_register(0, REG_STATE, 0, 0);
+    add(STEP_WAIT_STATE, 0, 0, 0, 0, 0, 2000);
+    write_register(0, REG_BULK_DELAY, 16, 0);
+    write_register(0, REG_ACTIVATION_LENGTH, 10, 0);
     add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
 
     // cfg_out_ready held low: responses wait and nothing is lost
@@ -2200,7 +2331,7 @@ module harlane_ec_tb;
       "workload": run_case(test_name, 1'b1, 1'b1);
       "idle", "two_ports": run_case(test_name, 1'b1, 1'b0);
       "activation", "burst", "coef_access", "overrun", "bist_traffic", "saturation": run_case(test_name, 1'b0, 1'b0);
-      "registers": run_directed(1000000);
+      "registers": run_directed(1500000);
       "mbist": run_directed(200000);
       "resets": run_directed(400000);
       default: fail($sformatf("no run named %s", test_name));

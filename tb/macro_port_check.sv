@@ -1,9 +1,8 @@
 `timescale 1ns / 1ps
 
 // Bound into the macro rather than into ec_sram, because the mutant runs simulate a
-// flattened copy of the design in which only the macro keeps its module.
-// The checks use $error and not assertions, since the sign-off builds the bench without
-// assertions.
+// flattened copy of the design, read without its assertions, in which only the macro keeps
+// its module.
 
 module macro_port_check (
   input logic A_CLK,
