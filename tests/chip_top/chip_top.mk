@@ -23,7 +23,7 @@ CHIP_TOP_RUN = CHIP_TOP_THREADS=$(CHIP_TOP_THREADS) CHIP_TOP_INSTANCE=$(CHIP_TOP
 CHIP_TOP_CHECK = python3 tests/chip_top/check_top.py --tech-lef $(TECH_LEF) --block $(DESIGN_NAME) \
     --instance $(CHIP_TOP_INSTANCE)
 CHIP_TOP_MODEL = $(filter %.$(1).lib,$(HANDOFF_MODELS))
-CHIP_TOP_CELL_LIBS = $(filter %sg13g2_stdcell_$(1)_%,$(SLOW_LIB_FILES) $(FAST_LIB_FILES))
+CHIP_TOP_CELL_LIBS = $(foreach lib,$(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring sg13g2_stdcell_$(1)_,$(lib)),$(lib)))
 
 .PHONY: chip-top chip-top-case
 
@@ -70,7 +70,9 @@ $(CHIP_TOP_DIR)/check_route.log: $(CHIP_TOP_DIR)/route.def tests/chip_top/check_
 	mv $@.new $@
 
 # GDS of the top with the cells' and the block's layouts merged, then the kit's DRC on
-# the band round the block's edge alone; density, antenna and the extra rules are left out
+# the band round the block's edge alone; density, antenna and the extra rules are left out.
+# The deck exits 1 on any violation, so its run is judged by its markers, flat so that
+# they stand in the top's coordinates
 CHIP_TOP_GDS = $(CHIP_TOP_DIR)/chip_top.gds
 $(CHIP_TOP_GDS): $(CHIP_TOP_DIR)/route.def
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
@@ -97,10 +99,10 @@ $(CHIP_TOP_DRC)/band.log: $(CHIP_TOP_GDS) $(CHIP_TOP_PLACEMENT) tests/chip_top/d
 	rm -rf $(CHIP_TOP_DRC) && mkdir -p $(CHIP_TOP_DRC)
 	python3 tests/chip_top/drc_band.py cut $(CHIP_TOP_BAND_ARGS) --gds $(CHIP_TOP_GDS) --top chip_top \
 	    --out $(CHIP_TOP_DRC)/band.gds
-	cd $(CHIP_TOP_DRC) && python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+	-cd $(CHIP_TOP_DRC) && python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
 	    --path=$(CHIP_TOP_DRC)/band.gds --topcell=chip_top_band --run_dir=$(CHIP_TOP_DRC)/run --mp=$(CHIP_TOP_THREADS) \
-	    --no_density --disable_extra_rules > $(CHIP_TOP_DRC)/run_drc.log 2>&1; \
-	    status=$$?; tail -5 $(CHIP_TOP_DRC)/run_drc.log; test $$status -eq 0
+	    --run_mode=flat --no_density --disable_extra_rules > $(CHIP_TOP_DRC)/run_drc.log 2>&1
+	grep -q "Total DRC Run time" $(CHIP_TOP_DRC)/run_drc.log
 	python3 tests/chip_top/drc_band.py judge $(CHIP_TOP_BAND_ARGS) \
 	    --report $$(ls $(CHIP_TOP_DRC)/run/*.lyrdb | head -1) | tee $@.new; test $${PIPESTATUS[0]} -eq 0
 	mv $@.new $@

@@ -5,6 +5,11 @@ foreach lib $::env(CHIP_TOP_CELL_LIBS) {
 read_liberty $::env(CHIP_TOP_MODEL)
 read_verilog $::env(CHIP_TOP_DIR)/route.v
 link_design chip_top
+foreach cell [get_cells *] {
+    if {![llength [get_lib_cells -quiet -of_objects $cell]]} {
+        error "chip top timing: [get_full_name $cell] has no timing model"
+    }
+}
 read_spef $::env(CHIP_TOP_DIR)/route.spef
 
 # the latest clock sink of the model at zero input slew, as the integration notes give it
