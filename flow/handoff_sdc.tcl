@@ -4,12 +4,7 @@ set out $::env(HANDOFF_DIR)
 set name $::env(DESIGN_NAME)
 set_thread_count $::env(NUM_CORES)
 
-switch $corner {
-    slow { set libs $::env(SLOW_LIB_FILES) }
-    fast { set libs $::env(FAST_LIB_FILES) }
-    default { error "handoff: corner $corner is neither slow nor fast" }
-}
-foreach lib $libs {
+foreach lib $::env(HANDOFF_LIBS) {
     read_liberty $lib
 }
 read_db $::env(HANDOFF_DB)
