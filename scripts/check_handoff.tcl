@@ -73,16 +73,60 @@ if {$master eq ""} {
     if {$supplies ne [dict create VDD POWER VSS GROUND]} {
         fault "abstract supply pins are {$supplies}, not VDD POWER and VSS GROUND"
     }
+    # Metal1 to Metal5 carry the block's signals and are blocked over the whole die, TopMetal1
+    # round the supply pins, and TopMetal2 is left to the chip's grid
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set whole {}
+    set blocked {}
     foreach box [$master getObstructions] {
-        if {[[$box getTechLayer] getName] eq "TopMetal2"} {
-            fault "abstract blocks TopMetal2, where the chip's grid joins the supply pins"
-            break
+        set layer [[$box getTechLayer] getName]
+        lappend blocked $layer
+        if {[$box xMin] <= 0 && [$box yMin] <= 0 && [$box xMax] >= $width && [$box yMax] >= $height} {
+            lappend whole $layer
         }
+    }
+    set open [lmap layer {Metal1 Metal2 Metal3 Metal4 Metal5} { expr {$layer in $whole ? [continue] : $layer} }]
+    if {[llength $open]} { fault "abstract leaves [join $open] open over the die" }
+    if {"TopMetal1" ni $blocked} { fault "abstract has no blockage on TopMetal1" }
+    if {"TopMetal2" in $blocked} { fault "abstract blocks TopMetal2, where the chip's grid joins the supply pins" }
+    if {![llength $open] && "TopMetal1" in $blocked && "TopMetal2" ni $blocked} {
+        puts "handoff check: abstract blocks Metal1 to Metal5 over the die and TopMetal1 round the supplies, and leaves TopMetal2 free"
     }
 }
 
-# timing models: one cell of the design's name, the netlist's ports, clk and tck as clocks
+# timing models: one cell of the design's name, the netlist's ports, clk and tck as clocks,
+# and the voltage and temperature of the corner that the library name gives
+proc operating_point {path} {
+    set in [open $path]
+    set text [read $in]
+    close $in
+    set point {}
+    foreach key {nom_voltage nom_temperature} {
+        if {![regexp "\\m$key\\s*:\\s*(\[-0-9.eE+\]+)" $text -> value]} { return {} }
+        lappend point [expr {double($value)}]
+    }
+    if {![regexp {\mlibrary\s*\(\s*"?([^)" ]+)} $text -> library]} { return {} }
+    return [list $library {*}$point]
+}
+
+set corners [dict create {*}$::env(CHECK_CORNERS)]
 foreach model $::env(CHECK_LIBS) {
+    set point [operating_point $model]
+    if {![llength $point]} {
+        fault "model $model gives no library name, nom_voltage or nom_temperature"
+    } else {
+        lassign $point library voltage temperature
+        set corner [string range $library [string length ${name}_] end]
+        if {$library ne "${name}_$corner" || ![dict exists $corners $corner]} {
+            fault "model $model is library $library, not ${name}_ with one of the corners [dict keys $corners]"
+        } else {
+            lassign [operating_point [dict get $corners $corner]] -> kit_voltage kit_temperature
+            if {$voltage != $kit_voltage || $temperature != $kit_temperature} {
+                fault "model $model is at [format %g $voltage] V and [format %g $temperature] C, not at the $corner corner's [format %g $kit_voltage] V and [format %g $kit_temperature] C"
+            }
+        }
+    }
     set before [lmap cell [get_lib_cells -quiet */$name] { get_full_name $cell }]
     read_liberty $model
     set cell {}
