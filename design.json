@@ -49,7 +49,6 @@
   "bench": {
     "top": "harlane_ec_tb",
     "files": [
-      "tb/macro_port_check.sv",
       "tb/harlane_ec_tb.sv"
     ],
     "inc": [],

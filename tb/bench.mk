@@ -2,6 +2,8 @@
 
 BENCH_DIR = $(abspath $(realpath build))/tb
 BENCH_RUNS = workload idle two_ports activation burst coef_access overrun bist_traffic saturation registers mbist resets
+# macro_port_check binds into the macros, which the sign-off's bench may not do, so it is
+# left out of design.json and runs only here and in the simulator
 BENCH_SOURCES = tb/models/sg13g2_slgcp_1.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
     $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \

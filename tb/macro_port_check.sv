@@ -1,8 +1,7 @@
 `timescale 1ns / 1ps
 
-// Bound into the macro rather than into ec_sram, because the mutant runs simulate a
-// flattened copy of the design, read without its assertions, in which only the macro keeps
-// its module.
+// Bound into the macro rather than into ec_sram, so that it also serves a flattened netlist,
+// in which only the macro keeps its module.
 
 module macro_port_check (
   input logic A_CLK,
