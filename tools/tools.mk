@@ -34,7 +34,8 @@ $(eval $(call stage_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(KIT_S
 $(eval $(call stage_stamp,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILE),$(KIT_SETTINGS) LANES \
     CORE_UTILIZATION CORE_ASPECT PLACE_GROWTH CORE_MARGIN MACRO_HALO COLUMN_GAP BACK_TO_BACK CORRIDOR_MIN \
     EAST_STRIP CHANNEL_MIN HISTORY_PATTERN CHANNEL_LANES LANE_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-    PORT_REGION_DEPTH PORT_REGION_REACH EAST_STRIP_UNITS EAST_STRIP_HEIGHT \
+    PORT_REGION_DEPTH PORT_REGION_REACH EAST_STRIP_UNITS EAST_STRIP_HEIGHT SEQUENCER_UNITS SEQUENCER_HEIGHT \
+    SEQUENCER_CLEARANCE \
     CLOCK_GATE_CELL))
 $(eval $(call stage_stamp,global,$(FLOORPLAN_DB) flow/open.tcl flow/global_place.tcl flow/scan.tcl $(SDC_FILE), \
     $(KIT_SETTINGS) PLACE_DENSITY SCAN_CHAINS SCAN_CLOCK))
@@ -172,80 +173,225 @@ bench-poppy:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# hand-off views of the routed block. One session a corner extracts the parasitics and
-# writes the timing model, one writes the abstract and the netlist, and one session a
-# mode and corner the constraints; a fresh session then reads them all back against the
-# netlist. The pin tables come from the routed DEF and must equal the integration notes' copy,
-# so that a pin that moves stops the hand-off
+# hand-off views of the routed block, each written from one copy of the routed layout.
+# One session extracts the parasitics, which are then scaled to each corner; one session
+# a corner writes the timing model, one the abstract and the netlist, and one a mode and
+# corner the constraints. A fresh session reads them all back against the netlist, and the
+# pin tables of the DEF must equal the integration notes' copy, so a moved pin stops it
 HANDOFF_DIR = $(abspath $(FLOW_DIR)/../handoff)
-HANDOFF_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-HANDOFF_CORNERS = slow fast
-HANDOFF_MODES = func shift mbist
-HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib)
-HANDOFF_SDCS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.$(corner).sdc))
+HANDOFF_SOURCE = $(FLOW_DIR)/eco
 HANDOFF_INPUT = $(HANDOFF_DIR)/input
-HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_INPUT)/eco.odb HANDOFF_RULES=$(HANDOFF_RULES)
+HANDOFF_CORNERS = slow typ fast
+HANDOFF_MODES = func shift mbist
+HANDOFF_NEIGHBOURS = front_end equalizer controller
+export TYP_LIB_FILES ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
+HANDOFF_LIBS_slow = $(SLOW_LIB_FILES)
+HANDOFF_LIBS_typ = $(TYP_LIB_FILES)
+HANDOFF_LIBS_fast = $(FAST_LIB_FILES)
+handoff_corner_name = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(firstword $(HANDOFF_LIBS_$(1)))))
+
+# the flow's rules, as sign-off extracts them; they hold one nominal model, and sign-off
+# times the slow corner with 1.12 times its capacitance and the fast corner with 0.88
+HANDOFF_RULES = $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+HANDOFF_SCALE_slow = 1.12
+HANDOFF_SCALE_typ = 1.0
+HANDOFF_SCALE_fast = 0.88
+
+# the router's own extraction of these rules read 1.8% more capacitance than sign-off's
+# and 27 ps more setup slack at the slow corner, so OpenROAD's extractor, which sign-off
+# runs, reads the DEF instead
+HANDOFF_EXTRACTOR = openroad -no_init -threads $(NUM_CORES) -exit
+HANDOFF_TIMER = openroad -no_init -threads 1 -exit
 HANDOFF_CHECK = openroad -exit -no_init scripts/check_handoff.tcl
 
-.PHONY: handoff handoff-case
+HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib)
+HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.spef)
+HANDOFF_SDCS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.$(corner).sdc))
+HANDOFF_PINS = $(HANDOFF_NEIGHBOURS:%=$(HANDOFF_DIR)/pins_%.csv)
+HANDOFF_STAMP = $(HANDOFF_INPUT)/source.txt
+HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_INPUT)/eco.odb
 
-# every session reads one copy of the routed database, taken whole while the flow may be
+.PHONY: handoff handoff-case handoff-parasitics handoff-parasitics-case handoff-model handoff-model-case
+
+# every session reads one copy of the routed layout, taken whole while the flow may be
 # writing a new one: the copy must equal its source, the DEF must be the one that the ECO
-# log names, and the GDS must be newer than the database
-$(HANDOFF_INPUT)/eco.odb: $(ECO_DB)
+# log names, and the GDS must be newer than the database. The flow's ECO stage and GDS are
+# rebuilt first unless HANDOFF_SOURCE names another folder
+ifeq ($(HANDOFF_SOURCE),$(FLOW_DIR)/eco)
+HANDOFF_SOURCE_FILES = $(ECO_DB) $(GDS)
+else
+HANDOFF_SOURCE_FILES = $(addprefix $(HANDOFF_SOURCE)/,eco.odb eco.def eco.log $(DESIGN_NAME).gds)
+endif
+$(HANDOFF_STAMP): $(HANDOFF_SOURCE_FILES)
 	rm -rf $(HANDOFF_INPUT) && mkdir -p $(HANDOFF_INPUT)
-	cp -p $(ECO_DB) $(FINAL_DEF) $(FLOW_DIR)/eco/eco.log $(GDS) $(HANDOFF_INPUT)/
-	cmp $(ECO_DB) $(HANDOFF_INPUT)/eco.odb && cmp $(FINAL_DEF) $(HANDOFF_INPUT)/eco.def
+	cd $(HANDOFF_SOURCE) && cp -p eco.odb eco.def eco.log $(DESIGN_NAME).gds $(HANDOFF_INPUT)/
+	for file in eco.odb eco.def $(DESIGN_NAME).gds; do cmp $(HANDOFF_SOURCE)/$$file $(HANDOFF_INPUT)/$$file || exit 1; done
 	grep -q "^wrote .*/eco.def sha256=$$(sha256sum < $(HANDOFF_INPUT)/eco.def | cut -d' ' -f1)" $(HANDOFF_INPUT)/eco.log
 	test $(HANDOFF_INPUT)/$(DESIGN_NAME).gds -nt $(HANDOFF_INPUT)/eco.odb
+	cd $(HANDOFF_INPUT) && sha256sum eco.odb eco.def $(DESIGN_NAME).gds > source.txt
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib: $(HANDOFF_INPUT)/eco.odb flow/handoff.tcl constraints/func.sdc
-	$(HANDOFF_RUN) HANDOFF_CORNER=$* $(LAYOUT) -exit flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/$*.log; \
+# parasitics: one nominal extraction of the DEF, scaled to each corner
+$(HANDOFF_DIR)/work/nominal.spef: $(HANDOFF_STAMP) flow/handoff_extract.tcl
+	mkdir -p $(dir $@)
+	HANDOFF_DEF=$(HANDOFF_INPUT)/eco.def HANDOFF_RULES=$(HANDOFF_RULES) HANDOFF_SPEF=$@ \
+	    $(HANDOFF_EXTRACTOR) flow/handoff_extract.tcl 2>&1 | tee $(HANDOFF_DIR)/extract.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_INPUT)/eco.odb flow/handoff_abstract.tcl
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.spef: $(HANDOFF_DIR)/work/nominal.spef scripts/scale_spef.py
+	python3 scripts/scale_spef.py --scale $(HANDOFF_SCALE_$*) $< $@
+
+# timing models, one corner a session
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME).%.spef flow/handoff.tcl constraints/func.sdc
+	$(HANDOFF_RUN) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" $(LAYOUT) -exit flow/handoff.tcl 2>&1 \
+	    | tee $(HANDOFF_DIR)/$*.log; test $${PIPESTATUS[0]} -eq 0
+
+$(HANDOFF_DIR)/$(DESIGN_NAME).lef: $(HANDOFF_STAMP) flow/handoff_abstract.tcl
 	$(HANDOFF_RUN) $(LAYOUT) -exit flow/handoff_abstract.tcl 2>&1 | tee $(HANDOFF_DIR)/abstract.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).%.slow.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).slow.lib flow/handoff_sdc.tcl constraints/%.sdc
-	$(HANDOFF_RUN) HANDOFF_CORNER=slow HANDOFF_MODE=$* $(LAYOUT) -exit flow/handoff_sdc.tcl \
-	    > $(HANDOFF_DIR)/$*.slow.log 2>&1
+$(HANDOFF_DIR)/$(DESIGN_NAME).v: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
 
-$(HANDOFF_DIR)/$(DESIGN_NAME).%.fast.sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).fast.lib flow/handoff_sdc.tcl constraints/%.sdc
-	$(HANDOFF_RUN) HANDOFF_CORNER=fast HANDOFF_MODE=$* $(LAYOUT) -exit flow/handoff_sdc.tcl \
-	    > $(HANDOFF_DIR)/$*.fast.log 2>&1
+# constraints, one mode and corner a session
+define handoff_sdc_rule
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.$(1).sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).$(1).spef flow/handoff_sdc.tcl constraints/%.sdc
+	$$(HANDOFF_RUN) HANDOFF_CORNER=$(1) HANDOFF_LIBS="$$(HANDOFF_LIBS_$(1))" HANDOFF_MODE=$$* \
+	    $$(LAYOUT) -exit flow/handoff_sdc.tcl > $$(HANDOFF_DIR)/$$*.$(1).log 2>&1
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(corner))))
 
 handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 	cp $(HANDOFF_INPUT)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/
 	CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v CHECK_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
-	    CHECK_LIBS="$(HANDOFF_MODELS)" CHECK_SPEFS="$(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.spef)" \
-	    CHECK_SDCS="$(HANDOFF_SDCS)" $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_DIR)/check.log; test $${PIPESTATUS[0]} -eq 0
+	    CHECK_LIBS="$(HANDOFF_MODELS)" CHECK_SPEFS="$(HANDOFF_SPEFS)" CHECK_SDCS="$(HANDOFF_SDCS)" \
+	    CHECK_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(firstword $(HANDOFF_LIBS_$(corner))))" \
+	    $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_DIR)/check.log; test $${PIPESTATUS[0]} -eq 0
 	! grep -E "^\[(WARNING|ERROR)" $(HANDOFF_DIR)/check.log
 	python3 scripts/pin_table.py --def $(HANDOFF_INPUT)/eco.def --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
-	    --feeds $(SIGNOFF_CONFIG) --rst $(HANDOFF_DIR)/pins.rst --source build/flow/eco/eco.def \
+	    --feeds $(SIGNOFF_CONFIG) --rst $(HANDOFF_DIR)/pins.rst --csv $(HANDOFF_DIR) \
 	    | tee $(HANDOFF_DIR)/pins.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/pin_table.py --def $(HANDOFF_INPUT)/eco.def --lef $(HANDOFF_DIR)/$(DESIGN_NAME).lef \
+	    --check-csv $(HANDOFF_PINS) | tee -a $(HANDOFF_DIR)/pins.log; test $${PIPESTATUS[0]} -eq 0
 	diff -u doc/integration_pins.rst $(HANDOFF_DIR)/pins.rst
 
-# the read-back must refuse views that disagree with the netlist or the mode, and the pin
-# check an abstract whose pins stand elsewhere than in the DEF and a feed point off its rail
+# the read-back must refuse views that disagree with the netlist, the mode or the corner,
+# and the pin check an abstract whose pins stand elsewhere than in the DEF, a neighbour's
+# pin file out of order and a feed point off its rail
 handoff-case:
 	mkdir -p $(HANDOFF_DIR)
 	-CHECK_NETLIST=tests/cases/handoff_ports.v CHECK_LEF=tests/cases/handoff_turned_pin.lef \
-	    CHECK_LIBS=tests/cases/handoff_missing_pin.lib CHECK_SPEFS=tests/cases/handoff_ports.spef \
-	    CHECK_SDCS=tests/cases/handoff_ports.shift.sdc \
+	    CHECK_LIBS="tests/cases/handoff_missing_pin.lib tests/cases/handoff_typ_at_slow.lib" \
+	    CHECK_SPEFS=tests/cases/handoff_ports.spef CHECK_SDCS=tests/cases/handoff_ports.shift.sdc \
+	    CHECK_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(firstword $(HANDOFF_LIBS_$(corner))))" \
 	    $(HANDOFF_CHECK) > $(HANDOFF_DIR)/case.log 2>&1
 	grep -q "^handoff check: FAIL abstract .* turns 1 pins: {eq_res_valid input}" $(HANDOFF_DIR)/case.log
 	grep -q "^handoff check: FAIL abstract blocks TopMetal2" $(HANDOFF_DIR)/case.log
-	grep -q "^handoff check: FAIL model .* lacks 1 ports of the netlist: tdr_tdo" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL abstract leaves Metal2 Metal3 Metal4 Metal5 open over the die" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL abstract has no blockage on TopMetal1" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL model .*handoff_missing_pin.lib lacks 1 ports of the netlist: tdr_tdo" \
+	    $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL model .*handoff_typ_at_slow.lib is at 1.08 V and 125 C, not at the typ corner's 1.2 V and 25 C" \
+	    $(HANDOFF_DIR)/case.log
 	grep -q "^handoff check: FAIL .*spef leaves 3 loaded drivers without parasitics" $(HANDOFF_DIR)/case.log
 	grep -q "^handoff check: FAIL .*sdc gives clk a period of 7.5.* ns, not 40" $(HANDOFF_DIR)/case.log
 	grep -q "^handoff check: FAIL .*sdc defines no clock tck" $(HANDOFF_DIR)/case.log
-	grep -q "^handoff check: FAIL, 6 faults" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL, 9 faults" $(HANDOFF_DIR)/case.log
 	python3 scripts/pin_table.py --def tests/cases/handoff_ports.def --lef tests/cases/handoff_turned_pin.lef \
 	    > $(HANDOFF_DIR)/case_pins.log; test $$? -eq 1
 	grep -q "^pin table: FAIL .*: pin eq_freeze has shapes" $(HANDOFF_DIR)/case_pins.log
 	grep -q "^pin table: FAIL .*: pin eq_res_valid is input, not output" $(HANDOFF_DIR)/case_pins.log
+	python3 scripts/pin_table.py --def tests/cases/handoff_ports.def --check-csv tests/cases/handoff_pins_equalizer.csv \
+	    > $(HANDOFF_DIR)/case_csv.log; test $$? -eq 1
+	grep -q "^pin table: FAIL .*handoff_pins_equalizer.csv: row 1 is eq_res_valid at 42.84 um, the DEF has eq_freeze at 37.8 um" \
+	    $(HANDOFF_DIR)/case_csv.log
 	python3 scripts/pin_table.py --def tests/cases/handoff_ports.def --feeds tests/cases/handoff_feeds.toml \
 	    > $(HANDOFF_DIR)/case_feeds.log; test $$? -eq 1
 	grep -q "^pin table: FAIL feed point VSS (40.0, 50.0) on TopMetal1 meets no pin shape of VSS" \
 	    $(HANDOFF_DIR)/case_feeds.log
+
+# the hand-off parasitics against sign-off's extraction of the same DEF: total capacitance
+# and worst slack in func at each corner, each file timed in a session of its own
+HANDOFF_SIGNOFF = $(abspath $(FLOW_DIR)/../signoff/full)
+HANDOFF_SIGNOFF_SPEFS = $(HANDOFF_SIGNOFF)/parasitics
+HANDOFF_SIGNOFF_REPORT = $(HANDOFF_SIGNOFF)/report.json
+HANDOFF_COMPARE = $(HANDOFF_DIR)/compare
+HANDOFF_SLACK_RUN = SLACK_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v SLACK_SDC=constraints/func.sdc SLACK_THREADS=1
+handoff_slack = $(HANDOFF_SLACK_RUN) SLACK_LIBS="$(HANDOFF_LIBS_$(1))" SLACK_SPEF=$(2) \
+    $(HANDOFF_TIMER) scripts/corner_slack.tcl > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+
+define handoff_compare_rule
+$(HANDOFF_COMPARE)/handoff.$(1).log: $(HANDOFF_DIR)/$(DESIGN_NAME).$(1).spef $(HANDOFF_DIR)/$(DESIGN_NAME).v scripts/corner_slack.tcl
+	mkdir -p $$(dir $$@)
+	$$(call handoff_slack,$(1),$$<,$$@)
+
+$(HANDOFF_COMPARE)/signoff.$(1).log: $(HANDOFF_DIR)/$(DESIGN_NAME).v scripts/corner_slack.tcl
+	mkdir -p $$(dir $$@)
+	$$(call handoff_slack,$(1),$$(HANDOFF_SIGNOFF_SPEFS)/$$(call handoff_corner_name,$(1)).spef,$$@)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_compare_rule,$(corner))))
+
+handoff_compare_args = --signoff-report $(HANDOFF_SIGNOFF_REPORT) --def $(HANDOFF_INPUT)/eco.def \
+    $(foreach corner,$(HANDOFF_CORNERS),--corner $(corner) $(HANDOFF_SIGNOFF_SPEFS)/$(call handoff_corner_name,$(corner)).spef \
+    $(HANDOFF_COMPARE)/signoff.$(corner).log)
+
+handoff-parasitics: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_COMPARE)/handoff.$(corner).log $(HANDOFF_COMPARE)/signoff.$(corner).log)
+	python3 scripts/compare_parasitics.py $(handoff_compare_args) \
+	    $(foreach corner,$(HANDOFF_CORNERS),--handoff $(corner) $(HANDOFF_DIR)/$(DESIGN_NAME).$(corner).spef \
+	    $(HANDOFF_COMPARE)/handoff.$(corner).log) --rst $(HANDOFF_COMPARE)/table.rst | tee $(HANDOFF_COMPARE)/compare.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
+# the comparison must refuse the nominal extraction offered as the slow corner's
+$(HANDOFF_COMPARE)/nominal.slow.log: $(HANDOFF_DIR)/work/nominal.spef $(HANDOFF_DIR)/$(DESIGN_NAME).v scripts/corner_slack.tcl
+	mkdir -p $(dir $@)
+	$(call handoff_slack,slow,$<,$@)
+
+handoff-parasitics-case: $(HANDOFF_COMPARE)/nominal.slow.log $(HANDOFF_COMPARE)/signoff.slow.log
+	python3 scripts/compare_parasitics.py --signoff-report $(HANDOFF_SIGNOFF_REPORT) --def $(HANDOFF_INPUT)/eco.def \
+	    --corner slow $(HANDOFF_SIGNOFF_SPEFS)/$(call handoff_corner_name,slow).spef $(HANDOFF_COMPARE)/signoff.slow.log \
+	    --handoff slow $(HANDOFF_DIR)/work/nominal.spef $< > $(HANDOFF_COMPARE)/case.log 2>&1; test $$? -eq 1
+	grep -q "^compare parasitics: FAIL slow total capacitance" $(HANDOFF_COMPARE)/case.log
+
+# the timing models against flat timing of the hand-off netlist and parasitics, port by
+# port, under the constraints that each model was written from; the table goes to the
+# runs, and the check must refuse a model with one arc changed
+HANDOFF_MODEL_DIR = $(HANDOFF_DIR)/model_vs_flat
+HANDOFF_MODEL_CORNERS = $(HANDOFF_CORNERS)
+HANDOFF_MODEL_TABLE = runs/model_vs_flat.rst
+HANDOFF_WRAPPER = $(HANDOFF_MODEL_DIR)/$(DESIGN_NAME)_model.v
+port_timing = PORT_LEFS="$(1)" PORT_LIBS="$(2)" PORT_NETLIST=$(3) PORT_TOP=$(4) PORT_SPEF=$(5) \
+    PORT_SDC=$(HANDOFF_DIR)/work/$(6)/func_model.sdc PORT_OUT=$(7) \
+    $(HANDOFF_TIMER) scripts/port_timing.tcl > $(basename $(7)).log 2>&1 || { tail -n 20 $(basename $(7)).log; exit 1; }
+
+$(HANDOFF_WRAPPER): $(HANDOFF_DIR)/$(DESIGN_NAME).v scripts/model_vs_flat.py
+	mkdir -p $(dir $@)
+	python3 scripts/model_vs_flat.py wrapper --design $(DESIGN_NAME) $< $@
+
+$(HANDOFF_MODEL_DIR)/flat.%.tsv: $(HANDOFF_DIR)/$(DESIGN_NAME).%.lib scripts/port_timing.tcl
+	mkdir -p $(dir $@)
+	$(call port_timing,$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),$(HANDOFF_LIBS_$*),$(HANDOFF_DIR)/$(DESIGN_NAME).v,$(DESIGN_NAME),$(HANDOFF_DIR)/$(DESIGN_NAME).$*.spef,$*,$@)
+
+$(HANDOFF_MODEL_DIR)/model.%.tsv: $(HANDOFF_DIR)/$(DESIGN_NAME).%.lib $(HANDOFF_WRAPPER) scripts/port_timing.tcl
+	$(call port_timing,$(TECH_LEF) $(HANDOFF_DIR)/$(DESIGN_NAME).lef,$<,$(HANDOFF_WRAPPER),$(DESIGN_NAME)_model,,$*,$@)
+
+handoff-model: $(foreach corner,$(HANDOFF_MODEL_CORNERS),$(HANDOFF_MODEL_DIR)/flat.$(corner).tsv $(HANDOFF_MODEL_DIR)/model.$(corner).tsv)
+	python3 scripts/model_vs_flat.py compare --rst $(HANDOFF_MODEL_TABLE) \
+	    --source "The layout is the routed eco.def of sha256 $$(sha256sum < $(HANDOFF_INPUT)/eco.def | cut -c1-16),\
+	    and the views were written by the scripts of commit $$(git rev-parse --short HEAD)." \
+	    $(foreach corner,$(HANDOFF_MODEL_CORNERS),--corner $(corner) $(HANDOFF_MODEL_DIR)/flat.$(corner).tsv \
+	    $(HANDOFF_MODEL_DIR)/model.$(corner).tsv) | tee $(HANDOFF_MODEL_DIR)/compare.log; test $${PIPESTATUS[0]} -eq 0
+
+# one clock-to-output arc of the slow model made 10% slower
+$(HANDOFF_MODEL_DIR)/changed/$(DESIGN_NAME).slow.lib: $(HANDOFF_DIR)/$(DESIGN_NAME).slow.lib
+	mkdir -p $(dir $@)
+	awk '/pin\("eq_res_valid"\)/ { pin = 1 } pin && /cell_rise/ { arc = 1 } \
+	    arc && /values\(/ { line = $$0; while (match(line, /-?[0-9]+\.[0-9]+/)) { \
+	        printf "%s%.5f", substr(line, 1, RSTART - 1), substr(line, RSTART, RLENGTH) * 1.1; \
+	        line = substr(line, RSTART + RLENGTH) } print line; changed++; if (!/\\$$/) { arc = 0; pin = 0 } next } \
+	    { print } END { if (!changed) exit 1 }' $< > $@
+
+$(HANDOFF_MODEL_DIR)/changed/model.slow.tsv: $(HANDOFF_MODEL_DIR)/changed/$(DESIGN_NAME).slow.lib $(HANDOFF_WRAPPER)
+	$(call port_timing,$(TECH_LEF) $(HANDOFF_DIR)/$(DESIGN_NAME).lef,$<,$(HANDOFF_WRAPPER),$(DESIGN_NAME)_model,,slow,$@)
+
+handoff-model-case: $(HANDOFF_MODEL_DIR)/flat.slow.tsv $(HANDOFF_MODEL_DIR)/changed/model.slow.tsv
+	python3 scripts/model_vs_flat.py compare --corner slow $^ > $(HANDOFF_MODEL_DIR)/changed/compare.log; test $$? -eq 1
+	grep -q "^model vs flat: FAIL slow eq_res_valid latest: model" $(HANDOFF_MODEL_DIR)/changed/compare.log
