@@ -34,6 +34,7 @@ $(eval $(call stage_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(KIT_S
 $(eval $(call stage_stamp,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILE),$(KIT_SETTINGS) LANES \
     CORE_UTILIZATION CORE_ASPECT PLACE_GROWTH CORE_MARGIN MACRO_HALO COLUMN_GAP BACK_TO_BACK CORRIDOR_MIN \
     EAST_STRIP CHANNEL_MIN HISTORY_PATTERN CHANNEL_LANES LANE_PATTERN MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    PORT_REGION_DEPTH PORT_REGION_REACH EAST_STRIP_UNITS EAST_STRIP_HEIGHT \
     PORT_REGION_DEPTH PORT_REGION_REACH EAST_STRIP_UNITS EAST_STRIP_HEIGHT SEQUENCER_UNITS SEQUENCER_HEIGHT \
     SEQUENCER_CLEARANCE \
     CLOCK_GATE_CELL))
@@ -350,6 +351,7 @@ handoff-parasitics-case: $(HANDOFF_COMPARE)/nominal.slow.log $(HANDOFF_COMPARE)/
 	    --corner slow $(HANDOFF_SIGNOFF_SPEFS)/$(call handoff_corner_name,slow).spef $(HANDOFF_COMPARE)/signoff.slow.log \
 	    --handoff slow $(HANDOFF_DIR)/work/nominal.spef $< > $(HANDOFF_COMPARE)/case.log 2>&1; test $$? -eq 1
 	grep -q "^compare parasitics: FAIL slow total capacitance" $(HANDOFF_COMPARE)/case.log
+	grep -q "^compare parasitics: FAIL slow setup slack" $(HANDOFF_COMPARE)/case.log
 
 # the timing models against flat timing of the hand-off netlist and parasitics, port by
 # port, under the constraints that each model was written from; the table goes to the
