@@ -79,8 +79,8 @@ def main():
             print(f"{corner}\t{spef}\tthe flow's extraction")
     else:
         where = f"the typical extraction {arguments.typical}" if arguments.typical else "placement estimates"
-        reason = (f"no per-corner extraction of this layout: no sign-off run under build/signoff read it "
-                  f"or was copied into {arguments.handoff}, and {arguments.flow} writes none, so both corners use {where}")
+        reason = (f"no per-corner extraction of this layout: no sign-off run under build/signoff read it, "
+                  f"{arguments.handoff} holds no copy of it, and {arguments.flow} writes none, so both corners use {where}")
         for corner in ("slow", "fast"):
             print(f"{corner}\t{arguments.typical}\t{reason}")
     return 0
