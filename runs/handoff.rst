@@ -1,13 +1,189 @@
 Hand-off run
 ============
 
-``make handoff`` was run on the routed database after the ECO stage with
-its setup repaired to 0.6 ns (7e3242d), written at 18:37:59 with
-``eco.def`` of sha256 ``57114c14bfee93d3...`` as its log names it. The
-flow's stages were not rerun for it: make was given ``-o`` for the ECO
-database and the GDS, and every session read the copy in
-``build/handoff/input``. Each session ran on 2 threads. The whole target
-took 77 s.
+The hand-off views were written from run 9's routed layout, the layout that passed the
+whole sign-off: ``eco.def`` of sha256 ``f10eea3794206bc8...``, with its database, ECO log
+and GDS. The flow's own build folder was being rebuilt at the time, so make read a
+read-only copy of run 9 in ``build/run9`` and wrote into a scratch folder::
+
+   make handoff handoff-parasitics handoff-model NUM_CORES=4 \
+       HANDOFF_SOURCE=build/run9 HANDOFF_DIR=build/h_handoff \
+       HANDOFF_SIGNOFF_SPEFS=build/run9/signoff_parasitics \
+       HANDOFF_SIGNOFF_REPORT=build/run9/signoff_report.json
+
+(with each path written out in full). The views were written by the scripts of commit
+9ca451f, and every check and bad case below passed again at commit 9aafccd. On the
+final layout, ``make handoff handoff-parasitics handoff-model NUM_CORES=4`` rebuilds every
+view from ``build/flow/eco`` into ``build/handoff``. It rebuilds the ECO stage and the GDS
+first if their inputs changed, and compares with the full sign-off run in
+``build/signoff/full``, which must have read the same DEF.
+
+Parasitics
+----------
+
+Run 9's earlier hand-off took the PDK's nominal extraction rules and scaled their
+capacitance by 1.12 and 0.88, because the PDK's min and max rules had read about 3.5
+times the capacitance on one net. Sign-off extracts the DEF with OpenROAD's extractor
+and the flow's rule file, which is byte for byte the PDK's ``IHP_rcx_patterns.rules``,
+with model 0 and the cut resistances of the technology LEF (Cont 22 ohm, Via1 to Via4
+20 ohm, TopVia1 4 ohm, TopVia2 2.2 ohm). It writes that one extraction three times, with
+``*C_UNIT`` set to 1.12 PF at the slow corner, 1 PF at the typical and 0.88 PF at the
+fast. Its report says so:
+
+::
+
+   corners: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+   parasitics: wire_capacitance_slow_1p08V_125C_pf 701.79, typ_1p20V_25C 626.60, fast_1p32V_m40C 551.41
+
+The PDK's other three rule files (``ihp-sg13g2.min``, ``nom`` and ``max.magic.rules``)
+were generated from Magic's extraction rules, and the PDK's own LibreLane configuration
+names the pattern file as its default. Their ground terms are close to the pattern
+file's, but their coupling terms are about four times larger. For Metal2 over Metal1 at
+the minimum spacing of 0.21 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - source
+     - coupling to one neighbour (fF/um)
+     - to ground (fF/um)
+   * - the flow's pattern rules
+     - 0.117
+     - 0.018
+   * - PDK's nom magic rules
+     - 0.460
+     - 0.023
+   * - PDK's max magic rules
+     - 0.508
+     - 0.026
+   * - PDK's min magic rules
+     - 0.411
+     - 0.019
+   * - Magic's own sidewall rule, 40.981 aF / (0.21 - 0.033) um
+     - 0.232
+     -
+   * - parallel plates, 0.49 um thick, relative permittivity 4.1
+     - 0.085
+     -
+
+The magic rule files hold twice Magic's own sidewall figure at every spacing of the
+table, and Magic's figure is already above the pattern file's. The pattern file also keeps
+coupling only at the minimum spacing and folds the wider spacings into ground, while the
+magic files keep coupling out to 2 um. On a net with close neighbours along its length
+the magic rules therefore give three to four times the capacitance, and over the whole
+layout 2.7 to 3.0 times. No scaling of the magic files agrees with sign-off, since their
+ground and coupling parts are off by different factors.
+
+On run 9's DEF, with OpenROAD's extractor unless the router is named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rules and extractor
+     - corner
+     - total C (pF)
+     - ground (pF)
+     - coupling (pF)
+     - worst slack (ns)
+   * - pattern rules, sign-off's own files
+     - slow
+     - 701.79
+     -
+     -
+     - setup 0.3165
+   * - pattern rules, nominal
+     - typical
+     - 626.60
+     - 423.04
+     - 203.56
+     - setup 1.7234
+   * - PDK's max magic rules
+     - slow
+     - 1863.39
+     - 443.59
+     - 1419.79
+     - setup -6.6993
+   * - PDK's min magic rules
+     - fast
+     - 1483.35
+     - 337.18
+     - 1146.17
+     - hold 0.0761 (sign-off 0.1090)
+   * - pattern rules, the router's extractor
+     - typical
+     - 638.04
+     - 296.31
+     - 341.74
+     -
+   * - pattern rules, the router's extractor, times 1.12
+     - slow
+     - 714.61
+     -
+     -
+     - setup 0.3433, hold 0.3269
+   * - PDK's nom, max and min magic rules, the router's extractor
+     - typical
+     - 1699.43, 1893.52, 1506.03
+     -
+     -
+     -
+
+The router's own extractor, which the earlier hand-off used, reads the same rules with
+1.8% more capacitance and 27 ps more setup slack at the slow corner than sign-off. The
+hand-off now extracts the DEF once with OpenROAD's extractor and the flow's rules, as
+sign-off does, and scales the capacitance of that file to each corner. Resistance stays
+as extracted.
+
+``make handoff-parasitics`` times each corner's hand-off file and sign-off's file of the
+same corner in separate sessions (func constraints, the corner's libraries), after it has
+checked that the sign-off report names the digest of the hand-off's DEF. A corner agrees
+when its total capacitance is within 0.5% of sign-off's and its worst setup and hold
+slack within 5 ps. Run 9 agrees at every corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - C hand-off (pF)
+     - C sign-off (pF)
+     - setup hand-off (ns)
+     - setup sign-off (ns)
+     - hold hand-off (ns)
+     - hold sign-off (ns)
+   * - slow
+     - 701.79
+     - 701.79
+     - 0.3165
+     - 0.3165
+     - 0.3258
+     - 0.3258
+   * - typical
+     - 626.60
+     - 626.60
+     - 1.7234
+     - 1.7234
+     - 0.1882
+     - 0.1882
+   * - fast
+     - 551.41
+     - 551.41
+     - 2.2544
+     - 2.2544
+     - 0.1090
+     - 0.1090
+
+The slacks equal the sign-off report's figures for func at each corner.
+``make handoff-parasitics-case`` offers the nominal file as the slow corner's, and the
+comparison refuses it:
+
+::
+
+   compare parasitics: FAIL slow total capacitance 626.60 pF against 701.79 pF (-10.71%)
+   compare parasitics: FAIL slow setup slack 0.6202 ns against 0.3165 ns
+
+When no sign-off run has read a layout, the target scripts' clock skew now takes the
+hand-off's slow and fast files, provided that the hand-off's copy of the layout is that
+DEF.
 
 Views written
 -------------
@@ -16,118 +192,90 @@ Views written
    :header-rows: 1
 
    * - view
-     - file in ``build/handoff``
+     - files in the hand-off folder
      - size
    * - abstract
      - ``harlane_ec.lef``
      - 105 pins, 59 kB
    * - timing models
-     - ``harlane_ec.slow.lib``, ``harlane_ec.fast.lib``
-     - 326 kB, 328 kB
+     - ``harlane_ec.{slow,typ,fast}.lib``
+     - 324 kB each
    * - netlist
      - ``harlane_ec.v``
-     - 8.4 MB, fill cells left out
+     - 8.2 MB, fill cells left out
    * - parasitics
-     - ``harlane_ec.slow.spef``, ``harlane_ec.fast.spef``
-     - 90 MB each, 59,659 nets
+     - ``harlane_ec.{slow,typ,fast}.spef``
+     - 62 MB each, 57,897 nets
    * - constraints
-     - ``harlane_ec.{func,shift,mbist}.{slow,fast}.sdc``
-     - 51 kB each
+     - ``harlane_ec.{func,shift,mbist}.{slow,typ,fast}.sdc``
+     - 47 to 52 kB each
+   * - pin order
+     - ``pins_front_end.csv``, ``pins_equalizer.csv``, ``pins_controller.csv``
+     - 27, 28 and 20 pins
    * - layout
      - ``harlane_ec.gds``, copied
      - 96 MB
 
-The parasitics were extracted with the PDK's nominal OpenRCX rules and scaled
-to 1.12 and 0.88 of their capacitance. On them the corner sessions read:
+Each model was written in a session with only its own corner's libraries loaded. The
+first rise delay of ``eq_res_valid`` from ``clk`` reads 4.246 ns in the slow model,
+2.601 ns in the typical and 1.674 ns in the fast. In the router's timer the model sessions
+read worst setup and hold slack of 0.312 and 0.326 ns (slow), 1.748 and 0.188 ns
+(typical) and 2.269 and 0.109 ns (fast).
+
+Read-back and pin order
+-----------------------
+
+``make handoff`` passed. The read-back session read all three models, parasitics and
+the nine constraint files without a warning. It now also holds each model to the voltage
+and temperature of its corner's cell library and checks the abstract's blockages:
 
 ::
 
-   slow: worst slack max 0.305   worst slack min 0.327
-   fast: worst slack max 2.086   worst slack min 0.109
-
-The ECO stage's own report, on the nominal rules without scaling, gave
-slow setup 0.595 and hold 0.326, fast setup 2.126 and hold 0.110.
-
-Read-back
----------
-
-The fresh OpenROAD session passed, with no warning:
-
-::
-
-   handoff check: netlist .../harlane_ec.v has 103 ports
-   handoff check: abstract .../harlane_ec.lef has the netlist's 103 ports with their directions
-   handoff check: model .../harlane_ec.slow.lib has the netlist's 103 ports with their directions
-   handoff check: model .../harlane_ec.fast.lib has the netlist's 103 ports with their directions
-   handoff check: .../harlane_ec.slow.spef annotates every loaded driver (2 drivers without a load)
-   handoff check: .../harlane_ec.fast.spef annotates every loaded driver (2 drivers without a load)
+   handoff check: abstract blocks Metal1 to Metal5 over the die and TopMetal1 round the supplies, and leaves TopMetal2 free
+   handoff check: model .../harlane_ec.typ.lib has the netlist's 103 ports with their directions
+   handoff check: .../harlane_ec.typ.spef annotates every loaded driver (1 drivers without a load)
    handoff check: PASS
-   pin table: all 12 feed points of signoff/harlane_ec.toml meet a supply pin of their net
    pin table: .../harlane_ec.lef has the outline and the 105 pins of the DEF, shape for shape
+   pin table: 3 pin files equal the DEF and the abstract
 
-All six constraint files were read, each in its own mode, with the clock
-periods of that mode. ``make handoff-case`` passed: the check reported all
-six planted faults of the small bad views (a turned pin, a TopMetal2
-blockage, a missing model pin, three loaded drivers without parasitics, a
-shift clock at 7.5 ns and a missing ``tck``), the pin check a moved pin and a
-turned one, and the feed check a VSS feed point on a VDD strap.
+The pin tables of the integration notes are generated from the DEF with each
+neighbour's pins in order, with offset, layer, width and pitch, and the hand-off stops
+when they differ from the committed copy. ``make handoff-case`` passed, with the nine
+planted faults of the read-back and the new pin-file case (a swapped pair of equalizer
+pins).
 
-A moved outline
----------------
+Timing models against flat timing
+---------------------------------
 
-The first complete run used the ECO database of 18:27 and passed. The flow
-then wrote a new one. While the ECO stage was writing it, the copy step
-refused, since the log did not yet name the DEF. On the new database the
-read-back passed, but the pin tables no longer equalled those of the
-integration notes, and the hand-off stopped:
+``make handoff-model`` compares every port's setup, hold and clock-to-output in the
+three models with flat timing of the netlist and its parasitics at the same corner, with
+a tolerance of 2% or 20 ps, whichever is larger. Of 196 figures a corner, 194 agree at
+the slow corner and 195 at the typical and fast. The record Timing models against flat
+timing lists every figure. The misses:
 
-.. list-table::
-   :header-rows: 1
+- ``rst_n`` setup, at every corner (slow: 0.19 ns in the model, 2.22 ns flat). The
+  constraints bound ``rst_n`` by a maximum delay of 7.5 ns that ignores clock latency,
+  and the model leaves that exception out. It gives ``rst_n`` a recovery check against
+  ``clk`` instead, and the chip would time the reset to the clock rather than to the
+  7.5 ns bound.
+- ``tdr_update`` hold at the slow corner, -0.208 ns in the model against -0.237 ns flat
+  (29 ps). The flat path ends on ``u_tdr.algorithm[1]``.
 
-   * - database
-     - die (um)
-     - ``cfg_in_valid`` x (um)
-     - ``clk`` x (um)
-     - first VDD spine x (um)
-     - ``clk`` latest sink, slow (ns)
-   * - ECO of 18:27
-     - 2589.6 x 1621.62
-     - 433.44
-     - 1682.88
-     - 392.1
-     - 2.93
-   * - ECO of 18:37
-     - 2590.56 x 1621.62
-     - 433.92
-     - 1683.84
-     - 392.26
-     - 3.48
-
-The floorplan derives the outline from the cell area at every run, so a new
-netlist moves the east edge and, with it, every south pin and supply strap.
-The integration notes were regenerated from the new DEF. The block cannot
-drop into a chip floorplan unchanged until its outline and pins are frozen.
-The sign-off configuration's comment on the feed points still names a die
-width of 2591.04 um, but its twelve points all meet straps of their own rail
-on the delivered layout.
+``scan_en`` and ``test_mode`` are held by case analysis in func and have no arcs, and
+the hold of ``rst_n`` and ``trst_n`` is a false path, so these were not compared. Clock
+insertion delay was not compared either. ``make handoff-model-case`` makes one
+clock-to-output arc of the slow model 10% slower, and the comparison reports it
+(``eq_res_valid``, 457 ps over flat timing).
 
 Not checked
 -----------
 
-- The abstract was not placed or routed in a chip top, so no tool has
-  joined its supply pins from TopMetal2.
-- The timing models were not compared with flat timing of the netlist and
-  parasitics. They leave out the ``clk``-to-``tck`` exceptions, and they carry
-  no arcs for ``scan_en`` and ``test_mode``.
-- The hand-off parasitics were not compared with sign-off's extraction,
-  which sets its own via resistances. Two sessions on one database extracted
-  1,007,170 and 1,007,165 pieces of metal, so the two nominal files differ
-  slightly.
-- The PDK's min and max rule files read here with about 3.5 times the
-  nominal capacitance (0.57 pF against 0.17 pF on one net), so they were not
-  used.
-- The hand-off netlist was not run through the equivalence check, and the
-  GDS was not compared with the abstract.
+- The abstract was not placed or routed in a chip top, so no tool has joined its supply
+  pins from TopMetal2.
+- The hand-off netlist was not run through the equivalence check, and the GDS was not
+  compared with the abstract.
 - The constraint files were checked for their clocks only, not port by port.
+- Shift and memory BIST timing was compared with neither the models nor sign-off,
+  since the models are written in func alone.
 - The power and IR-drop reports were not run for this record.
-- ``make handoff-case`` is not part of ``make ci``.
+- ``make handoff-case`` and the other bad cases are not part of ``make ci``.
