@@ -16,7 +16,8 @@ read-only copy of run 9 in ``build/run9`` and wrote into a scratch folder::
 final layout, ``make handoff handoff-parasitics handoff-model NUM_CORES=4`` rebuilds every
 view from ``build/flow/eco`` into ``build/handoff``. It rebuilds the ECO stage and the GDS
 first if their inputs changed, and compares with the full sign-off run in
-``build/signoff/full``, which must have read the same DEF.
+``build/signoff/full``, which must have read the same DEF. ``make handoff-model`` fails
+while the ``rst_n`` miss below stands, after it has written its table.
 
 Parasitics
 ----------
