@@ -13,8 +13,9 @@ CHIP_TOP_STUB_GAP = 10
 CHIP_TOP_FEED_WIDTH = 10
 CHIP_TOP_FEED_REACH = 30
 
-# checks: the band round the block's edge that the router's faults and the kit's DRC are held to
-CHIP_TOP_BAND = 20
+# checks: the band round the block's edge that the router's faults and the kit's DRC are held
+# to, wide enough for the ring and the feed straps' reach into the block
+CHIP_TOP_BAND = 40
 CHIP_TOP_DRC_MARGIN = 5
 
 CHIP_TOP_RUN = CHIP_TOP_THREADS=$(CHIP_TOP_THREADS) CHIP_TOP_INSTANCE=$(CHIP_TOP_INSTANCE) \
@@ -123,11 +124,12 @@ $(CHIP_TOP_TIMING): $(CHIP_TOP_DIR)/route.def tests/chip_top/timing.tcl tests/ch
 chip-top: $(CHIP_TOP_DIR)/check_route.log $(CHIP_TOP_DRC)/band.log $(CHIP_TOP_TIMING)
 	@echo "chip top: PASS, records in $(CHIP_TOP_DIR)"
 
-# the checks must refuse a block pin half a track off its grid and feed points off their straps:
-# a copy of the abstract with fe_rx_sample[3] 0.21 um north, and a copy of the feed points with
-# the first VDD point moved 100 um into the block and the second VSS point onto the VDD point beside it
+# the checks must refuse a block pin half a track off its grid, feed points off their straps and
+# a fault in the band: a copy of the abstract with fe_rx_sample[3] 0.21 um north, a copy of the
+# feed points with the first VDD point moved 100 um into the block and the second VSS point onto
+# the VDD point beside it, and the band with a TopMetal2 square too narrow planted beside the west edge
 CHIP_TOP_CASE = $(CHIP_TOP_DIR)/case
-chip-top-case: $(CHIP_TOP_DIR)/floorplan.def
+chip-top-case: $(CHIP_TOP_DIR)/floorplan.def $(CHIP_TOP_GDS) $(CHIP_TOP_PLACEMENT)
 	rm -rf $(CHIP_TOP_CASE) && mkdir -p $(CHIP_TOP_CASE)
 	awk '/PIN fe_rx_sample\[3\]/ {inside = 1} inside && $$1 == "RECT" {$$3 += 0.21; $$5 += 0.21} \
 	    /END fe_rx_sample\[3\]/ {inside = 0} {print}' $(CHIP_TOP_VIEWS)/$(DESIGN_NAME).lef > $(CHIP_TOP_CASE)/moved_pin.lef
@@ -152,4 +154,14 @@ chip-top-case: $(CHIP_TOP_DIR)/floorplan.def
 	    $(CHIP_TOP_CASE)/moved_feeds.log
 	grep -q "^chip top check: FAIL feed point VSS (.*, 8) meets no VSS strap of the block" $(CHIP_TOP_CASE)/moved_feeds.log
 	grep -q "^chip top check: FAIL, 2 faults" $(CHIP_TOP_CASE)/moved_feeds.log
-	@echo "chip top case: PASS, both faults refused"
+	python3 tests/chip_top/drc_band.py cut $(CHIP_TOP_BAND_ARGS) --gds $(CHIP_TOP_GDS) --top chip_top \
+	    --plant $$(awk -F, 'NR == 1 {print $$1 - 10 "," $$2 + 100}' $(CHIP_TOP_PLACEMENT)) --out $(CHIP_TOP_CASE)/band.gds
+	-cd $(CHIP_TOP_CASE) && python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py \
+	    --path=$(CHIP_TOP_CASE)/band.gds --topcell=chip_top_band --run_dir=$(CHIP_TOP_CASE)/drc --mp=1 \
+	    --run_mode=flat --table=topmetal2 --no_density > $(CHIP_TOP_CASE)/run_drc.log 2>&1
+	-python3 tests/chip_top/drc_band.py judge $(CHIP_TOP_BAND_ARGS) --report $$(ls $(CHIP_TOP_CASE)/drc/*.lyrdb | head -1) \
+	    > $(CHIP_TOP_CASE)/planted_drc.log 2>&1
+	cat $(CHIP_TOP_CASE)/planted_drc.log
+	grep -q "^drc band: FAIL TM2.a: [1-9]" $(CHIP_TOP_CASE)/planted_drc.log
+	grep -q "^drc band: FAIL$$" $(CHIP_TOP_CASE)/planted_drc.log
+	@echo "chip top case: PASS, every fault refused"

@@ -7,6 +7,9 @@ import sys
 import xml.etree.ElementTree as tree
 
 
+TOP_METAL2 = (134, 0)
+
+
 def band_boxes(origin, size, half, margin):
     # four strips that meet without overlapping: west and east at full height, south and north between
     left, bottom = origin
@@ -35,6 +38,10 @@ def cut(arguments):
     band = layout.create_cell(arguments.band_cell)
     for index in layout.multi_clip(top.cell_index(), boxes):
         band.insert(db.CellInstArray(index, db.Trans()))
+    if arguments.plant:
+        x, y = parse_pair(arguments.plant)
+        band.shapes(layout.layer(*TOP_METAL2)).insert(db.DBox(x, y, x + 1.0, y + 1.0).to_itype(layout.dbu))
+        print(f"drc band: planted a 1 um square of TopMetal2 at ({x:g}, {y:g})")
     options = db.SaveLayoutOptions()
     options.select_cell(band.cell_index())
     layout.write(arguments.out, options)
@@ -53,12 +60,18 @@ def judge(arguments):
     except (OSError, tree.ParseError) as error:
         print(f"drc band: FAIL cannot read {arguments.report}: {error}")
         return 1
-    checked = [category.find("name").text for category in root.iter("category")]
+    checked = [name.text for name in root.findall("categories/category/name")]
     if not checked:
         print(f"drc band: FAIL {arguments.report} names no rule")
         return 1
     counted, at_cut = {}, 0
+    if root.findtext("top-cell") != arguments.band_cell:
+        print(f"drc band: FAIL {arguments.report} is not a report on {arguments.band_cell}")
+        return 1
     for item in root.iter("item"):
+        if item.findtext("cell") != arguments.band_cell:
+            print(f"drc band: FAIL a marker of {item.findtext('category')} stands in cell {item.findtext('cell')}")
+            return 1
         rule = item.find("category").text.strip("'")
         shape = item.find("values/value")
         numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d+)?", shape.text or "")] \
@@ -104,6 +117,7 @@ def main():
     parser.add_argument("--top")
     parser.add_argument("--band-cell", default="chip_top_band")
     parser.add_argument("--out")
+    parser.add_argument("--plant", help="x,y in um of a TopMetal2 square too narrow for the rules")
     parser.add_argument("--report")
     arguments = parser.parse_args()
     return cut(arguments) if arguments.action == "cut" else judge(arguments)
