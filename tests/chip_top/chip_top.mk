@@ -42,6 +42,15 @@ $(CHIP_TOP_VIEWS)/copied: FORCE
 	    cp -p $(CHIP_TOP_SOURCES) $(CHIP_TOP_VIEWS)/ && \
 	    sed 's|  .*/|  |' $@.new | (cd $(CHIP_TOP_VIEWS) && sha256sum --check --quiet) && mv $@.new $@; fi
 
+# the stages wait on the settings too, which keep their time while they stay the same
+CHIP_TOP_SETTINGS = $(CHIP_TOP_DIR)/settings
+CHIP_TOP_SETTING_VALUES = $(CHIP_TOP_RUN) CHIP_TOP_BAND=$(CHIP_TOP_BAND) CHIP_TOP_DRC_MARGIN=$(CHIP_TOP_DRC_MARGIN) \
+    $(TECH_LEF) $(SC_LEF) $(foreach corner,$(CHIP_TOP_CORNERS),$(call CHIP_TOP_CELL_LIBS,$(corner))) $(HANDOFF_RULES)
+$(CHIP_TOP_SETTINGS): FORCE
+	@mkdir -p $(CHIP_TOP_DIR)
+	$(file >$@.new,$(CHIP_TOP_SETTING_VALUES))
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 $(CHIP_TOP_DIR)/chip_top.v: $(CHIP_TOP_VIEWS)/copied tests/chip_top/top_netlist.py
 	python3 tests/chip_top/top_netlist.py --lef $(CHIP_TOP_VIEWS)/$(DESIGN_NAME).lef --block $(DESIGN_NAME) \
 	    --top chip_top --instance $(CHIP_TOP_INSTANCE) --stub sg13g2_buf_2 --out $@
@@ -51,7 +60,8 @@ $(CHIP_TOP_DIR)/feeds/VDD.sources: $(CHIP_TOP_CONFIG) scripts/feed_points.py
 
 # floorplan, stubs and feed straps, held to the abstract before anything is routed; each
 # check's log is written only when it passes, so that a refused layout stays refused
-$(CHIP_TOP_DIR)/floorplan.def: $(CHIP_TOP_DIR)/chip_top.v $(CHIP_TOP_DIR)/feeds/VDD.sources tests/chip_top/floorplan.tcl
+$(CHIP_TOP_DIR)/floorplan.def: $(CHIP_TOP_DIR)/chip_top.v $(CHIP_TOP_DIR)/feeds/VDD.sources tests/chip_top/floorplan.tcl \
+        $(CHIP_TOP_SETTINGS)
 	$(CHIP_TOP_RUN) CHIP_TOP_DIR=$(CHIP_TOP_DIR) CHIP_TOP_LEF=$(CHIP_TOP_VIEWS)/$(DESIGN_NAME).lef \
 	    CHIP_TOP_FEEDS=$(CHIP_TOP_DIR)/feeds $(LAYOUT) -exit tests/chip_top/floorplan.tcl 2>&1 \
 	    | tee $(CHIP_TOP_DIR)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
@@ -65,7 +75,7 @@ $(CHIP_TOP_DIR)/route.def: $(CHIP_TOP_DIR)/check_floorplan.log tests/chip_top/ro
 	$(CHIP_TOP_RUN) CHIP_TOP_DIR=$(CHIP_TOP_DIR) CHIP_TOP_RULES=$(HANDOFF_RULES) \
 	    $(LAYOUT) -exit tests/chip_top/route.tcl 2>&1 | tee $(CHIP_TOP_DIR)/route.log; test $${PIPESTATUS[0]} -eq 0
 
-$(CHIP_TOP_DIR)/check_route.log: $(CHIP_TOP_DIR)/route.def tests/chip_top/check_top.py
+$(CHIP_TOP_DIR)/check_route.log: $(CHIP_TOP_DIR)/route.def tests/chip_top/check_top.py $(CHIP_TOP_SETTINGS)
 	$(CHIP_TOP_CHECK) --def $< --lef $(CHIP_TOP_VIEWS)/$(DESIGN_NAME).lef --feeds $(CHIP_TOP_CONFIG) \
 	    --routed --drc $(CHIP_TOP_DIR)/route_drc.rpt --band $(CHIP_TOP_BAND) | tee $@.new; test $${PIPESTATUS[0]} -eq 0
 	mv $@.new $@
@@ -96,7 +106,7 @@ $(CHIP_TOP_PLACEMENT): $(CHIP_TOP_DIR)/check_route.log
 CHIP_TOP_DRC = $(CHIP_TOP_DIR)/drc
 CHIP_TOP_BAND_ARGS = --origin $$(sed -n 1p $(CHIP_TOP_PLACEMENT)) --size $$(sed -n 2p $(CHIP_TOP_PLACEMENT)) \
     --half $(CHIP_TOP_BAND) --margin $(CHIP_TOP_DRC_MARGIN)
-$(CHIP_TOP_DRC)/band.log: $(CHIP_TOP_GDS) $(CHIP_TOP_PLACEMENT) tests/chip_top/drc_band.py
+$(CHIP_TOP_DRC)/band.log: $(CHIP_TOP_GDS) $(CHIP_TOP_PLACEMENT) tests/chip_top/drc_band.py $(CHIP_TOP_SETTINGS)
 	rm -rf $(CHIP_TOP_DRC) && mkdir -p $(CHIP_TOP_DRC)
 	python3 tests/chip_top/drc_band.py cut $(CHIP_TOP_BAND_ARGS) --gds $(CHIP_TOP_GDS) --top chip_top \
 	    --out $(CHIP_TOP_DRC)/band.gds
@@ -110,7 +120,8 @@ $(CHIP_TOP_DRC)/band.log: $(CHIP_TOP_GDS) $(CHIP_TOP_PLACEMENT) tests/chip_top/d
 
 # timing of the top at each corner on the block's models; both corners run before a miss fails the target
 CHIP_TOP_TIMING = $(CHIP_TOP_DIR)/timing.log
-$(CHIP_TOP_TIMING): $(CHIP_TOP_DIR)/route.def tests/chip_top/timing.tcl tests/chip_top/chip_top.sdc
+$(CHIP_TOP_TIMING): $(CHIP_TOP_DIR)/route.def tests/chip_top/timing.tcl tests/chip_top/chip_top.sdc \
+        $(CHIP_TOP_SETTINGS)
 	$(foreach corner,$(CHIP_TOP_CORNERS),CHIP_TOP_CORNER=$(corner) CHIP_TOP_CELL_LIBS="$(call CHIP_TOP_CELL_LIBS,$(corner))" \
 	    CHIP_TOP_MODEL=$(CHIP_TOP_VIEWS)/$(notdir $(call CHIP_TOP_MODEL,$(corner))) CHIP_TOP_DIR=$(CHIP_TOP_DIR) \
 	    CHIP_TOP_SDC=tests/chip_top/chip_top.sdc sta -no_init -exit tests/chip_top/timing.tcl \
