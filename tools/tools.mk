@@ -44,7 +44,7 @@ $(eval $(call stage_stamp,detail,$(GLOBAL_DB) flow/open.tcl flow/detail_place.tc
 $(eval $(call stage_stamp,cts,$(DETAIL_DB) flow/open.tcl flow/clock_tree.tcl $(SDC_FILE),$(KIT_SETTINGS) \
     CLOCK_GATE_CELL LANE_PATTERN CLOCK_LEAD_BUFFER CLOCK_LEAD_STAGES CLOCK_MACRO_LEAD HOLD_SLACK_MARGIN))
 $(eval $(call stage_stamp,groute,$(CTS_DB) flow/open.tcl flow/global_route.tcl $(SDC_FILE),$(KIT_SETTINGS) \
-    MACRO_HALO ANTENNA_CELL ANTENNA_MARGIN ROUTING_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    MACRO_HALO ANTENNA_CELL ANTENNA_MARGIN ROUTING_ADJUSTMENTS ROUTE_OVERFLOW_LIMIT MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
     HOLD_SLACK_MARGIN FILL_CELLS))
 $(eval $(call stage_stamp,route,$(GROUTE_DB) flow/open.tcl flow/route.tcl $(SDC_FILE),$(KIT_SETTINGS) \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
