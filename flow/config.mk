@@ -46,10 +46,10 @@ export HISTORY_PATTERN = *history*
 export CHANNEL_LANES = 4
 # port registers within PORT_REGION_DEPTH of their edge and PORT_REGION_REACH beyond their
 # pin row; the residual and estimate units in the east strip, EAST_STRIP_HEIGHT about mid-height
-export PORT_REGION_DEPTH = 120
-export PORT_REGION_REACH = 30
+export PORT_REGION_DEPTH = 30
+export PORT_REGION_REACH = 40
 export EAST_STRIP_UNITS = u_core.u_residual.* u_core.u_estimate.*
-export EAST_STRIP_HEIGHT = 700
+export EAST_STRIP_HEIGHT = 1200
 export LANE_PATTERN = channel\\?\[(\d+)\\?\].*lane\\?\[(\d+)\\?\]
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
@@ -73,6 +73,7 @@ export HOLD_SLACK_MARGIN = 0.1
 # place that moved with every small change of the placement, where the detailed route then
 # closed at once with no violation
 export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
+export ROUTE_OVERFLOW_LIMIT = 6
 export ANTENNA_CELL = sg13g2_antennanp
 
 # ECO on the routed database

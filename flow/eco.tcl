@@ -22,8 +22,36 @@ repair_design -cap_margin 15 -slew_margin 15
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+
+# buffers that drive nothing
+# repair can leave a buffer or inverter whose loads it moved elsewhere; each is taken out with
+# its net, and again until none is left, since the one before it may then drive nothing
+set removed 0
+while 1 {
+    set idle {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set outputs [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
+        if {![llength $outputs] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+        set used 0
+        foreach iterm $outputs {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} { set used 1 }
+        }
+        if {!$used} { lappend idle $inst }
+    }
+    if {![llength $idle]} break
+    foreach inst $idle {
+        set nets [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { $iterm getNet } else continue }]
+        odb::dbInst_destroy $inst
+        foreach net $nets { odb::dbNet_destroy $net }
+        incr removed
+    }
+}
+puts "eco: $removed buffers that drove nothing taken out"
+
 detailed_placement
 global_route -end_incremental
+repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -jumper_only
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 filler_placement $::env(FILL_CELLS)

@@ -330,19 +330,85 @@ foreach {edge patterns} {
     hold_in_region port_$edge [list [dict get $port_boxes $edge]] $registers
 }
 
+# unit regions
+# a unit's registers are found by name; synthesis names only registers after their unit, so
+# its gates come in as those whose every load lies in the cone of the unit's registers
+proc is_gate {inst} {
+    set master [[$inst getMaster] getName]
+    expr {![is_register $inst] && $master ne $::env(SRAM_CELL) && $master ne $::env(CLOCK_GATE_CELL)
+          && ![string match *tie* $master]}
+}
+
+proc unit_cells {patterns held} {
+    set registers {}
+    set sinks {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach pattern $patterns {
+            if {[string match $pattern [$inst getName]]} {
+                dict set sinks $inst 1
+                if {![dict exists $held $inst]} { lappend registers $inst }
+                break
+            }
+        }
+    }
+
+    set cone {}
+    set nets {}
+    foreach inst [dict keys $sinks] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+        }
+    }
+    set seen {}
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {[dict exists $seen $net] || [$net getSigType] ne "SIGNAL"} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isOutputSignal] || [dict exists $cone $inst] || [dict exists $held $inst] || ![is_gate $inst]} continue
+            dict set cone $inst 1
+            foreach other [$inst getITerms] {
+                if {[$other isInputSignal] && [$other getNet] ne "NULL"} { lappend nets [$other getNet] }
+            }
+        }
+    }
+
+    # a gate that also feeds logic outside the unit stays with the placer, and so may its drivers
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [dict keys $cone] {
+            set inside 1
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                if {[llength [[$iterm getNet] getBTerms]]} continue
+                foreach load [[$iterm getNet] getITerms] {
+                    set other [$load getInst]
+                    if {$other ne $inst && ![dict exists $cone $other] && ![dict exists $sinks $other]} { set inside 0 }
+                }
+            }
+            if {!$inside} {
+                dict unset cone $inst
+                set changed 1
+            }
+        }
+    }
+    set cells [concat $registers [dict keys $cone]]
+    set area 0.0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    puts [format "floorplan: units %s have %d registers and %d gates, %.0f um2" $patterns [llength $registers] [dict size $cone] $area]
+    return $cells
+}
+
 # east strip
 # the residual path and the estimate's root and queues stand between the east lane column
 # and the east pins, at mid-height, as the data flows
-set strip_cells {}
-foreach inst [$block getInsts] {
-    if {[dict exists $held $inst]} continue
-    foreach pattern $::env(EAST_STRIP_UNITS) {
-        if {[string match $pattern [$inst getName]]} {
-            lappend strip_cells $inst
-            break
-        }
-    }
-}
+set strip_cells [unit_cells $::env(EAST_STRIP_UNITS) $held]
+foreach inst $strip_cells { dict set held $inst 1 }
 # regions may not overlap, so the strip's region runs round the east port registers
 set strip_half [expr {$::env(EAST_STRIP_HEIGHT) / 2.0}]
 lassign [snap_box [list [expr {$east_column + $macro_width + $site_width}] [expr {$middle - $strip_half}] \
