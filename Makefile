@@ -65,8 +65,6 @@ $(GDS): $(ECO_DB)
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/eco/gds.log
 	test -s $@ && ! grep -q "ERROR" $(FLOW_DIR)/eco/gds.log
 
-# the hand-off takes the GDS with its copy of the routed database
-$(HANDOFF_INPUT)/eco.odb: $(GDS)
 
 # pictures of the final layout and of the global router's use of the tracks; both are committed
 pictures: $(ECO_DB)

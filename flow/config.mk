@@ -16,6 +16,9 @@ export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                         $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
                         $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_fast_1p32V_m55C.lib
+# the typical corner serves the hand-off's power and nominal timing views
+export TYP_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                       $(KIT)/sg13g2_sram/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
 export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
 
 # sources
