@@ -81,6 +81,7 @@ export ANTENNA_CELL = sg13g2_antennanp
 
 # ECO on the routed database
 export ECO_SETUP_MARGIN = 0.6
+export ECO_ELECTRICAL_MARGIN = 15
 export ANTENNA_MARGIN = 10
 
 # fill: plain fill cells, because the decap cells break rule M1.b

@@ -16,7 +16,7 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 remove_fillers
 global_route -start_incremental
 # sign-off reads the slow corner with 12% more capacitance than these rules give
-repair_design -cap_margin 15 -slew_margin 15
+repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
 # sign-off's slow corner has 12% more capacitance than these rules give, which cost the
 # BIST broadcast across the die 0.3 to 0.4 ns in runs 6 and 7; hold buffers eat into setup too
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
@@ -54,6 +54,17 @@ global_route -end_incremental
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -jumper_only
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
+# electrical repair on the rerouted wires
+# the first round saw global routes, and a rerouted wire can come out longer: a 1.4 mm
+# scan input wire of run 10 read 280 fF once routed, and 315 fF at sign-off, against 300
+extract_parasitics -for_timing
+global_route -start_incremental
+repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
