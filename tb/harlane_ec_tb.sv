@@ -2140,9 +2140,11 @@ module harlane_ec_tb;
     bist_result(TDR_MARKER | 24'h14, 24'hffffff, 2000, "start with port 6 activating");
 
     // starts withdrawn by trst_n while the controller decides leave it free for the next start:
-    // one it refuses, then one it may run or drop
+    // one it refuses, withdrawn two and three edges on, then one it may run or drop
     tdr_start_cut(0, 2);
     tdr_check(TDR_IDLE, 24'hffffff, "after trst_n withdrew a start refused for port 6");
+    tdr_start_cut(0, 3);
+    tdr_check(TDR_IDLE, 24'hffffff, "after trst_n withdrew a start refused for port 6, three edges on");
     write_register(6, REG_STATE, 0, 0);
     add(STEP_WAIT_STATE, 6, 0, 0, 0, 0, 2000);
     add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
