@@ -26,8 +26,9 @@ The run recorded here read the hand-off views of run 9 in ``build/handoff``
 (the abstract, the GDS and the slow and fast timing models written from the
 ECO database of 18:37), copied whole into ``build/h_chiptop/views`` before
 any session read them. Its scripts were those of commit a07dbe4, with the
-feed points of ``signoff/harlane_ec.toml`` at that commit. On 4 threads the
-whole target took 7 minutes, 6.5 of them in the kit's DRC.
+feed points of the sign-off configuration at that commit. On 4 threads the
+whole target took 7 minutes, 6.5 of them in the kit's DRC. ``make
+chip-top-case`` took under a minute.
 
 Layout and checks
 -----------------
