@@ -1,0 +1,43 @@
+# metal fill of the streamed GDS; GDS must be set before this file is included
+FILLED_GDS ?= $(basename $(GDS))_filled.gds
+FILL_LOG = $(basename $(FILLED_GDS)).log
+FILL_PART = $(basename $(FILLED_GDS)).part.gds
+FILL_THREADS = 4
+FILL_METALS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+FILL_CASE_DIR ?= $(FLOW_DIR)/../fill_case
+FILL_FAULTS = topmetal2 macro short wiring
+
+.PHONY: fill fill-check-case
+
+fill: $(FILLED_GDS)
+
+# the filled GDS is kept only once its own check and the metal densities pass
+$(FILLED_GDS): $(GDS) scripts/metal_fill.py scripts/check_fill.py scripts/fill_density.py
+	set -o pipefail; python3 scripts/metal_fill.py --input $(GDS) --output $(FILL_PART) --top $(DESIGN_NAME) \
+	    --threads $(FILL_THREADS) | tee $(FILL_LOG)
+	set -o pipefail; python3 scripts/check_fill.py --input $(GDS) --output $(FILL_PART) --top $(DESIGN_NAME) \
+	    --threads $(FILL_THREADS) | tee -a $(FILL_LOG)
+	set -o pipefail; python3 scripts/fill_density.py --gds $(FILL_PART) --top $(DESIGN_NAME) --threads $(FILL_THREADS) \
+	    --layers $(FILL_METALS) | tee -a $(FILL_LOG)
+	mv $(FILL_PART) $@
+
+# the check must pass a clean fill of a small block and refuse each planted fault
+fill-check-case:
+	mkdir -p $(FILL_CASE_DIR)
+	python3 scripts/fill_case.py block --out $(FILL_CASE_DIR)/block.gds
+	python3 scripts/metal_fill.py --input $(FILL_CASE_DIR)/block.gds --output $(FILL_CASE_DIR)/filled.gds \
+	    --threads $(FILL_THREADS) > $(FILL_CASE_DIR)/filled.log
+	python3 scripts/check_fill.py --input $(FILL_CASE_DIR)/block.gds --output $(FILL_CASE_DIR)/filled.gds \
+	    >> $(FILL_CASE_DIR)/filled.log
+	for fault in $(FILL_FAULTS); do \
+	    python3 scripts/fill_case.py plant $$fault --filled $(FILL_CASE_DIR)/filled.gds \
+	        --out $(FILL_CASE_DIR)/$$fault.gds || exit 1; \
+	    python3 scripts/check_fill.py --input $(FILL_CASE_DIR)/block.gds --output $(FILL_CASE_DIR)/$$fault.gds \
+	        > $(FILL_CASE_DIR)/$$fault.log 2>&1; \
+	    test $$? -eq 1 || { echo "fill check did not refuse $$fault"; exit 1; }; \
+	done
+	grep -q "^FAIL topmetal2: " $(FILL_CASE_DIR)/topmetal2.log
+	grep -q "^FAIL Metal2: .* of a macro outline" $(FILL_CASE_DIR)/macro.log
+	grep -q "^FAIL Metal3: .* touch the layer's shapes" $(FILL_CASE_DIR)/short.log
+	grep -q "^FAIL wiring: .*fill_case 10/0" $(FILL_CASE_DIR)/wiring.log
+	@echo "fill check: clean case passed, $(words $(FILL_FAULTS)) planted faults refused"
