@@ -5,6 +5,7 @@ include tools/tools.mk
 include model/cases.mk
 include tb/bench.mk
 include scripts/targets.mk
+include tests/chip_top/chip_top.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT = $(FLOW_DIR)/../signoff
