@@ -385,6 +385,36 @@ channels, and the trunk of the clock tree runs up it. Soft blockages keep
 cells off the east ends of the history macros, around which the aligner's
 wires turn. Signals use Metal1 to Metal5.
 
+Placement regions hold two groups of cells where the plan puts them, and the
+floorplan script finds their members from the netlist, not by hand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - members
+     - box
+   * - port registers, one region an edge
+     - every register whose D input a functional input port reaches through gates (``fe_*``, ``eq_freeze*``, ``cfg_in_*``, ``cfg_out_ready``), and every register that drives a functional output port (``eq_res_*``, ``cfg_in_ready``, ``cfg_out_*``)
+     - 30 um deep from the core edge, along the pin row and 40 um beyond each end
+   * - east strip
+     - the registers of the residual and estimate units (``u_core.u_residual``, ``u_core.u_estimate``), and every gate whose loads all lie in those registers' input cones
+     - from the east lane column to the core edge, 1200 um tall about mid-height, round the east port registers
+
+Synthesis names only registers after their unit, so a unit's gates are found
+as its registers' input cones, less any gate that also feeds logic outside.
+With the registers alone in the strip, their 2,900 gates stayed at the middle
+channel's mouth and the global route overflowed there. The port registers
+then stand within 200 um of their pins (about 100 um in run 10), and the
+floorplan check holds that distance on every placed layout. The strip's 1200
+um keep its cells near 40% density, because regions act as fences to the
+other cells.
+
+Antennas are repaired after global routing, first by bridging a wire to an
+upper layer near its gate and then with a diode where the wire itself still
+breaks the ratio. The memories' LEF gives each input's gate area and its own
+metal, which the check adds to the wire.
+
 Pins are placed by edge and by neighbour: the front-end ports on the west
 edge on Metal3, centred at mid-height; the equalizer ports on the east edge on
 Metal3, centred at mid-height; the configuration, TDR, test and scan pins on
@@ -412,7 +442,7 @@ At freeze the outline is fixed from that netlist:
    * - corridor, east strip
      - 253.3 um, 169.3 um
    * - feed points, north and south edges
-     - VDD at x = 416.26, 1279.78 and 2143.30 um, VSS at x = 434.26, 1297.78 and 2161.30 um, the strap pairs under the taps at W/6, W/2 and 5W/6 (431.76, 1295.28 and 2158.80 um)
+     - VDD at x = 422.76, 1286.28 and 2149.80 um, VSS at x = 440.76, 1304.28 and 2167.80 um, the inner straps of the four-strap spines centred on the taps at W/6, W/2 and 5W/6 (431.76, 1295.28 and 2158.80 um)
 
 After freeze an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
