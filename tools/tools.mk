@@ -397,3 +397,24 @@ $(HANDOFF_MODEL_DIR)/changed/model.slow.tsv: $(HANDOFF_MODEL_DIR)/changed/$(DESI
 handoff-model-case: $(HANDOFF_MODEL_DIR)/flat.slow.tsv $(HANDOFF_MODEL_DIR)/changed/model.slow.tsv
 	python3 scripts/model_vs_flat.py compare --corner slow $^ > $(HANDOFF_MODEL_DIR)/changed/compare.log; test $$? -eq 1
 	grep -q "^model vs flat: FAIL slow eq_res_valid latest: model" $(HANDOFF_MODEL_DIR)/changed/compare.log
+
+# worst setup and hold slack of each interface at the slow corner, on a routed DEF
+INTERFACE_DEF ?= $(FLOW_DIR)/eco/eco.def
+INTERFACE_TABLE ?= $(FLOW_DIR)/eco/interface_slack.tsv
+.PHONY: interface-slack antenna-table
+interface-slack:
+	INTERFACE_DEF=$(INTERFACE_DEF) INTERFACE_TABLE=$(INTERFACE_TABLE) $(LAYOUT) -exit scripts/interface_slack.tcl \
+	    > $(INTERFACE_TABLE:.tsv=.log) 2>&1 || { tail -5 $(INTERFACE_TABLE:.tsv=.log); exit 1; }
+	cat $(INTERFACE_TABLE)
+
+# antenna figures of the memory inputs of a routed database, with the diodes that
+# ANTENNA_DIODES names taken off
+ANTENNA_DB ?= $(ECO_DB)
+ANTENNA_DIODES ?= macro_diode_*
+ANTENNA_DIR ?= $(FLOW_DIR)/eco/antenna
+antenna-table:
+	mkdir -p $(ANTENNA_DIR)
+	ANTENNA_DB=$(ANTENNA_DB) ANTENNA_DIODES='$(ANTENNA_DIODES)' ANTENNA_TABLE=$(ANTENNA_DIR)/inputs.tsv \
+	    ANTENNA_REPORT=$(ANTENNA_DIR)/antenna.rpt $(LAYOUT) -exit scripts/memory_antennas.tcl \
+	    > $(ANTENNA_DIR)/antenna.log 2>&1 || { tail -5 $(ANTENNA_DIR)/antenna.log; exit 1; }
+	python3 scripts/antenna_table.py $(ANTENNA_DIR)/antenna.rpt --master $(SRAM_CELL) | tee $(ANTENNA_DIR)/table.txt
