@@ -7,18 +7,18 @@ foreach lef [list $::env(TECH_LEF) $::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
 read_def $::env(INTERFACE_DEF)
+set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $::env(SETRC_FILE)
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules -for_timing
 
 proc worst {delay args} {
-    with_output_to_variable text { report_checks -path_delay $delay {*}$args -digits 3 }
+    with_output_to_variable text { report_checks -path_delay $delay {*}$args -format end -digits 3 }
     set found ""
-    foreach {match slack} [regexp -all -inline -line {(-?\d+\.\d+)\s+slack \((?:MET|VIOLATED)\)$} $text] {
+    foreach {match slack} [regexp -all -inline -line {\s(-?\d+\.\d+) \((?:MET|VIOLATED)\)$} $text] {
         if {$found eq "" || $slack < $found} { set found $slack }
     }
-    if {$found eq ""} { error "interface slack: no path for $args" }
+    if {$found eq ""} { error "interface slack: no path for $args:\n$text" }
     return $found
 }
 
