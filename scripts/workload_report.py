@@ -214,7 +214,7 @@ def main():
     ]
     for net in RAILS:
         lines.append(f"{net:10s} {total:10.3f} {total / arguments.supply:11.3f} "
-                     f"{1e3 * drops[(net, 'counted')]['power_w']:14.1f}")
+                     f"{1e3 * drops[(net, 'counted')]['power_w']:14.3g}")
     lines += [
         "VDDARRAY   cannot be told apart: every power arc of the memory's Liberty relates to VDD, and the "
         "layout joins VDDARRAY! to VDD",
