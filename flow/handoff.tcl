@@ -31,4 +31,30 @@ report_parasitic_annotation
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
+# clock reference of the port budgets: the register that at_mean_arrival picks for the
+# budgets, with the mean of every register and the earliest and latest sink, memories
+# included. Each arrival is taken midway between its early and late figure, which the
+# derates split, so it is nominal and at zero slew on the clock pin, as in the model
+proc midway {pin} {
+    expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2}
+}
+
+set clocks [open $out/$name.clocks.$corner.txt w]
+puts $clocks "corner clock reference_ns mean_ns earliest_ns latest_ns reference_pin"
+foreach clock {clk tck} {
+    set reference [lindex [at_mean_arrival $clock] end]
+    if {![llength [get_pins -quiet $reference]]} { error "handoff: $clock has no reference register" }
+    set times {}
+    foreach pin [all_registers -clock_pins] {
+        if {$clock in [lmap found [get_property $pin clocks] { get_name $found }]} {
+            lappend times [midway $pin]
+        }
+    }
+    set row [format "%s %s %.3f %.3f %.3f %.3f %s" $corner $clock [midway $reference] [mean_clock_arrival $clock] \
+                 [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [get_full_name $reference]]
+    puts $clocks $row
+    puts "handoff clocks: $row"
+}
+close $clocks
+
 write_timing_model -library_name ${name}_$corner -cell_name $name $out/$name.$corner.lib

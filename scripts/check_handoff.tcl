@@ -204,6 +204,81 @@ foreach sdc $::env(CHECK_SDCS) {
     puts "handoff check: $sdc read in mode $mode"
 }
 
+# clock reference files: one a corner, clk and tck each with its reference register inside
+# the range of its sinks, and that range equal to the model's insertion at zero slew
+proc model_insertion {model clock} {
+    set in [open $model]
+    set text [read $in]
+    close $in
+    if {![regexp -indices [format {pin\s*\(\s*"?%s"?\s*\)} $clock] $text found]} { return {} }
+    set start [lindex $found 1]
+    set end end
+    if {[regexp -indices -start $start {\mpin\s*\(} $text next]} { set end [lindex $next 0] }
+    set group [string range $text $start $end]
+    set range {}
+    foreach kind {min max} {
+        if {![regexp [format {%s_clock_tree_path;\s*cell_rise\([^)]*\)\s*\{\s*values\("([-0-9.eE+]+)} $kind] $group -> value]} {
+            return {}
+        }
+        lappend range $value
+    }
+    return $range
+}
+
+set models {}
+foreach model $::env(CHECK_LIBS) {
+    set point [operating_point $model]
+    if {[llength $point]} { dict set models [string range [lindex $point 0] [string length ${name}_] end] $model }
+}
+set columns {corner clock reference_ns mean_ns earliest_ns latest_ns reference_pin}
+foreach path $::env(CHECK_CLOCKS) {
+    set corner [lindex [split [file tail $path] .] end-1]
+    if {![file exists $path]} {
+        fault "clock file $path is missing"
+        continue
+    }
+    set in [open $path]
+    set lines [split [string trim [read $in]] \n]
+    close $in
+    if {[regexp -all -inline {\S+} [lindex $lines 0]] ne $columns} {
+        fault "clock file $path does not start with the columns {$columns}"
+        continue
+    }
+    set rows {}
+    set number 1
+    foreach line [lrange $lines 1 end] {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        lassign $fields row_corner clock reference mean earliest latest pin
+        if {[llength $fields] != 7 || $row_corner ne $corner || $clock ni {clk tck} ||
+            ![string is double -strict $reference] || ![string is double -strict $mean] ||
+            ![string is double -strict $earliest] || ![string is double -strict $latest]} {
+            fault "clock file $path line $number is not a row of the $corner corner: $line"
+            continue
+        }
+        dict set rows $clock [list $reference $mean $earliest $latest]
+        if {$reference < $earliest || $reference > $latest || $mean < $earliest || $mean > $latest} {
+            fault "clock file $path puts the $clock reference at $reference ns and the mean at $mean ns, outside its sinks ($earliest to $latest ns)"
+        }
+        if {![dict exists $models $corner]} {
+            fault "clock file $path has no model of the $corner corner to compare with"
+            continue
+        }
+        set insertion [model_insertion [dict get $models $corner] $clock]
+        if {![llength $insertion]} {
+            fault "model [dict get $models $corner] gives no clock insertion on $clock"
+        } elseif {abs([lindex $insertion 0] - $earliest) > 0.0015 || abs([lindex $insertion 1] - $latest) > 0.0015} {
+            fault "clock file $path gives $clock sinks from $earliest to $latest ns, the model [join $insertion { to }] ns"
+        }
+    }
+    foreach clock {clk tck} {
+        if {![dict exists $rows $clock]} { fault "clock file $path has no row for $clock" }
+    }
+    if {[dict size $rows] == 2} {
+        puts "handoff check: $path gives the reference of clk at [lindex [dict get $rows clk] 0] ns and of tck at [lindex [dict get $rows tck] 0] ns"
+    }
+}
+
 if {[llength $faults]} {
     puts "handoff check: FAIL, [llength $faults] faults"
     exit 1
