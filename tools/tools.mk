@@ -207,6 +207,7 @@ HANDOFF_TIMER = openroad -no_init -threads 1 -exit
 HANDOFF_CHECK = openroad -exit -no_init scripts/check_handoff.tcl
 
 HANDOFF_MODELS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib)
+HANDOFF_CLOCKS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_NAME).clocks.%.txt)
 HANDOFF_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.spef)
 HANDOFF_SDCS = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(DESIGN_NAME).%.$(corner).sdc))
 HANDOFF_PINS = $(HANDOFF_NEIGHBOURS:%=$(HANDOFF_DIR)/pins_%.csv)
@@ -242,8 +243,9 @@ $(HANDOFF_DIR)/work/nominal.spef: $(HANDOFF_STAMP) flow/handoff_extract.tcl
 $(HANDOFF_DIR)/$(DESIGN_NAME).%.spef: $(HANDOFF_DIR)/work/nominal.spef scripts/scale_spef.py
 	python3 scripts/scale_spef.py --scale $(HANDOFF_SCALE_$*) $< $@
 
-# timing models, one corner a session
-$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib: $(HANDOFF_DIR)/$(DESIGN_NAME).%.spef flow/handoff.tcl constraints/func.sdc
+# timing models, one corner a session, which also writes the clock reference of that corner
+$(HANDOFF_DIR)/$(DESIGN_NAME).%.lib $(HANDOFF_DIR)/$(DESIGN_NAME).clocks.%.txt: $(HANDOFF_DIR)/$(DESIGN_NAME).%.spef \
+        flow/handoff.tcl constraints/func.sdc
 	$(HANDOFF_RUN) HANDOFF_CORNER=$* HANDOFF_LIBS="$(HANDOFF_LIBS_$*)" $(LAYOUT) -exit flow/handoff.tcl 2>&1 \
 	    | tee $(HANDOFF_DIR)/$*.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -261,10 +263,11 @@ $(HANDOFF_DIR)/$(DESIGN_NAME).%.$(1).sdc: $(HANDOFF_DIR)/$(DESIGN_NAME).$(1).spe
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc_rule,$(corner))))
 
-handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS)
+handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_MODELS) $(HANDOFF_CLOCKS) $(HANDOFF_SDCS)
 	cp $(HANDOFF_INPUT)/$(DESIGN_NAME).gds $(HANDOFF_DIR)/
 	CHECK_NETLIST=$(HANDOFF_DIR)/$(DESIGN_NAME).v CHECK_LEF=$(HANDOFF_DIR)/$(DESIGN_NAME).lef \
 	    CHECK_LIBS="$(HANDOFF_MODELS)" CHECK_SPEFS="$(HANDOFF_SPEFS)" CHECK_SDCS="$(HANDOFF_SDCS)" \
+	    CHECK_CLOCKS="$(HANDOFF_CLOCKS)" \
 	    CHECK_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(firstword $(HANDOFF_LIBS_$(corner))))" \
 	    $(HANDOFF_CHECK) 2>&1 | tee $(HANDOFF_DIR)/check.log; test $${PIPESTATUS[0]} -eq 0
 	! grep -E "^\[(WARNING|ERROR)" $(HANDOFF_DIR)/check.log
@@ -276,13 +279,15 @@ handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_MODELS) $(HANDOFF_SDCS)
 	diff -u doc/integration_pins.rst $(HANDOFF_DIR)/pins.rst
 
 # the read-back must refuse views that disagree with the netlist, the mode or the corner,
-# and the pin check an abstract whose pins stand elsewhere than in the DEF, a neighbour's
-# pin file out of order and a feed point off its rail
+# a clock file that is missing, out of order or unlike its model, and the pin check an
+# abstract whose pins stand elsewhere than in the DEF, a neighbour's pin file out of order
+# and a feed point off its rail
 handoff-case:
 	mkdir -p $(HANDOFF_DIR)
 	-CHECK_NETLIST=tests/cases/handoff_ports.v CHECK_LEF=tests/cases/handoff_turned_pin.lef \
-	    CHECK_LIBS="tests/cases/handoff_missing_pin.lib tests/cases/handoff_typ_at_slow.lib" \
+	    CHECK_LIBS="tests/cases/handoff_missing_pin.lib tests/cases/handoff_typ_at_slow.lib tests/cases/handoff_clock_tree.lib" \
 	    CHECK_SPEFS=tests/cases/handoff_ports.spef CHECK_SDCS=tests/cases/handoff_ports.shift.sdc \
+	    CHECK_CLOCKS="tests/cases/handoff_clocks.slow.txt tests/cases/handoff_clocks.typ.txt tests/cases/handoff_clocks.fast.txt" \
 	    CHECK_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(firstword $(HANDOFF_LIBS_$(corner))))" \
 	    $(HANDOFF_CHECK) > $(HANDOFF_DIR)/case.log 2>&1
 	grep -q "^handoff check: FAIL abstract .* turns 1 pins: {eq_res_valid input}" $(HANDOFF_DIR)/case.log
@@ -296,7 +301,15 @@ handoff-case:
 	grep -q "^handoff check: FAIL .*spef leaves 3 loaded drivers without parasitics" $(HANDOFF_DIR)/case.log
 	grep -q "^handoff check: FAIL .*sdc gives clk a period of 7.5.* ns, not 40" $(HANDOFF_DIR)/case.log
 	grep -q "^handoff check: FAIL .*sdc defines no clock tck" $(HANDOFF_DIR)/case.log
-	grep -q "^handoff check: FAIL, 9 faults" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL clock file .*handoff_clocks.typ.txt puts the clk reference at 2.600 ns .* outside its sinks" \
+	    $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL model .*handoff_typ_at_slow.lib gives no clock insertion on clk" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL clock file .*handoff_clocks.typ.txt line 3 is not a row of the typ corner" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL clock file .*handoff_clocks.typ.txt has no row for tck" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL clock file .*handoff_clocks.slow.txt is missing" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL clock file .*handoff_clocks.fast.txt gives clk sinks from 0.922 to 3.483 ns, the model 0.92218 to 2.75663 ns" \
+	    $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL, 15 faults" $(HANDOFF_DIR)/case.log
 	python3 scripts/pin_table.py --def tests/cases/handoff_ports.def --lef tests/cases/handoff_turned_pin.lef \
 	    > $(HANDOFF_DIR)/case_pins.log; test $$? -eq 1
 	grep -q "^pin table: FAIL .*: pin eq_freeze has shapes" $(HANDOFF_DIR)/case_pins.log
