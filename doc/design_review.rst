@@ -116,7 +116,7 @@ Second review
      - A pass in flight when a port goes down overwrites an accepted coefficient write, because its write-back lands one slot after the write.
      - serious
      - A down command puts the port into a stopping state until its started pass has written back and a waiting entry is cancelled; coefficient writes, parameter changes, activation and BIST start are refused until the port is down.
-     - Assertion ``coefficient_write_idle`` in the scheduler on every run; bench run ``coef_access`` (a down command just after a sample, the state read at once, a coefficient write and reads later). No run drives a write into the stopping window itself: with the stopping state cut to one cycle every run still passes, so the race is a listed weakness of the bench.
+     - Bench run ``registers``: a coefficient write queued right behind a down command, at 42 offsets from a sample that starts the clear pass. A write that meets the stopping port must get error 3 and the words must then read as the clear pass wrote them; an acknowledged write must read back as written. At 5f13ef9, 29 of the 42 writes meet the stopping state. With the stopping state cut to one cycle (fault ``stopping_one_cycle``) the run fails on assertion ``coefficient_write_idle`` in the scheduler, and with assertions off on its own checks, since all 42 writes are acknowledged and tap 239 then reads the clear pass's zero. Bench run ``coef_access`` (a down command just after a sample, the state read at once).
    * - S5
      - A BIST run cut by ``rst_n`` with ``tck`` stopped reads busy forever, because the test data register never sees the clock domain's reset state.
      - serious
