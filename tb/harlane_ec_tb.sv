@@ -2038,10 +2038,10 @@ module harlane_ec_tb;
     write_register(6, REG_ACTIVATION_LENGTH, 10, 0);
     add(STEP_BACKGROUND, 0, 0, 0, 8'hff);
 
-    // correlation sums driven past both 32-bit limits. Levels of +-31 against full-scale samples
-    // of the other sign add about 253,900 a pass, so the sums clamp after 8,457 correlate passes,
-    // below on taps with B + k even and above on the others. The port runs at 44 cycles a symbol, which
-    // leaves every pass on time, to keep the run short.
+    // correlation sums past both 32-bit limits. Levels of +-31 against full-scale samples of the
+    // other sign add about 253,900 a pass, so the sums clamp after 8,457 correlate passes, below
+    // on taps with B + k even and above on the others. The port sends a symbol every 44 cycles to
+    // keep the run short, which still leaves every pass on time.
     add(STEP_BACKGROUND, 0, 0, 0, 8'hfe);
     add(STEP_WAIT, 0, 0, 0, 0, 0, 300);
     write_register(0, REG_BULK_DELAY, 3, 0);
