@@ -1,6 +1,12 @@
 SHELL = /bin/bash
 
 include flow/config.mk
+
+# the routed layout and its GDS, which later includes read in their rules
+FINAL_DEF = $(FLOW_DIR)/eco/eco.def
+STREAMED_GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME)_streamed.gds
+GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME).gds
+
 include tools/tools.mk
 include model/cases.mk
 include tb/bench.mk
@@ -50,14 +56,12 @@ check-floorplan-case:
 	    $(FLOW_DIR)/check_floorplan_register.log
 	test $$(grep -c "FAIL port registers" $(FLOW_DIR)/check_floorplan_register.log) -eq 1
 
-# GDS: the final DEF merged with the cells' and the memory's layouts; the
+# GDS: the final DEF merged with the cells' and the memory's layouts, then filled; the
 # technology file's LEF paths count from the DEF's folder
-FINAL_DEF = $(FLOW_DIR)/eco/eco.def
-GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME).gds
 KLAYOUT_TECH = $(FLOW_DIR)/eco/klayout.lyt
 GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_CELL).gds
 gds: $(GDS)
-$(GDS): $(ECO_DB)
+$(STREAMED_GDS): $(ECO_DB)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
 	    --output $(KLAYOUT_TECH) --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
 	    --reference-dir $(dir $(FINAL_DEF)) --map-files $(PLATFORM_DIR)/sg13g2.map
@@ -66,6 +70,9 @@ $(GDS): $(ECO_DB)
 	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/eco/gds.log
 	test -s $@ && ! grep -q "ERROR" $(FLOW_DIR)/eco/gds.log
 
+FILL_INPUT = $(STREAMED_GDS)
+FILLED_GDS = $(GDS)
+include flow/fill.mk
 
 # pictures of the final layout and of the global router's use of the tracks; both are committed
 pictures: $(ECO_DB)

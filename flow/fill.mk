@@ -1,5 +1,6 @@
-# metal fill of the streamed GDS; GDS must be set before this file is included
-FILLED_GDS ?= $(basename $(GDS))_filled.gds
+# metal fill of the streamed GDS; FILL_INPUT or GDS must be set before this file is included
+FILL_INPUT ?= $(GDS)
+FILLED_GDS ?= $(basename $(FILL_INPUT))_filled.gds
 FILL_LOG = $(basename $(FILLED_GDS)).log
 FILL_PART = $(basename $(FILLED_GDS)).part.gds
 FILL_THREADS = 4
@@ -12,10 +13,10 @@ FILL_FAULTS = topmetal2 macro short wiring
 fill: $(FILLED_GDS)
 
 # the filled GDS is kept only once its own check and the metal densities pass
-$(FILLED_GDS): $(GDS) scripts/metal_fill.py scripts/check_fill.py scripts/fill_density.py
-	set -o pipefail; python3 scripts/metal_fill.py --input $(GDS) --output $(FILL_PART) --top $(DESIGN_NAME) \
+$(FILLED_GDS): $(FILL_INPUT) scripts/metal_fill.py scripts/check_fill.py scripts/fill_density.py
+	set -o pipefail; python3 scripts/metal_fill.py --input $(FILL_INPUT) --output $(FILL_PART) --top $(DESIGN_NAME) \
 	    --threads $(FILL_THREADS) | tee $(FILL_LOG)
-	set -o pipefail; python3 scripts/check_fill.py --input $(GDS) --output $(FILL_PART) --top $(DESIGN_NAME) \
+	set -o pipefail; python3 scripts/check_fill.py --input $(FILL_INPUT) --output $(FILL_PART) --top $(DESIGN_NAME) \
 	    --threads $(FILL_THREADS) | tee -a $(FILL_LOG)
 	set -o pipefail; python3 scripts/fill_density.py --gds $(FILL_PART) --top $(DESIGN_NAME) --threads $(FILL_THREADS) \
 	    --layers $(FILL_METALS) | tee -a $(FILL_LOG)
