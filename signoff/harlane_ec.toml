@@ -27,6 +27,10 @@ VSS = [["TopMetal1", 440.76, 8.0], ["TopMetal1", 1304.28, 8.0], ["TopMetal1", 21
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the GDS carries its own metal fill on Metal1 to Metal5 and TopMetal1
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -163,3 +167,9 @@ reason = "test_mode is low in functional and BIST operation (the func and mbist 
 [[fault]]
 patch = "tests/faults/stuck_macro_bit.patch"
 fails = "bench:run/test=mbist"
+
+# a port's stopping state cut to one cycle lets a coefficient write land before its
+# pass writes back
+[[fault]]
+patch = "tests/faults/stopping_one_cycle.patch"
+fails = "bench:run/test=registers"
