@@ -83,7 +83,9 @@ pictures: $(ECO_DB)
 	    --lef $(ADDITIONAL_LEFS) --adjustments $(ROUTING_ADJUSTMENTS) --scale 3 --out runs/congestion.png
 
 # the whole sign-off from a clean checkout; every build that the sign-off reads is a
-# prerequisite, and later builds join SIGNOFF_INPUTS
+# prerequisite, and later builds join SIGNOFF_INPUTS. It holds the release bars, under which
+# nothing may be open; SIGNOFF_BARS= runs the plain sign-off
+SIGNOFF_BARS ?= --release
 SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) targets
 signoff: $(SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/full
