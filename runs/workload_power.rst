@@ -1,0 +1,180 @@
+Power and static drop by workload run
+=====================================
+
+Harlane-EC has one supply. VDD feeds every standard cell and both supply
+pins of the 14 two-port memories (``VDD!`` and ``VDDARRAY!``), and VSS
+returns the current. The chip feeds each rail at six TopMetal1 points, three
+on the north edge and three on the south. The hand-off carries a power and
+drop report for each of the three workload runs of the testbench
+(``workload``, ``idle`` and ``two_ports``), with a drop map of each rail.
+This record gives the method and the figures of run 9.
+
+Reports
+-------
+
+``make workload-reports`` writes into the hand-off folder ``POWER_HANDOFF``
+(default ``build/handoff/power``):
+
+================  ==============================================================
+File              Content
+================  ==============================================================
+``RUN.rpt``       power by group and by rail, the counted power of every memory,
+                  the static drop of each rail with its worst point
+``RUN_VDD.png``   drop map of VDD
+``RUN_VSS.png``   drop map of VSS
+``check.log``     the check of the three reports and their agreement with the
+                  power target
+================  ==============================================================
+
+Each report names its layout (path and SHA-256), the commit of the checkout,
+the parasitics and the power window.
+
+Method
+------
+
+Every figure comes from the same inputs as the power target:
+
+- the power window of each run, from the testbench on the RTL;
+- the switching activity over that window, traced by the testbench on the
+  final netlist;
+- the target's extraction of the routed DEF at the typical corner;
+- the typical Liberty of the cells and of the memory (``typ_1p20V_25C``).
+
+The power analysis gives five groups, each split into internal, switching and
+leakage power. In the report, Sequential is named registers, Clock the clock
+tree and Macro the memories. The analysis prices a memory access by the
+average levels of MEN, WEN and REN, so its memory figure reads low (Target figures of run 7,
+Memory power). The memories are therefore also counted at
+their pins, as the power target counts them, and the report gives the total
+with the counted figure.
+
+Every cell and memory draws from VDD and returns to VSS, so both rails carry
+the whole power. The share of the memories' array supply cannot be told
+apart: every internal power arc of the memory's Liberty relates to VDD, and
+the layout joins ``VDDARRAY!`` to VDD.
+
+The drop is solved for each rail with the grid's own resistances, fed at the
+six points of ``[power.sources]`` in the sign-off configuration. The grid
+solver puts none of the analysis's memory power on the grid. On run 9 with
+the analysis's default activity, VSS read:
+
+=======================================  ==========  ===========
+Memory power given to the solver         Average     Worst
+=======================================  ==========  ===========
+the analysis's own (25.6 mW in all)      2.07 mV     3.86 mV
+1 nW on each memory                      2.07 mV     3.87 mV
+1.83 mW on each memory (the same sum)    2.72 mV     4.56 mV
+=======================================  ==========  ===========
+
+The reports therefore set each memory's counted power on its instance before
+the drop is solved. Each report also keeps the drop with the analysis's own
+memory power, which is what the drop target measures, so that the two can be
+compared.
+
+The worst point is the node of the rail with the largest drop, with its
+place, layer and instance. Fill cells carry nodes too, so the worst node of a
+cell that draws current follows it, and the worst ``VDDARRAY!`` pin after
+that. Each map shows the largest drop in every 10 um square, grey where no
+node lies (over the memories and the gap between the lane columns). The feed
+points are black squares and the worst node is ringed. The colour scale runs
+from zero to the worst drop of that map.
+
+Run 9
+-----
+
+The reports below were made on run 9 (``eco.def``, SHA-256 f10eea37) with
+the power target's windows and traces of the same netlist. Other work landed
+while they ran, so each report names its own commit: 8f4762c (workload),
+f58dfb4 (idle) and 87fe7ad (two_ports). All three hold the report scripts of
+458407f. The working tree also held uncommitted edits to other files, so
+each commit carries the suffix ``-dirty``.
+
+===========  ==========  ==========  ==========  ================  ================
+Run          Cells mW    Memory mW   Total mW    VDD worst         VSS worst
+===========  ==========  ==========  ==========  ================  ================
+workload     62.525      95.609      158.134     13.422 mV, 1.12%  10.194 mV, 0.85%
+idle         4.251       0.002       4.253       1.433 mV, 0.12%   1.313 mV, 0.11%
+two_ports    21.185      23.997      45.182      3.324 mV, 0.28%   2.747 mV, 0.23%
+===========  ==========  ==========  ==========  ================  ================
+
+At full load the worst VDD node lies at (1689.60, 812.70) um on Metal1, in
+the middle lane channel next to the gap between the lane columns, and the
+worst cell that draws current is ``clk_macro_buffer_2`` (sg13g2_buf_8) beside
+it. The worst VSS node lies about 10 um west of it. The worst ``VDDARRAY!`` pin
+drops 11.933 mV, at lane 2 of channel 1. The groups of the full-load run read:
+
+.. code-block:: text
+
+   group              internal  switching    leakage      total
+   registers            28.142      5.685      0.005     33.832
+   clock tree            3.558      8.749      0.001     12.307
+   combinational         5.232     11.148      0.006     16.386
+   memories             79.786      0.000      0.002     79.789
+   pads                  0.000      0.000      0.000      0.000
+   total               116.718     25.581      0.014    142.312
+
+   rail            power  current mA  drop analysis
+   VDD           158.134     131.778            158
+   VSS           158.134     131.778            158
+
+.. figure:: ir_drop_workload.png
+
+   Static drop of VDD in the workload run on run 9, from zero (dark) to
+   13.42 mV (yellow), with the memories at their counted power.
+
+The full-load drop of 1.12% is under the specification's 1.6% at full-load
+power. Counting the memories' current raised it from 0.72%, so the margin
+is smaller than the drop target shows.
+
+Agreement with the power target
+-------------------------------
+
+The check holds each report to the power target's own analysis of the same
+layout and window (``POWER_DIR/RUN/power.log``). Every group must agree
+within 0.1%, and the drop with the analysis's memory power must agree within
+the three digits that the target prints. On run 9 they agreed to the
+microwatt and within that rounding:
+
+===========  ==============  ==============  ===================  ===================
+Run          Total here      Total target    VDD drop here        VDD drop target
+===========  ==============  ==============  ===================  ===================
+workload     142.312 mW      142.312 mW      8.613 mV             8.61 mV
+idle         4.260 mW        4.260 mW        1.433 mV             1.43 mV
+two_ports    22.935 mW       22.935 mW       2.379 mV             2.38 mV
+===========  ==============  ==============  ===================  ===================
+
+The counted memory power equals the power target's (95.609, 0.002 and
+23.997 mW), because both use the same count. The check also requires each
+group's parts to add up to its total, the groups to add up to the total,
+both rails and a word on the array supply, a worst point inside the die and
+both maps. ``make workload-reports-cases`` shows it refusing a report whose
+registers row was raised by 2 mW and one that lacks the VSS rail
+(``tests/cases/power_reports``).
+
+The run was made with
+
+.. code-block:: text
+
+   make -f Makefile -f scripts/workload_reports.mk workload-reports \
+       TARGETS_DIR=build/h_power TARGET_DEF=build/run9/eco.def TARGET_NETLIST=build/run9/eco.v \
+       POWER_HANDOFF=build/h_power/handoff -o build/h_power/rtl/obj/bench -o build/h_power/gate/eco/obj/bench
+
+with absolute paths. The two ``-o`` options kept both benches as the power
+target had just built them, because the testbench changed in the
+meantime. The windows equal those of the sign-off's run of run 9 at full
+load (945,296 to 1,005,026 ns).
+
+Not checked
+-----------
+
+- Power is at the typical corner only, from a zero-delay run, so glitches
+  are not counted.
+- The feed points were those of the configuration after the supply spines
+  moved 6.5 um east. On run 9 they still lie on its inner straps, 0.5 um
+  inside the VDD strap's east edge, but they are not the points that run 9
+  was signed off with.
+- How the solver splits a memory's current between ``VDD!`` and
+  ``VDDARRAY!`` is its own choice, not the macro's.
+- The switching power of the nets that the memories' outputs drive is in
+  neither memory figure.
+- The final layout has not been reported yet.
