@@ -24,6 +24,7 @@ CHIP_TOP_RUN = CHIP_TOP_THREADS=$(CHIP_TOP_THREADS) CHIP_TOP_INSTANCE=$(CHIP_TOP
 CHIP_TOP_CHECK = python3 tests/chip_top/check_top.py --tech-lef $(TECH_LEF) --block $(DESIGN_NAME) \
     --instance $(CHIP_TOP_INSTANCE)
 CHIP_TOP_MODEL = $(filter %.$(1).lib,$(HANDOFF_MODELS))
+CHIP_TOP_CLOCKS = $(filter %.clocks.$(1).txt,$(HANDOFF_CLOCKS))
 CHIP_TOP_CELL_LIBS = $(foreach lib,$(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(if $(findstring sg13g2_stdcell_$(1)_,$(lib)),$(lib)))
 
 .PHONY: chip-top chip-top-case
@@ -32,10 +33,10 @@ CHIP_TOP_CELL_LIBS = $(foreach lib,$(SLOW_LIB_FILES) $(FAST_LIB_FILES),$(if $(fi
 # while the test runs. The copy waits on a hash of the views rather than on the files, whose
 # own rules would rebuild the layout; it keeps its time while the views stay the same
 CHIP_TOP_SOURCES = $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_DIR)/$(DESIGN_NAME).gds \
-    $(foreach corner,$(CHIP_TOP_CORNERS),$(call CHIP_TOP_MODEL,$(corner)))
+    $(foreach corner,$(CHIP_TOP_CORNERS),$(call CHIP_TOP_MODEL,$(corner)) $(call CHIP_TOP_CLOCKS,$(corner)))
 $(CHIP_TOP_VIEWS)/copied: FORCE
-	@test "$(words $(CHIP_TOP_SOURCES))" -eq "$(words $(CHIP_TOP_CORNERS) lef gds)" \
-	    || { echo "chip top: a model of $(CHIP_TOP_CORNERS) is missing from HANDOFF_MODELS"; exit 1; }
+	@test "$(words $(CHIP_TOP_SOURCES))" -eq "$(words $(CHIP_TOP_CORNERS) $(CHIP_TOP_CORNERS) lef gds)" \
+	    || { echo "chip top: a model or clock file of $(CHIP_TOP_CORNERS) is missing from HANDOFF_MODELS or HANDOFF_CLOCKS"; exit 1; }
 	@mkdir -p $(CHIP_TOP_VIEWS) && sha256sum $(CHIP_TOP_SOURCES) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else \
 	    echo "chip top: copying the views of $(HANDOFF_DIR)"; \
@@ -118,13 +119,15 @@ $(CHIP_TOP_DRC)/band.log: $(CHIP_TOP_GDS) $(CHIP_TOP_PLACEMENT) tests/chip_top/d
 	    --report $$(ls $(CHIP_TOP_DRC)/run/*.lyrdb | head -1) | tee $@.new; test $${PIPESTATUS[0]} -eq 0
 	mv $@.new $@
 
-# timing of the top at each corner on the block's models; both corners run before a miss fails the target
+# timing of the top at each corner on the block's models, with the neighbours' clocks at the
+# block's clock reference; both corners run before a miss fails the target
+chip_top_timing = CHIP_TOP_CORNER=$(1) CHIP_TOP_CELL_LIBS="$(call CHIP_TOP_CELL_LIBS,$(1))" \
+    CHIP_TOP_MODEL=$(CHIP_TOP_VIEWS)/$(notdir $(call CHIP_TOP_MODEL,$(1))) CHIP_TOP_CLOCKS=$(2) \
+    CHIP_TOP_DIR=$(CHIP_TOP_DIR) CHIP_TOP_SDC=tests/chip_top/chip_top.sdc sta -no_init -exit tests/chip_top/timing.tcl
 CHIP_TOP_TIMING = $(CHIP_TOP_DIR)/timing.log
 $(CHIP_TOP_TIMING): $(CHIP_TOP_DIR)/route.def tests/chip_top/timing.tcl tests/chip_top/chip_top.sdc \
         $(CHIP_TOP_SETTINGS)
-	$(foreach corner,$(CHIP_TOP_CORNERS),CHIP_TOP_CORNER=$(corner) CHIP_TOP_CELL_LIBS="$(call CHIP_TOP_CELL_LIBS,$(corner))" \
-	    CHIP_TOP_MODEL=$(CHIP_TOP_VIEWS)/$(notdir $(call CHIP_TOP_MODEL,$(corner))) CHIP_TOP_DIR=$(CHIP_TOP_DIR) \
-	    CHIP_TOP_SDC=tests/chip_top/chip_top.sdc sta -no_init -exit tests/chip_top/timing.tcl \
+	$(foreach corner,$(CHIP_TOP_CORNERS),$(call chip_top_timing,$(corner),$(CHIP_TOP_VIEWS)/$(notdir $(call CHIP_TOP_CLOCKS,$(corner)))) \
 	    > $(CHIP_TOP_DIR)/timing.$(corner).log 2>&1; echo $$? > $(CHIP_TOP_DIR)/timing.$(corner).status;)
 	grep -h "^chip top timing" $(CHIP_TOP_CORNERS:%=$(CHIP_TOP_DIR)/timing.%.log)
 	$(foreach corner,$(CHIP_TOP_CORNERS),grep -q "^chip top timing: $(corner) \(PASS\|FAIL\)" \
@@ -135,10 +138,11 @@ $(CHIP_TOP_TIMING): $(CHIP_TOP_DIR)/route.def tests/chip_top/timing.tcl tests/ch
 chip-top: $(CHIP_TOP_DIR)/check_route.log $(CHIP_TOP_DRC)/band.log $(CHIP_TOP_TIMING)
 	@echo "chip top: PASS, records in $(CHIP_TOP_DIR)"
 
-# the checks must refuse a block pin half a track off its grid, feed points off their straps and
-# a fault in the band: a copy of the abstract with fe_rx_sample[3] 0.21 um north, a copy of the
-# feed points with the first VDD point moved 100 um into the block and the second VSS point onto
-# the VDD point beside it, and the band with a TopMetal2 square too narrow planted beside the west edge
+# the checks must refuse a block pin half a track off its grid, feed points off their straps,
+# a fault in the band and a clock file without its clk row: a copy of the abstract with
+# fe_rx_sample[3] 0.21 um north, a copy of the feed points with the first VDD point moved 100 um
+# into the block and the second VSS point onto the VDD point beside it, the band with a TopMetal2
+# square too narrow planted beside the west edge, and a copy of the slow clock file less its clk row
 CHIP_TOP_CASE = $(CHIP_TOP_DIR)/case
 chip-top-case: $(CHIP_TOP_DIR)/floorplan.def $(CHIP_TOP_GDS) $(CHIP_TOP_PLACEMENT)
 	rm -rf $(CHIP_TOP_CASE) && mkdir -p $(CHIP_TOP_CASE)
@@ -175,4 +179,9 @@ chip-top-case: $(CHIP_TOP_DIR)/floorplan.def $(CHIP_TOP_GDS) $(CHIP_TOP_PLACEMEN
 	cat $(CHIP_TOP_CASE)/planted_drc.log
 	grep -q "^drc band: FAIL TM2.a: [1-9]" $(CHIP_TOP_CASE)/planted_drc.log
 	grep -q "^drc band: FAIL$$" $(CHIP_TOP_CASE)/planted_drc.log
+	grep -v "^slow clk " $(CHIP_TOP_VIEWS)/$(notdir $(call CHIP_TOP_CLOCKS,slow)) > $(CHIP_TOP_CASE)/no_clk.clocks.slow.txt
+	-$(call chip_top_timing,slow,$(CHIP_TOP_CASE)/no_clk.clocks.slow.txt) > $(CHIP_TOP_CASE)/no_clk.log 2>&1
+	cat $(CHIP_TOP_CASE)/no_clk.log
+	grep -q "^chip top timing: FAIL .*no_clk.clocks.slow.txt has no row for clk" $(CHIP_TOP_CASE)/no_clk.log
+	! grep -q "^chip top timing: slow PASS" $(CHIP_TOP_CASE)/no_clk.log
 	@echo "chip top case: PASS, every fault refused"

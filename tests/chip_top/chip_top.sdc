@@ -3,12 +3,12 @@ create_clock -name clk -period 7.5 [get_pins u_harlane_ec/clk]
 create_clock -name tck -period 50.0 [get_pins u_harlane_ec/tck]
 set_propagated_clock [get_clocks {clk tck}]
 
-# the neighbours' registers, which the chip's tree balances to the block's latest clock sink;
-# the insertion is read from the block's timing model of the corner
+# the neighbours' registers, which the chip's tree balances to the block's clock reference,
+# read from the hand-off's clock file of the corner
 create_clock -name clk_neighbours -period 7.5
 create_clock -name tck_neighbours -period 50.0
-set_clock_latency $clk_insertion [get_clocks clk_neighbours]
-set_clock_latency $tck_insertion [get_clocks tck_neighbours]
+set_clock_latency $clk_reference [get_clocks clk_neighbours]
+set_clock_latency $tck_reference [get_clocks tck_neighbours]
 
 set_clock_uncertainty -setup 0.225 [get_clocks {clk tck clk_neighbours tck_neighbours}]
 set_clock_uncertainty -hold 0.05 [get_clocks {clk tck clk_neighbours tck_neighbours}]

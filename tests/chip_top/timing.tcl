@@ -1,4 +1,33 @@
 set corner $::env(CHIP_TOP_CORNER)
+
+# the block's clock reference of this corner, which the hand-off writes beside the model:
+# the registers' arrival that the port budgets count from, at zero input slew
+set file [open $::env(CHIP_TOP_CLOCKS)]
+set lines [split [string trim [read $file]] \n]
+close $file
+set columns {corner clock reference_ns mean_ns earliest_ns latest_ns reference_pin}
+set reference {}
+if {[regexp -all -inline {\S+} [lindex $lines 0]] ne $columns} {
+    puts "chip top timing: FAIL $::env(CHIP_TOP_CLOCKS) does not start with the columns {$columns}"
+    exit 1
+}
+foreach line [lrange $lines 1 end] {
+    lassign [regexp -all -inline {\S+} $line] row_corner clock arrival
+    if {$row_corner ne $corner || ![string is double -strict $arrival]} {
+        puts "chip top timing: FAIL $::env(CHIP_TOP_CLOCKS) has a line that is no $corner row: $line"
+        exit 1
+    }
+    dict set reference $clock $arrival
+}
+foreach clock {clk tck} {
+    if {![dict exists $reference $clock]} {
+        puts "chip top timing: FAIL $::env(CHIP_TOP_CLOCKS) has no row for $clock"
+        exit 1
+    }
+}
+set clk_reference [dict get $reference clk]
+set tck_reference [dict get $reference tck]
+
 foreach lib $::env(CHIP_TOP_CELL_LIBS) {
     read_liberty $lib
 }
@@ -27,7 +56,8 @@ proc model_insertion {model pin} {
 }
 set clk_insertion [model_insertion $::env(CHIP_TOP_MODEL) clk]
 set tck_insertion [model_insertion $::env(CHIP_TOP_MODEL) tck]
-puts "chip top timing: $corner corner, insertion of the latest sink clk $clk_insertion ns, tck $tck_insertion ns"
+puts "chip top timing: $corner corner, latest sink clk $clk_insertion ns, tck $tck_insertion ns"
+puts "chip top timing: $corner corner, neighbours at the reference clk $clk_reference ns, tck $tck_reference ns"
 read_sdc $::env(CHIP_TOP_SDC)
 report_parasitic_annotation
 
