@@ -223,6 +223,18 @@ first rise delay of ``eq_res_valid`` from ``clk`` reads 4.246 ns in the slow mod
 read worst setup and hold slack of 0.312 and 0.326 ns (slow), 1.748 and 0.188 ns
 (typical) and 2.269 and 0.109 ns (fast).
 
+Each model session also writes ``harlane_ec.clocks.CORNER.txt``, one row for ``clk``
+and one for ``tck`` under the column names ``corner clock reference_ns mean_ns
+earliest_ns latest_ns reference_pin``. The reference is the arrival at the register
+from which the func constraints count the port budgets (the register nearest the mean of
+all registers), and the mean is that of every register. The earliest and latest sink
+include the memories' clock pins. Every arrival is taken midway between its early and late
+figure, which the 5% derates split, and with no driving cell on the clock pin, so it
+stands on the same footing as the model's own insertion delays at zero input slew. The
+read-back holds the earliest and latest sink to the model's insertion within 1.5 ps. These
+files were added after run 9, so this record has none of their figures. The first were
+written on run 10, and the record The block in a chip top gives them.
+
 Read-back and pin order
 -----------------------
 
