@@ -34,11 +34,11 @@ Method
 
 Every figure comes from the same inputs as the power target:
 
-- the power window of each run, from the testbench on the RTL;
+- the power window of each run, from the testbench on the RTL
 - the switching activity over that window, traced by the testbench on the
-  final netlist;
-- the target's extraction of the routed DEF at the typical corner;
-- the typical Liberty of the cells and of the memory (``typ_1p20V_25C``).
+  final netlist
+- the target's extraction of the routed DEF at the typical corner
+- the typical Liberty of the cells and of the memory (``typ_1p20V_25C``)
 
 The power analysis gives five groups, each split into internal, switching and
 leakage power. In the report, Sequential is named registers, Clock the clock
@@ -68,8 +68,8 @@ the analysis's own (25.6 mW in all)      2.07 mV     3.86 mV
 
 The reports therefore set each memory's counted power on its instance before
 the drop is solved. Each report also keeps the drop with the analysis's own
-memory power, which is what the drop target measures, so that the two can be
-compared.
+memory power, which is what the drop target measures. Those figures hold the
+standard cells' current alone.
 
 The worst point is the node of the rail with the largest drop, with its
 place, layer and instance. Fill cells carry nodes too, so the worst node of a
@@ -120,7 +120,8 @@ drops 11.933 mV, at lane 2 of channel 1. The groups of the full-load run read:
 .. figure:: ir_drop_workload.png
 
    Static drop of VDD in the workload run on run 9, from zero (dark) to
-   13.42 mV (yellow), with the memories at their counted power.
+   13.42 mV (yellow), with the memories at their counted power. It is the
+   hand-off's ``workload_VDD.png``, drawn by ``scripts/drop_map.py``.
 
 The full-load drop of 1.12% is under the specification's 1.6% at full-load
 power. Counting the memories' current raised it from 0.72%, so the margin
