@@ -55,8 +55,8 @@ the layout joins ``VDDARRAY!`` to VDD.
 
 The drop is solved for each rail with the grid's own resistances, fed at the
 six points of ``[power.sources]`` in the sign-off configuration. The grid
-solver puts none of the analysis's memory power on the grid. On run 9 with
-the analysis's default activity, VSS read:
+solver puts none of the analysis's memory power on the grid. A test on run 9
+with the analysis's default activity and no parasitics gave on VSS:
 
 =======================================  ==========  ===========
 Memory power given to the solver         Average     Worst
@@ -174,6 +174,10 @@ Not checked
   moved 6.5 um east. On run 9 they still lie on its inner straps, 0.5 um
   inside the VDD strap's east edge, but they are not the points that run 9
   was signed off with.
+- Why the solver leaves the analysis's memory power off the grid is not
+  known. The memory's LEF names its supply pins ``VDD!``, ``VDDARRAY!`` and
+  ``VSS!`` where its Liberty names them without the mark, which may be the
+  cause, but this was not tried.
 - How the solver splits a memory's current between ``VDD!`` and
   ``VDDARRAY!`` is its own choice, not the macro's.
 - The switching power of the nets that the memories' outputs drive is in
