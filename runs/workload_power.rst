@@ -43,8 +43,8 @@ Every figure comes from the same inputs as the power target:
 The power analysis gives five groups, each split into internal, switching and
 leakage power. In the report, Sequential is named registers, Clock the clock
 tree and Macro the memories. The analysis prices a memory access by the
-average levels of MEN, WEN and REN, so its memory figure reads low (Target figures of run 7,
-Memory power). The memories are therefore also counted at
+average levels of MEN, WEN and REN, so its memory figure reads low (Target
+figures of run 7, Memory power). The memories are therefore also counted at
 their pins, as the power target counts them, and the report gives the total
 with the counted figure.
 
@@ -160,9 +160,10 @@ The run was made with
        TARGETS_DIR=build/h_power TARGET_DEF=build/run9/eco.def TARGET_NETLIST=build/run9/eco.v \
        POWER_HANDOFF=build/h_power/handoff -o build/h_power/rtl/obj/bench -o build/h_power/gate/eco/obj/bench
 
-with absolute paths. The two ``-o`` options kept both benches as the power
-target had just built them, because the testbench changed in the
-meantime. The windows equal those of the sign-off's run of run 9 at full
+with absolute paths. The Makefile does not include the rules yet, so the
+run named them with a second ``-f``. The two ``-o`` options kept both benches
+as the power target had just built them, because the testbench changed in
+the meantime. The windows equal those of the sign-off's run of run 9 at full
 load (945,296 to 1,005,026 ns).
 
 Not checked
