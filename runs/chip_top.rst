@@ -22,13 +22,16 @@ TopVia2 cuts join it to the block's TopMetal1 strap under the point wherever
 the two overlap. The straps are drawn as special wires by the floorplan
 script, which stops when a feed point meets no strap of its own rail.
 
-The run recorded here read the hand-off views of run 9 in ``build/handoff``
-(the abstract, the GDS and the slow and fast timing models written from the
-ECO database of 18:37), copied whole into ``build/h_chiptop/views`` before
-any session read them. Its scripts were those of commit a07dbe4, with the
-feed points of the sign-off configuration at that commit. On 4 threads the
-whole target took 7 minutes, 6.5 of them in the kit's DRC. ``make
-chip-top-case`` took under a minute.
+The run recorded here read the hand-off views of run 10, the flow's final
+layout (port registers at their edges, supply spines centred on their tap
+columns), ``eco.def`` of sha256 ``fbcf729a21dbfb08``. They were written by
+``make handoff`` into a folder of their own from a copy of ``build/flow/eco``
+and copied whole into the test's folder before any session read them: the
+abstract, the GDS, the slow and fast timing models and the clock files of
+both corners. The scripts were those of commit bc1c7a4, and the feed points those
+of the sign-off configuration at commit 7029ca3, which later commits left in
+place. On 4 threads the whole target took 8 minutes, 7 of them in the kit's
+DRC, and ``make chip-top-case`` took under a minute.
 
 Layout and checks
 -----------------
@@ -51,13 +54,13 @@ touch.
    * - signal pins on the top's tracks
      - 103 of 103 (27 west, 28 east, 48 south)
    * - stub nets routed
-     - 103 of 103, 4,351 um of wire and 334 vias in all
+     - 103 of 103, 4,351 um of wire and 336 vias in all
    * - router violations
      - 0, and 0 within 40 um of the block's edge
    * - antenna violations (router)
      - 0
    * - feed points on a strap of their rail, under a TopMetal2 strap
-     - 12 of 12, each joined by 22 TopVia2 cuts
+     - 12 of 12, each joined by 55 TopVia2 cuts (5 x 11)
    * - kit DRC in the band
      - 0 markers within 40 um of the block's edge, 590 rules
 
@@ -65,19 +68,15 @@ The kit's DRC deck (``run_drc.py``, flat, 4 parts) ran on the band alone:
 four strips of the merged GDS that reach 45 um either side of the block's
 edge and meet without overlapping. Density, antenna and the deck's extra
 rules were left out. The cut itself makes markers where it splits shapes, so
-a marker counts only when every vertex lies within 40 um of the edge. All
-9,523 markers of the run stand 44.8 um or more from the edge, on the cut
-lines, and the band holds none. The deck exits 1 whenever it reports a
-marker, so the target judges its markers and not its exit code.
+a marker counts only when every vertex lies within 40 um of the edge. The run
+left out 10,097 markers at the cut edges and found none in the band. The deck
+exits 1 whenever it reports a marker, so the target judges its markers and not
+its exit code.
 
-The feed points of the configuration at this commit are those of the moved
-spines, 6.5 um east of the run 9 layout, while the views are still those of
-run 9. Each point therefore lies 0.5 um inside the east edge of a run 9
-strap of its own rail, and each TopMetal2 strap overlaps that strap by
-5.5 um, which leaves room for two columns of cuts (22 in all). The VDD
-straps also pass over the next VSS strap with no cut. The check passes on
-this, and it will hold the new layout to the same points when its views are
-written.
+On run 10 every feed point stands on the centre line of a 14 um spine strap
+of its own rail, so each 10 um TopMetal2 strap lies wholly over it and takes
+five columns of cuts. With the run 9 views the straps overlapped by 5.5 um
+and took two.
 
 Timing
 ------
@@ -87,14 +86,68 @@ kit's cell library of that corner, the block's timing model and the top's
 parasitics (the kit's nominal OpenRCX rules at both corners). The clocks
 ``clk`` and ``tck`` are defined at the block's pins and propagated through
 the model. The neighbours' registers are clocked by a virtual clock whose
-latency is the block's latest clock sink, as the integration notes ask of the
-chip's clock tree. The insertion is read from the model (zero input slew):
-``clk`` 3.483 ns slow and 1.353 ns fast, ``tck`` 0.575 and 0.244 ns, which
-equal the figures of the integration notes. Each neighbour's budget stands
-at its stub's pin (input delay at the stub's output, output delay at its
-input), so the top's wire counts against the block. The uncertainty is
-0.225 ns for setup and 0.05 ns for hold, and ``scan_en`` and ``test_mode``
-are held at 0.
+latency is the block's clock reference arrival, read from the hand-off's
+clock file of the corner. That is the arrival at the register from which the
+block's port budgets count, nominal and at zero slew on the clock pin, as
+the model's insertion delays are. A file without its corner's ``clk`` or
+``tck`` row, or with a line that does not parse, stops the session before
+anything is timed. Each neighbour's budget stands at its stub's pin (input
+delay at the stub's output, output delay at its input), so the top's wire
+counts against the block. The uncertainty is 0.225 ns for setup and 0.05 ns
+for hold, and ``scan_en`` and ``test_mode`` are held at 0.
+
+The clock files of run 10, in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - reference
+     - mean of the registers
+     - earliest sink
+     - latest sink
+   * - ``clk``
+     - slow
+     - 2.210
+     - 2.210
+     - 0.922
+     - 2.757
+   * - ``clk``
+     - typical
+     - 1.403
+     - 1.403
+     - 0.585
+     - 1.705
+   * - ``clk``
+     - fast
+     - 0.944
+     - 0.944
+     - 0.392
+     - 1.108
+   * - ``tck``
+     - slow
+     - 0.497
+     - 0.498
+     - 0.490
+     - 0.509
+   * - ``tck``
+     - typical
+     - 0.318
+     - 0.318
+     - 0.312
+     - 0.324
+   * - ``tck``
+     - fast
+     - 0.219
+     - 0.219
+     - 0.214
+     - 0.222
+
+::
+
+   chip top timing: slow corner, latest sink clk 2.75663 ns, tck 0.50871 ns
+   chip top timing: slow corner, neighbours at the reference clk 2.210 ns, tck 0.497 ns
 
 Worst slack in ns. The budgets are 3.4 ns for the front end, 3.0 ns for the
 equalizer and 4.1 ns for the controller both ways.
@@ -112,134 +165,154 @@ equalizer and 4.1 ns for the controller both ways.
    * - front end (``fe_*``)
      - in
      - 27
-     - 1.358
-     - 1.795
-     - 2.965
-     - 0.614
+     - 2.816
+     - 0.531
+     - 3.451
+     - 0.189
    * - equalizer (``eq_freeze``)
      - in
      - 8
-     - 1.461
-     - 1.990
-     - 3.307
-     - 0.638
+     - 3.080
+     - 0.699
+     - 3.834
+     - 0.226
    * - equalizer (``eq_res_*``)
      - out
      - 20
-     - 3.007
-     - **-0.015**
-     - 3.807
-     - 0.024
+     - 3.062
+     - 1.009
+     - 3.856
+     - 0.313
    * - controller (``cfg_*``)
      - in
      - 10
-     - 0.092
-     - 1.872
-     - 2.065
-     - 0.610
+     - 1.493
+     - 0.532
+     - 2.514
+     - 0.184
    * - controller (``cfg_*``)
      - out
      - 10
-     - 3.075
-     - **-0.260**
-     - 3.095
-     - **-0.080**
+     - 2.189
+     - 0.765
+     - 2.805
+     - 0.288
    * - test data register (``tdr_*``, 25 ns)
      - in
      - 5
-     - 22.449
-     - 0.523
-     - 23.894
-     - 0.170
+     - 22.734
+     - 0.507
+     - 23.969
+     - 0.155
    * - test data register (``tdr_tdo``, 25 ns)
      - out
      - 1
-     - 24.026
-     - 0.646
-     - 24.503
-     - 0.206
+     - 24.011
+     - 0.658
+     - 24.497
+     - 0.211
    * - resets (``rst_n``, ``trst_n``)
      - in
      - 2
-     - 3.667
+     - 5.119
      - no check
-     - 5.941
+     - 6.412
      - no check
 
-Three interface checks miss, all hold on the block's outputs: 10 of the 10
-controller outputs and 1 of the 20 equalizer outputs at the slow corner, and
-9 controller outputs at the fast corner. The target fails on them.
+Every judged interface meets at both corners, and the target passes. The
+least margins are the controller inputs' setup at the slow corner and the
+test data register inputs' hold at the fast corner:
 
 ::
 
-   controller_cfg_out_data_4/A (sg13g2_buf_2)    3.533    3.274   -0.260 (VIOLATED)
-   controller_cfg_out_data_7/A (sg13g2_buf_2)    3.533    3.287   -0.246 (VIOLATED)
-   controller_cfg_in_ready/A (sg13g2_buf_2)      3.533    3.477   -0.056 (VIOLATED)
-   equalizer_eq_res_data_9/A (sg13g2_buf_2)      3.533    3.518   -0.015 (VIOLATED)
+   chip top timing: slow controller           input   10 pins   setup    1.493   hold    0.532
+   chip top timing: fast test_data_register   input    5 pins   setup   23.969   hold    0.155
+   chip top timing: slow PASS
+   chip top timing: fast PASS
 
-The scan pins are timed and reported but not judged, because the model holds
-the scan flops' checks at the 7.5 ns functional period while scan shifts at
-40 ns and capture never reads ``scan_in``. On that model ``scan_in`` misses
-setup by 0.170 ns at the slow corner, and ``scan_out`` keeps 0.152 ns (slow)
-and 0.003 ns (fast) of hold.
+Scan pins
+~~~~~~~~~
 
-Cause of the hold misses
-~~~~~~~~~~~~~~~~~~~~~~~~
-
-The block's budgets count from the mean clock arrival at its registers, which
-the delivered constraints carry as a reference register of a lane. The chip
-here clocks its neighbours at the latest sink, as the integration notes ask,
-and that sink is about 0.6 ns (slow) later than the reference. A zero minimum
-output delay then asks the outputs to hold 0.6 ns longer than sign-off did.
-To show this, the hand-off netlist was timed by hand in ``sta`` with the slow
-and fast parasitics and the func constraints of each corner. The reference
-register's clock arrives at 2.865 ns (slow, 2.592 ns early) and 1.143 ns
-(fast). Against it the block's own hold slack on the same outputs is
-positive:
+The scan pins are timed and reported but not judged. The model is written in
+the func mode, so it holds the scan flops' checks at the 7.5 ns functional
+period while scan shifts ``clk`` at 40 ns, and capture never reads
+``scan_in``. No shift-mode model is handed off, so the chip-side shift timing
+rests on the netlist, the parasitics and the shift constraints. On the func
+model the scan pins meet in any case:
 
 .. list-table::
    :header-rows: 1
 
-   * - output
-     - block, at its reference register, slow / fast
-     - chip top, at the latest sink, slow / fast
-   * - ``cfg_in_ready``
-     - 0.902 / 0.341
-     - -0.056 / -0.004
-   * - ``cfg_out_valid``
-     - 0.769 / 0.313
-     - -0.196 / -0.034
-   * - ``cfg_out_data[0]``
-     - 0.762 / 0.307
-     - -0.204 / -0.040
+   * - pins
+     - setup slow
+     - hold slow
+     - setup fast
+     - hold fast
+   * - ``scan_in`` (8)
+     - 1.443
+     - 0.603
+     - 2.532
+     - 0.203
+   * - ``scan_out`` (8)
+     - 1.414
+     - 0.881
+     - 2.533
+     - 0.309
 
-No setup check needs the neighbours as late as the latest sink. The same
-top was timed again by hand with the neighbours' clock at the reference
-register's arrival (2.865 ns slow, 1.143 ns fast), and every interface then
-met:
+Cause and fix
+~~~~~~~~~~~~~
+
+Run 9's record balanced the neighbours at the block's latest clock sink, as
+the integration notes asked of the chip. The block's budgets count from the
+mean arrival at its registers instead, so a zero minimum output delay asked
+the outputs to hold until the latest sink, and the controller outputs and one
+equalizer output missed hold by up to 0.260 ns. The hand-off now writes the
+reference arrival of each corner beside its model, from the same session and
+parasitics, and the test takes it from there.
+
+Run 9's models also carried the driving cell of the func constraints on
+``clk``, which put the latest sink at 3.483 ns (slow). The models of run 10
+are written without it, like the clock files. The constraints handed off
+keep that driving cell, so at the slow corner they resolve the budgets
+against another register, whose arrival with the driven clock is 2.342 ns
+(2.225 ns early, 2.459 ns late) against the file's 2.210 ns; at the fast
+corner 0.989 ns against 0.944 ns. That was read by hand in one session a
+corner with the func constraints as written. The shift is the buffer's delay
+and the slower edge at the pin, which the chip's own clock edge sets.
+
+To compare like with like, run 10 was also timed by hand with the
+neighbours at the latest sink of its models (2.757 ns slow, 1.108 ns fast):
 
 .. list-table::
    :header-rows: 1
 
-   * - neighbours' clock
+   * - run and neighbours' clock
      - worst setup slow / fast
      - worst hold slow / fast
-   * - latest sink (3.483 / 1.353 ns), this test
+     - misses
+   * - run 9, latest sink (3.483 / 1.353 ns)
      - 0.092 / 2.065
      - -0.260 / -0.080
-   * - reference register (2.865 / 1.143 ns), by hand
-     - 0.711 / 2.275
-     - 0.359 / 0.131
+     - 20 hold
+   * - run 10, latest sink (2.757 / 1.108 ns), by hand
+     - 0.946 / 2.350
+     - 0.218 / 0.124
+     - none
+   * - run 10, reference (2.210 / 0.944 ns), this test
+     - 1.493 / 2.514
+     - 0.531 / 0.155
+     - none
 
-The balance point that the integration notes give therefore does not fit the
-block's output budgets. Either the notes name the reference register's
-arrival as the point to balance to, or the block's outputs get hold margin
-against the latest sink. This run changes neither.
+On run 10 the latest sink stands only 0.55 ns (slow) after the reference,
+and the controller outputs keep 0.218 ns of hold even there. Balancing to the
+reference still gains 0.55 ns of setup on every input and of hold on every
+output, and costs the same on output setup and input hold, where the margins
+are larger.
 
 Refused cases
 -------------
 
-``make chip-top-case`` builds three bad inputs from the current views and
+``make chip-top-case`` builds four bad inputs from the current views and
 passes only when each is refused:
 
 .. list-table::
@@ -255,6 +328,8 @@ passes only when each is refused:
      - ``FAIL feed point VSS (1286.28, 8) meets no VSS strap of the block on TopMetal1``
    * - 1 um square of TopMetal2 10 um west of the block's edge, in the band
      - ``drc band: FAIL TM2.a: 2`` (the deck's TopMetal2 rules alone)
+   * - the slow clock file less its ``clk`` row
+     - ``chip top timing: FAIL .../no_clk.clocks.slow.txt has no row for clk``
 
 The timing check was seen to refuse an incomplete run too: when the cell
 library of a corner was not read, every input was reported without a check
@@ -266,8 +341,10 @@ Not checked
 - The stubs' supply pins join the top's VDD and VSS nets, but no rail or
   strap of the top joins them to the feed straps. The top has no grid of its
   own, and no LVS was run.
-- The chip's clock tree was not built. The clocks start at the block's pins,
-  and the routed clock nets from the stubs were not timed.
+- The chip's clock tree was not built. The clocks start at the block's pins
+  with no slew, and the routed clock nets from the stubs were not timed. A
+  real clock edge at ``clk`` moves the reference, as it moves the model's
+  insertion.
 - The neighbours' loads are their stubs' pins and the top's short wires, not
   the 20 fF and 50 fF of sign-off. The top's parasitics are nominal at both
   corners.
@@ -275,5 +352,8 @@ Not checked
   Scan shift and memory BIST at the chip need the netlist and the parasitics.
 - The DRC covered 40 um either side of the block's edge, without density,
   antenna or the extra rules. The rest of the block was signed off on its own.
-- The typical corner was not run, because no typical model has been handed
-  off yet.
+- The typical corner was not timed in the top, although its model and clock
+  file were handed off.
+- ``make handoff`` stopped at its last step on run 10, after the read-back
+  had passed, because the supply spines of the integration notes' pin tables
+  are still those of run 9 (6.5 um west). The views were used as written.
