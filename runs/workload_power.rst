@@ -166,6 +166,12 @@ as the power target had just built them, because the testbench changed in
 the meantime. The windows equal those of the sign-off's run of run 9 at full
 load (945,296 to 1,005,026 ns).
 
+A second run from an empty folder, without the ``-o`` options, built both
+benches from the testbench of 8f4762c, traced the three windows again and ran
+both analyses. It took 25 minutes on a loaded machine, and its reports
+(commits 951ea6b and cddb630) equal the first below their header lines, as
+does the VDD map of the workload run.
+
 Not checked
 -----------
 
