@@ -182,9 +182,10 @@ Not checked
   inside the VDD strap's east edge, but they are not the points that run 9
   was signed off with.
 - Why the solver leaves the analysis's memory power off the grid is not
-  known. The memory's LEF names its supply pins ``VDD!``, ``VDDARRAY!`` and
-  ``VSS!`` where its Liberty names them without the mark, which may be the
-  cause, but this was not tried.
+  known. It is not the mark in the LEF's supply pin names (``VDD!``,
+  ``VDDARRAY!``, ``VSS!``), which the Liberty lacks. Copies of the LEF and of
+  run 9's DEF with the mark removed gave the same 2.07 and 3.86 mV, and again
+  3.87 mV with every memory at 1 nW.
 - How the solver splits a memory's current between ``VDD!`` and
   ``VDDARRAY!`` is its own choice, not the macro's.
 - The switching power of the nets that the memories' outputs drive is in
