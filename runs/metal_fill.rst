@@ -24,7 +24,7 @@ earlier ones left. Each free-area polygon gets its own pattern, so where two
 polygons meet at a corner their boxes can come closer than the fill space.
 One box of each such pair is taken out (195 on Metal2, 101 on Metal4, 66 on
 Metal3 and 2 on Metal5 in this run), as is any box off the 5 nm grid (none
-here).
+here). The settings of run 9 were:
 
 ==========  ===================================  =========  ==========  ========  =======
 Layer       Boxes (um), largest first            To wiring  Fill space  Die edge  Boxes
@@ -36,6 +36,15 @@ Metal4      5 x 5, 2.5 x 2.5, 1.2 x 1.2          0.7        0.8         1.0     
 Metal5      5 x 5, 2.5 x 2.5                     0.8        1.0         1.0        77,394
 TopMetal1   10 x 10, 5 x 10, 10 x 5, 5 x 5       3.05       3.05        3.05       15,252
 ==========  ===================================  =========  ==========  ========  =======
+
+Metal3 has since moved to Metal2's settings (0.5 um to the wiring, 0.6 um
+between boxes, 1 um smallest box). The flow's own fill of a later layout
+(its log of 00:27 on the day of this record) read Metal3 at 35.92%, within a
+point of the minimum. On a layout that the flow then built from the working
+tree, with decap cells in the cell fill and no commit of its own, the new
+settings gave Metal3 38.04% (35.92% had been read with the old ones on the
+earlier layout), the own check passed and the deck's fill tables gave no
+marker. The sign-off run below used the run-9 settings in the table.
 
 Distances are in um. The kit's limits are 0.42 um from fill to its own
 metal and between fills (3.0 um on TopMetal1), fill widths of 1 to 5 um
@@ -200,8 +209,9 @@ routing, where the sign-off's closing notes (Power) find IHP's M1.b clean.
 Activ fill outside every cell outline (1.1 um off each outline and 1 um
 inside the die) came to 1.64 points in a trial placement of the kit's 3.4 um
 squares at a 5 um pitch, which is not enough on its own, and the sign-off's
-LVS item on device layers outside the netlist's cells may refuse it. Neither
-was tried on the layout.
+LVS item on device layers outside the netlist's cells may refuse it. On the
+working-tree layout named above, with decap cells in the cell fill, the own
+density script read Activ at 37.93% (window 35.84 to 40.11%).
 
 Not checked: the fill is not in the sign-off's extraction, which reads the
 DEF, so the coupling of fill to wires as close as 0.5 um (Metal1, Metal2) is

@@ -30,16 +30,16 @@ class Layer:
 
 
 # Boxes (width, height in um) are placed largest first, and each later size fills what the
-# earlier ones left. Metal1 and Metal2 stand only 0.5 um off the wiring, against the kit's
-# 0.42, since wider keep-outs leave them under the 35% global minimum: between the cell
-# rails a band of about 2.3 um is free for Metal1. Metal3 to Metal5 stand further off to
-# keep coupling down. TopMetal1 keeps 3.05 um, as the kit's TopMetal filler does, whose
+# earlier ones left. Metal1 to Metal3 stand only 0.5 um off the wiring, against the kit's
+# 0.42, since wider keep-outs leave them at or under the 35% global minimum: between the
+# cell rails a band of about 2.3 um is free for Metal1. Metal4 and Metal5 stand further
+# off to keep coupling down. TopMetal1 keeps 3.05 um, as the kit's TopMetal filler does, whose
 # notes report random markers at exactly 3.0 um. Every layer keeps at least its metal space
 # off the die edge, clear of the chip's wiring beside the block.
 LAYERS = [
     Layer("Metal1", 8, [(5.0, 2.0), (2.0, 2.0), (1.0, 1.0)], 0.5, 0.5, 1.0, 1.0, True),
     Layer("Metal2", 10, [(5.0, 5.0), (2.5, 2.5), (1.0, 1.0)], 0.5, 0.6, 1.0, 1.0, True),
-    Layer("Metal3", 30, [(5.0, 5.0), (2.5, 2.5), (1.2, 1.2)], 0.6, 0.8, 1.0, 1.0, True),
+    Layer("Metal3", 30, [(5.0, 5.0), (2.5, 2.5), (1.0, 1.0)], 0.5, 0.6, 1.0, 1.0, True),
     Layer("Metal4", 50, [(5.0, 5.0), (2.5, 2.5), (1.2, 1.2)], 0.7, 0.8, 1.0, 1.0, True),
     Layer("Metal5", 67, [(5.0, 5.0), (2.5, 2.5)], 0.8, 1.0, 1.0, 1.0, False),
     Layer("TopMetal1", 126, [(10.0, 10.0), (5.0, 10.0), (10.0, 5.0), (5.0, 5.0)], 3.05, 3.05, 3.05, 4.9, False),
