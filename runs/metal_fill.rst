@@ -49,10 +49,11 @@ marker. The sign-off run below used the run-9 settings in the table.
 Distances are in um. The kit's limits are 0.42 um from fill to its own
 metal and between fills (3.0 um on TopMetal1), fill widths of 1 to 5 um
 (5 to 10 um on TopMetal1), and 1.0 um to TRANS (4.9 um on TopMetal1), which
-the fill also keeps. Metal1 and Metal2 stand only 0.5 um off the wiring,
-because wider keep-outs leave them under the 35% global minimum: between the
-cell rails (0.44 um wide every 3.78 um) a band of about 2.3 um is free for
-Metal1. The upper metals stand further off to keep coupling down.
+the fill also keeps. Metal1 and Metal2 (now Metal3 too) stand only 0.5 um
+off the wiring, because wider keep-outs leave them under the 35% global
+minimum: between the cell rails (0.44 um wide every 3.78 um) a band of about
+2.3 um is free for Metal1. The upper metals stand further off to keep
+coupling down.
 
 The memories carry their own metal on Metal1 to Metal4, so fill on those
 layers keeps out of each memory's outline by the layer's space, and the
