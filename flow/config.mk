@@ -84,5 +84,7 @@ export ECO_SETUP_MARGIN = 0.6
 export ECO_ELECTRICAL_MARGIN = 15
 export ANTENNA_MARGIN = 10
 
-# fill: plain fill cells, because the decap cells break rule M1.b
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# fill: decap cells where they fit, because the block's Activ must reach the PDK's global
+# density of 35% (run 10 had 33.2% with plain fill cells); both stages place the fill
+# before a detailed route, since decap cells placed after it broke rule M1.b
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1

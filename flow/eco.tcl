@@ -63,10 +63,11 @@ global_route -start_incremental
 repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
 detailed_placement
 global_route -end_incremental
-detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 
+# fill before the last detailed route, so that the router works round the decap cells' Metal1
 filler_placement $::env(FILL_CELLS)
 global_connect
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_placement -verbose
 check_antennas -report_file $reports/antenna.rpt
 
