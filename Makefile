@@ -11,6 +11,7 @@ include tools/tools.mk
 include model/cases.mk
 include tb/bench.mk
 include scripts/targets.mk
+include scripts/workload_reports.mk
 include tests/chip_top/chip_top.mk
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
@@ -26,6 +27,7 @@ ci: model-test cases-check function ci-flow
 	$(MAKE) early-global
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case
+	$(MAKE) fill-check-case
 
 function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
