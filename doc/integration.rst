@@ -2,8 +2,9 @@ Harlane-EC integration notes
 ============================
 
 ``harlane_ec`` is delivered as one hard block in IHP SG13G2: a flat layout of
-about 46,000 cells and 14 two-port SRAMs, routed on Metal1 to Metal5, with its
-supply grid on TopMetal1. It runs on ``clk`` at 133.33 MHz and on the test
+about 46,000 logic cells (59,000 placed with the clock tree and repair
+buffers) and 14 two-port SRAMs, routed on Metal1 to Metal5, with its supply
+grid on TopMetal1 and its own metal fill on Metal1 to Metal5 and TopMetal1. It runs on ``clk`` at 133.33 MHz and on the test
 clock ``tck`` at 20 MHz. The block is placed in the chip floorplan as it is
 delivered: its outline, pins and supply pins must not be moved, mirrored or
 re-pinned, because its pin order was written for its three neighbours.
@@ -39,7 +40,10 @@ Edges and neighbours
 
 Every functional input and output is registered next to its pin inside the
 block, with no logic between pin and register, except ``cfg_out_ready``,
-which drives the load enable of the ``cfg_out`` registers directly. The
+which drives the load enable of the ``cfg_out`` registers directly. Placement
+regions hold each of these registers within 200 um of its pin (105 um at
+most in the routed layout of run 11), so the chip's side of each interface
+does not depend on wiring across the block. The
 interface specification gives the protocols.
 
 .. list-table::
@@ -159,8 +163,15 @@ die. Of the 4.1 ns on ``cfg_out_ready``, about 3.4 ns remain inside the block
 for the enable logic. The scan pins keep the configuration budget in every
 mode, and scan shift runs ``clk`` at 40 ns.
 
-The timing models give the block's clock insertion delay. At zero input
-slew they are, for the database recorded in the hand-off run record:
+The port budgets count from the clock reference arrival of each corner: the
+arrival, at zero input slew on the clock pin, at the register nearest the mean
+arrival at the block's registers, from which the constraints count their port
+delays. The chip's clock tree must balance the neighbours' registers to this
+reference arrival, not to the latest sink. A slower edge at ``clk`` delays it
+by about as much as it delays the sinks of the timing models. The earliest
+``clk`` sinks are the memories' clock pins, which are tapped ahead of the
+register tree by design. The hand-off writes these figures for each corner
+into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For run 11 they are:
 
 .. list-table::
    :header-rows: 1
@@ -168,27 +179,44 @@ slew they are, for the database recorded in the hand-off run record:
    * - clock
      - corner
      - earliest sink (ns)
+     - reference arrival (ns)
      - latest sink (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 0.98
-     - 3.48
+     - 0.93
+     - 2.22
+     - 2.80
+   * - ``clk``
+     - typical (1.20 V, 25 C)
+     - 0.59
+     - 1.41
+     - 1.72
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.42
-     - 1.35
+     - 0.40
+     - 0.95
+     - 1.12
    * - ``tck``
      - slow
-     - 0.56
-     - 0.58
+     - 0.49
+     - 0.50
+     - 0.51
+   * - ``tck``
+     - typical
+     - 0.31
+     - 0.32
+     - 0.33
    * - ``tck``
      - fast
-     - 0.24
-     - 0.24
+     - 0.22
+     - 0.22
+     - 0.22
 
-The earliest ``clk`` sinks are the memories' clock pins, which are tapped
-ahead of the register tree by design. The chip's clock tree must allow for
-the latest sink when it balances ``clk`` against the neighbours' registers.
+The delivered constraint files keep the sign-off's driving cell on every
+input, ``clk`` included, so their ``-reference_pin`` resolves to another
+register, whose arrival is about 0.1 ns later at the slow corner (2.34 ns
+against 2.21 ns on run 10's layout). The clock files and the timing models
+are written without that driver and agree with each other.
 
 Supplies
 --------
@@ -203,11 +231,13 @@ VDD inside the block.
 The chip feeds each rail from TopMetal2 at six taps, three on the north and
 three on the south end of the spines, and joins the spines with TopVia2. It
 may also drop vias onto the mesh straps wherever its own TopMetal2 straps
-cross them. The spine pairs are not centred on the tap positions: at each
-tap the VDD pair lies west of the VSS pair, and the tap's x falls on a VSS
-strap. The chip's TopMetal2 feed of each rail must therefore cross a strap of
-its own rail, as the feed points of the block's drop analysis do (last table
-below). The block's IR-drop reports are computed from exactly these points.
+cross them. Each spine is centred on its tap: from west to east it holds two
+VDD straps and two VSS straps, 14 um wide and 3 um apart (4 um between the
+pairs), so the tap's x falls in the middle of the spine, 9 um from the
+centre of the inner VDD strap and of the inner VSS strap. The block's drop
+analysis feeds each rail at the centres of those inner straps (last table
+below), and a chip strap over the spine must cross the straps of its own
+rail there.
 
 Clocks and resets
 -----------------
@@ -264,11 +294,10 @@ own. A chip that ties off scan must hold ``scan_en`` and ``test_mode`` low.
 Hand-off files
 --------------
 
-``make handoff`` writes every view into ``build/handoff/`` from the routed
-database after the ECO stage, and reads each back before it passes. The GDS
-is built by ``make gds`` and copied with the views. The power and IR-drop
-reports of the three workloads (``workload``, ``idle`` and ``two_ports``)
-are written by ``make targets-power targets-ir-drop`` into ``build/targets/``.
+``make handoff`` writes every view into ``build/handoff/`` from one copy of
+the routed database after the ECO stage, its DEF and its filled GDS, and
+reads each back before it passes. ``make workload-reports`` adds the power
+and drop reports of the three workload runs in ``build/handoff/power/``.
 
 .. list-table::
    :header-rows: 1
@@ -276,50 +305,92 @@ are written by ``make targets-power targets-ir-drop`` into ``build/targets/``.
    * - file
      - content
    * - ``harlane_ec.gds``
-     - layout, with the cells' and the memories' layouts merged
+     - layout with the cells' and the memories' layouts merged and the block's metal fill on Metal1 to Metal5 and TopMetal1
    * - ``harlane_ec.lef``
-     - abstract: outline, signal pins on their layers, VDD and VSS on TopMetal1, blockages
-   * - ``harlane_ec.slow.lib``, ``harlane_ec.fast.lib``
-     - timing models, one cell ``harlane_ec`` each, libraries ``harlane_ec_slow`` and ``harlane_ec_fast``
+     - abstract: outline, signal pins on their layers, VDD and VSS on TopMetal1, blockages on Metal1 to Metal5 and TopMetal1, nothing on TopMetal2
+   * - ``harlane_ec.slow.lib``, ``.typ.lib``, ``.fast.lib``
+     - timing models, one cell ``harlane_ec`` each; the typical model serves the chip's power and nominal timing
    * - ``harlane_ec.v``
-     - final netlist without the fill cells, which hold no devices
-   * - ``harlane_ec.slow.spef``, ``harlane_ec.fast.spef``
-     - parasitics of the routed layout
+     - final netlist without the fill and decap cells
+   * - ``harlane_ec.slow.spef``, ``.typ.spef``, ``.fast.spef``
+     - parasitics of the routed layout at each corner
    * - ``harlane_ec.MODE.CORNER.sdc``
      - constraints of each mode (func, shift, mbist) at each corner, as signed off
+   * - ``harlane_ec.clocks.CORNER.txt``
+     - clock reference arrival, mean, earliest and latest sink of ``clk`` and ``tck``, and the reference register
+   * - ``pins_front_end.csv``, ``pins_equalizer.csv``, ``pins_controller.csv``
+     - pin order for each neighbour: each pin along its edge with its offset, layer, width and pitch
    * - ``pins.rst``
      - the pin tables below, generated afresh
+   * - ``power/RUN.rpt``, ``power/RUN_VDD.png``, ``power/RUN_VSS.png``
+     - power by group and by rail and the static drop of each rail with its worst point, and the drop maps, for the ``workload``, ``idle`` and ``two_ports`` runs
 
-The parasitics are extracted with the PDK's OpenRCX rules, which hold one
-nominal model. The slow file has 12% more capacitance and the fast file 12%
-less, as sign-off times these corners. Resistance is nominal at both
-corners, with the via resistances of the technology LEF.
+The parasitics are one extraction of the routed DEF with OpenROAD's
+extractor and the PDK's pattern rules, the same extraction as the
+sign-off's, written with 1.12, 1.0 and 0.88 times its capacitance for the
+slow, typical and fast corners as the sign-off does. They agree with the
+sign-off's own files within 0.5% of capacitance and 5 ps of worst slack at
+each corner. The PDK's three other rule files read about three times the
+capacitance and are not used (hand-off run record).
 
 Each timing model is written in a session with only its own corner loaded,
 so the fast model holds the fast clock-to-output delays. It is written in
 the func mode from the func constraints without their driving cells, which
 would otherwise be counted into every arc. ``scan_en`` and ``test_mode``
-therefore carry no arcs, because the func mode holds them at 0. The
-``clk``-to-``tck`` crossing exceptions are left out of the model, which makes
-it slightly tighter than the block. Scan shift and memory BIST timing at the
-chip are judged with the netlist, the parasitics and the mode's constraints.
+therefore carry no arcs, because the func mode holds them at 0, and no
+shift-mode model is handed off: scan pins at 40 ns are judged with the
+netlist, the parasitics and the shift constraints. The ``clk``-to-``tck``
+crossing exceptions are left out of the model, which makes it slightly
+tighter than the block. The models time ``rst_n`` as a recovery check
+against ``clk`` instead of the 7.5 ns bound from the pin to the
+synchronizer, so the chip must keep that bound itself.
 
-Read-back
-~~~~~~~~~
+Checks of the views
+~~~~~~~~~~~~~~~~~~~
 
 Before ``make handoff`` passes, a fresh OpenROAD session reads the netlist
 on the kit's cells and checks the other views against it. The abstract and
-both models must hold exactly the netlist's ports, with their directions. The
-abstract must have VDD and VSS on TopMetal1 alone and no blockage on
-TopMetal2, and both models must mark ``clk`` and ``tck`` as clocks. Both
-parasitic files must annotate every driver that has a load. Each constraint
-file must give ``clk`` and ``tck`` the periods of its mode. Any warning in
-that session fails the check. The abstract's outline and every pin shape are
-then compared with the routed DEF, and every feed point must meet a strap of
-its own rail. The pin tables are regenerated and must equal the ones in
-this document, so a pin that moves stops the hand-off. ``make handoff-case``
-runs the same checks on small bad views (``tests/cases/handoff_*``) and
-passes only if each fault is reported.
+every model must hold exactly the netlist's ports, with their directions.
+The abstract must block Metal1 to Metal5 and TopMetal1, have VDD and VSS on
+TopMetal1 alone and no shape on TopMetal2. Each model must mark ``clk`` and
+``tck`` as clocks and carry its own corner's voltage and temperature. Every
+parasitic file must annotate every driver that has a load. Each constraint
+file must give ``clk`` and ``tck`` the periods of its mode, and each clock
+file must parse and match its model's insertion delays. Any warning in that
+session fails the check. The abstract's outline and every pin shape are then
+compared with the routed DEF, every feed point must meet a strap of its own
+rail, and the three pin files must equal the DEF and the abstract. The pin
+tables are regenerated and must equal the ones in this document, so a pin
+that moves stops the hand-off. ``make handoff-case`` runs the same checks on
+small bad views (``tests/cases/handoff_*``) and passes only if each fault is
+reported.
+
+``make handoff-parasitics`` compares the parasitics with the sign-off's
+extraction of the same DEF, and ``make handoff-model`` compares every port's
+setup, hold and clock-to-output figure of each model with flat timing of the
+netlist and its parasitics (2% or 20 ps, whichever is larger). Its listed
+misses are ``rst_n`` at every corner, for the reason above, and one hold
+figure of ``tdr_update`` at the slow corner (hand-off run record).
+
+``make chip-top`` places the abstract in a chip top 40 um larger on every
+side, feeds each rail from TopMetal2 straps over its six feed points, routes
+a stub net to every signal pin from where the neighbours stand, runs the
+PDK's DRC deck on a 40 um band round the block's edge, and times every
+interface with the models at the slow and fast corners with the neighbours
+balanced to the reference arrival. ``make chip-top-case`` shows it refusing
+a pin off its track, a feed point off its strap and a planted DRC fault.
+Its record is the chip-top run record.
+
+Not checked
+~~~~~~~~~~~
+
+- The chip's own clock tree, and the block's views in a full chip with its
+  power grid and LVS.
+- TopMetal2 density, which belongs to the chip (the sign-off's global
+  TopMetal2 density rule stays open for the block, see the README).
+- Shift and memory-BIST timing through models, since none is handed off for
+  those modes.
+- The PDK's stricter antenna deck on the block's GDS.
 
 Pin tables
 ----------
