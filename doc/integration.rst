@@ -258,6 +258,22 @@ asynchronously and released through two-stage synchronizers inside the
 block, so the chip may drive them from any clock. In ``test_mode`` the
 synchronizers are bypassed and the tester drives the resets directly.
 
+The two resets are independent and may be released in any order. While
+``rst_n`` is asserted, and for the two ``clk`` edges its synchronizer needs
+after release, ``cfg_in_ready`` is low and samples and symbols are dropped;
+the first packet after the reset is answered with a reset-done event. A memory BIST run cut by ``rst_n`` reads as done
+and aborted once ``tck`` runs again, even if ``tck`` was stopped across the
+reset. ``trst_n`` resets only the test data register and leaves a run in
+progress to finish.
+
+The memory BIST is run from the chip's TAP through the test data register
+(``tdr_*``): an update with the start bit and an algorithm (0 March C- with
+writes on port A, 1 the same on port B, 2 MATS+) starts a run on all 14
+memories once every port is down, and a capture reads busy, done, passed and
+a fail map with one bit a memory. The interface specification, section
+Memory BIST test data register, gives the fields. A March C- run takes about
+5,200 ``clk`` cycles.
+
 Test pins
 ---------
 
