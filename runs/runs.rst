@@ -17,6 +17,7 @@ Run  RTL       Stage reached         WNS (ns)  TNS (ns)  Hold (ns)  Overflow  DR
 6    c4f3e6f   detailed placement    -0.050    -0.090    -0.632     0.0992    --    2,198,763
 7    eae8166   detailed placement    +0.070    0.000     -0.617     0.0991    --    2,194,007
 9    a40ccf4   detailed placement    +0.124    0.000     -0.615     0.0991    --    2,197,912
+10   a40ccf4   detailed placement    +0.002    0.000     -0.634     0.0932    --    2,210,201
 ===  ========  ====================  ========  ========  =========  ========  ====  ============
 
 Area counts cells and the 14 memories. Run 2 is run 3's placement without
@@ -65,6 +66,11 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 9    a40ccf4   global route   +0.643      +2.263      +0.134     +0.034     0         --
 9    a40ccf4   ECO            +0.642      +2.237      +0.326     +0.110     0         0
 9    a40ccf4   sign-off       +0.317      +2.254      +0.326     +0.109     0         0
+10   a40ccf4   clock tree     +0.288      +1.989      +0.252     +0.097     --        --
+10   a40ccf4   global route   +0.430      +2.357      -0.014     -0.091     6         --
+10   a40ccf4   ECO            +0.576      +2.379      +0.270     +0.097     6         0
+10   a40ccf4   sign-off       +0.416      +2.436      +0.224     +0.098     6         0
+11   a40ccf4   ECO            +0.591      +2.377      +0.273     +0.100     6         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -89,3 +95,16 @@ The record First whole sign-off gives run 5's sign-off. ``make signoff``
 from a clean checkout of db0c20f rebuilt run 9's DEF byte for byte and
 ended in SIGNOFF PASS; the record make signoff from a clean checkout gives
 it.
+
+Run 10 keeps the netlist and the outline and changes the floorplan: the port
+registers are held near their pins and the residual and estimate units in
+the east strip by placement regions, the supply spines are centred on their
+taps, the memory inputs get no blanket diode, and the ECO stage repairs the
+rerouted wires' capacitance in a second round; the record Port registers
+and the east strip gives the regions, and Antenna diodes at the memory
+inputs the diodes. Its global route leaves 6 tracks over at the west
+corners of the middle channel, which the detailed route clears. Run 10's
+whole sign-off failed only the PDK's global density of Activ (33.2%
+against 35%) and of TopMetal2, which the chip owns. Run 11 is run 10 with
+decap cells in the cell fill, placed before each detailed route, for the
+Activ density; up to the global route it is run 10.
