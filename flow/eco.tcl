@@ -25,13 +25,14 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # buffers that drive nothing
 # repair can leave a buffer or inverter whose loads it moved elsewhere; each is taken out with
-# its net, and again until none is left, since the one before it may then drive nothing
+# its net, and again until none is left, since the one before it (or a tie cell) may then
+# drive nothing
 set removed 0
 while 1 {
     set idle {}
     foreach inst [[ord::get_db_block] getInsts] {
         set outputs [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { set iterm } else continue }]
-        if {![llength $outputs] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]]} continue
+        if {![llength $outputs] || ![regexp {^sg13g2_(buf|inv|dlygate|tiehi|tielo)} [[$inst getMaster] getName]]} continue
         set used 0
         foreach iterm $outputs {
             set net [$iterm getNet]
@@ -47,7 +48,7 @@ while 1 {
         incr removed
     }
 }
-puts "eco: $removed buffers that drove nothing taken out"
+puts "eco: $removed buffers and tie cells that drove nothing taken out"
 
 detailed_placement
 global_route -end_incremental
