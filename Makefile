@@ -17,7 +17,8 @@ include tests/chip_top/chip_top.mk
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 SIGNOFF_OUT = $(FLOW_DIR)/../signoff
 
-.PHONY: ci function early early-global check-floorplan check-floorplan-global check-floorplan-case gds pictures signoff
+.PHONY: ci function early early-global check-floorplan check-floorplan-global check-floorplan-case check-final gds \
+        pictures signoff
 
 # the landing check: model, bench, coverage and mutants, then the flow through placement.
 # Keep-outs are held on the legalized placement, since global placement may leave cells
@@ -42,6 +43,10 @@ early-global: $(GLOBAL_DB)
 check-floorplan: $(DETAIL_DB)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/detail.def --settings flow/config.mk
 
+# the routed layout holds the same floorplan, and no cell that drives nothing
+check-final: $(ECO_DB)
+	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/config.mk --routed
+
 check-floorplan-global: $(GLOBAL_DB)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/global.def --settings flow/config.mk
 
@@ -57,6 +62,9 @@ check-floorplan-case:
 	grep "FAIL port registers: u_core.rx_sample\[3\]\$$_DFF_PP0_ stands 1214 um from its pin fe_rx_sample\[3\]" \
 	    $(FLOW_DIR)/check_floorplan_register.log
 	test $$(grep -c "FAIL port registers" $(FLOW_DIR)/check_floorplan_register.log) -eq 1
+	python3 scripts/check_floorplan.py --def tests/cases/floorplan_moved_register.def --settings flow/config.mk \
+	    --routed > $(FLOW_DIR)/check_floorplan_idle.log 2>&1; test $$? -eq 1
+	grep "FAIL cells: .* drive nothing, such as \['idle_buffer'" $(FLOW_DIR)/check_floorplan_idle.log
 
 # GDS: the final DEF merged with the cells' and the memory's layouts, then filled; the
 # technology file's LEF paths count from the DEF's folder
@@ -88,6 +96,6 @@ pictures: $(ECO_DB)
 # prerequisite, and later builds join SIGNOFF_INPUTS. It holds the release bars, under which
 # nothing may be open; SIGNOFF_BARS= runs the plain sign-off
 SIGNOFF_BARS ?= --release
-SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) targets
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final targets
 signoff: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/full

@@ -285,7 +285,29 @@ def port_registers(layout, directions):
     return found
 
 
-def check(layout, settings, sizes, lanes_expected, directions):
+def idle_cells(layout, directions):
+    """Logic cells with an output pin that drives no load: none may stay in a routed layout."""
+    masters = {name.replace("\\", ""): entry[0] for name, entry in layout["components"].items()}
+    used = set()
+    for connections, _ in layout["nets"].values():
+        pins = [(owner.replace("\\", ""), pin.replace("\\", "")) for owner, pin in connections]
+        loaded = any(owner == "PIN" or directions.get(masters.get(owner), {}).get(pin) != "OUTPUT"
+                     for owner, pin in pins)
+        if loaded:
+            used.update(owner for owner, pin in pins
+                        if owner != "PIN" and directions.get(masters.get(owner), {}).get(pin) == "OUTPUT")
+    idle = []
+    for name, master in masters.items():
+        if master.startswith(NOT_PLACED + ("sg13g2_antenna", "RM_")):
+            continue
+        if master not in directions:
+            raise CheckError(f"no LEF pins for {master} of {name}")
+        if "OUTPUT" in directions[master].values() and name not in used:
+            idle.append(name)
+    return sorted(idle)
+
+
+def check(layout, settings, sizes, lanes_expected, directions, routed=False):
     failures = []
     notes = []
 
@@ -502,6 +524,12 @@ def check(layout, settings, sizes, lanes_expected, directions):
         notes.append(f"east strip holds {len(units) - len(outside)} of {len(units)} cells of its units")
         need(not outside, f"east strip: {len(outside)} cells of its units stand west of it, such as {outside[:1]}")
 
+    # a routed layout keeps no cell that drives nothing
+    if routed:
+        idle = idle_cells(layout, directions)
+        notes.append(f"{len(idle)} logic cells drive nothing")
+        need(not idle, f"cells: {len(idle)} cells drive nothing, such as {idle[:3]}")
+
     # routing layers of any wiring the DEF holds
     for name, (_, routed) in layout["nets"].items():
         above = [layer for layer in routed if layer not in SIGNAL_LAYERS and not layer.startswith("Via")]
@@ -527,6 +555,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--settings", required=True, help="flow settings (make syntax)")
+    parser.add_argument("--routed", action="store_true", help="the layout is final: no cell may drive nothing")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -535,7 +564,7 @@ def main():
         directions = read_lef_directions(lefs)
         layout = read_def(arguments.def_file)
         failures, notes = check(layout, settings, sizes, int(os.environ.get("LANES", settings.get("LANES", "12"))),
-                                directions)
+                                directions, arguments.routed)
     except (CheckError, KeyError, ValueError) as error:
         print(f"check_floorplan: cannot check: {error}", file=sys.stderr)
         return 2
