@@ -357,3 +357,63 @@ Not checked
 - ``make handoff`` stopped at its last step on run 10, after the read-back
   had passed, because the supply spines of the integration notes' pin tables
   are still those of run 9 (6.5 um west). The views were used as written.
+
+Run 12
+------
+
+``make chip-top`` was run again on the views of run 12, the layout that the
+release signs off (``eco.def`` of sha256 ``f2273a08fa7e79a7``, with decap
+cells in the cell fill), built by ``make handoff`` at commit d5767de. The
+top, its feeds and its band check came out as for run 10: block origin
+(40.32, 41.58) um in orientation N, 103 signal pins routed to their stubs,
+every feed point on its own rail's strap with 55 TopVia2 cuts, 0 router
+violations and 0 DRC markers within 40 um of the block's edge (590 rules).
+The neighbours stand at the reference arrival of the hand-off's clock files,
+2.224 ns slow and 0.952 ns fast. Worst slack in ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - setup slow
+     - hold slow
+     - setup fast
+     - hold fast
+   * - front end in (27 pins)
+     - 2.833
+     - 0.550
+     - 3.452
+     - 0.192
+   * - equalizer in (8 pins)
+     - 3.104
+     - 0.675
+     - 3.844
+     - 0.214
+   * - equalizer out (20 pins)
+     - 3.087
+     - 0.976
+     - 3.860
+     - 0.301
+   * - controller in (10 pins)
+     - 1.439
+     - 0.546
+     - 2.499
+     - 0.189
+   * - controller out (10 pins)
+     - 2.210
+     - 0.753
+     - 2.814
+     - 0.283
+   * - test data register in (5 pins)
+     - 22.736
+     - 0.480
+     - 23.970
+     - 0.146
+   * - test data register out (1 pin)
+     - 24.016
+     - 0.654
+     - 24.498
+     - 0.210
+
+Every interface meets at both corners. The scan pins were reported and not
+judged, as above (setup 1.521 and 1.429 ns slow on the func model).
