@@ -1,5 +1,36 @@
-Target figures of run 7
-=======================
+Target figures
+==============
+
+Run 12 is the release layout: RTL a40ccf4, the flow of d5767de, ``eco.def``
+of sha256 ``f2273a08fa7e79a7``. ``make targets`` measured every target on
+its ECO stage's DEF and netlist at d5767de, with the sign-off's own
+extraction of that DEF for the clock skew, and ended ``targets: PASS``.
+
+=============  ==================================================  =======================  =======
+Target         Figure                                              Limit                    Verdict
+=============  ==================================================  =======================  =======
+utilization    53.50% at detailed placement, aspect 1.6006:1       53% +/- 2, 1.6:1 +/- 1%  PASS
+clock gating   92.55% of 6590 flops behind two gate levels         at least 90%             PASS
+hold buffers   1866 buffers, 13,784 um2, 1.53% of cell area        under 10%                PASS
+clock skew     macro lead 1.145 ns (lanes 4) to 1.187 ns, slow     at least 0.9 ns slow     PASS
+power          idle cells 7.4%, two-port cells 34.1%               15%, 40% of full load    PASS
+power          two-port SRAM 25.1%                                 30% of full load         PASS
+IR drop        idle 0.11% (VDD), two-port 0.20% (VSS)              1.6%                     PASS
+scan shift     6542 flops on 8 chains of 817 and 818, no bit wrong every bit                PASS
+reset from X   0 of 2000 cycles with an unknown control output     none                     PASS
+=============  ==================================================  =======================  =======
+
+Full load is 159.6 mW at the typical corner by the power target (64.0 mW of
+cells and 95.6 mW of memories counted at their pins). The drop target's
+figures take the power analysis's memory power, which the grid solver does
+not place on the grid, so they count the standard cells' current alone; the
+hand-off's workload reports set each memory's counted power on its instance
+(record Workload power and drop). Against run 9 the hold buffers rose from
+1.06% to 1.53% of the cell area and the idle share from 6.8% to 7.4%,
+because the residual path now crosses the die.
+
+Run 7
+-----
 
 Run 7 is the layout of RTL eae8166, the commit that gates each BIST collar's
 clock. Every target was measured with ``make targets`` on the ECO stage's DEF
