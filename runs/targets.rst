@@ -1,7 +1,7 @@
 Target figures
 ==============
 
-Run 12 is the release layout: RTL a40ccf4, the flow of d5767de, ``eco.def``
+Run 12 is the release layout: RTL a40ccf4, the flow of 09aeb73, ``eco.def``
 of sha256 ``f2273a08fa7e79a7``. ``make targets`` measured every target on
 its ECO stage's DEF and netlist at d5767de, with the sign-off's own
 extraction of that DEF for the clock skew, and ended ``targets: PASS``.
