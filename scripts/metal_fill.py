@@ -46,14 +46,6 @@ LAYERS = [
 ]
 
 
-class Collect(db.TileOutputReceiver):
-    def __init__(self):
-        self.region = db.Region()
-
-    def put(self, ix, iy, tile, obj, dbu, clip):
-        self.region.insert(obj)
-
-
 def shapes(layout, top, layer, datatype, skip_cells=None):
     index = layout.find_layer(layer, datatype)
     if index is None:
@@ -93,15 +85,17 @@ def free_area(layout, top, layer, die, macros, macro_pattern, threads, tile):
     processor.var("macros", blocked)
     processor.var("space", space)
     processor.var("trans_space", int(round(layer.trans_space / dbu)))
-    receiver = Collect()
-    processor.output("free", receiver)
+    # a region as the output, which the processor fills under its own lock; a Python
+    # receiver that inserted into a region broke now and then with four threads
+    free = db.Region()
+    processor.output("free", free)
     processor.queue(
         f"var metal = {' + '.join(inputs)};"
         " var keep = metal.sized(space) + trans.sized(trans_space) + nofiller + macros;"
         " _output(free, (area & _tile) - keep)")
     processor.execute(f"free area of {layer.name}")
-    receiver.region.merge()
-    return receiver.region
+    free.merge()
+    return free
 
 
 def fill(layout, region, layer):
