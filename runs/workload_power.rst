@@ -191,3 +191,28 @@ Not checked
 - The switching power of the nets that the memories' outputs drive is in
   neither memory figure.
 - The final layout has not been reported yet.
+
+Run 12
+------
+
+``make workload-reports`` wrote the reports of run 12, the release layout
+(``eco.def`` of sha256 ``f2273a08fa7e79a7``), at commit 6c80801, with the
+sign-off's activity windows and the targets' extraction of that DEF, and its
+check passed. The memories carry their counted power on their instances.
+Figures in mW and mV at the typical corner (1.2 V):
+
+===========  ==========  ==========  ==========  ================  ================
+Run          Cells mW    Memory mW   Total mW    VDD worst         VSS worst
+===========  ==========  ==========  ==========  ================  ================
+workload     64.009      95.609      159.618     12.372 (1.03%)    12.927 (1.08%)
+idle         4.711       0.002       4.713       1.306 (0.11%)     0.873 (0.07%)
+two_ports    21.803      23.997      45.800      3.438 (0.29%)     3.662 (0.31%)
+===========  ==========  ==========  ==========  ================  ================
+
+The worst full-load point is the VSS pin of a clock lead buffer at
+(1700.34, 808.61) um in the column gap at mid-height, where the clock trunk
+meets the middle channel, and the worst VDD point a clock leaf buffer beside
+it. Every drop is under the 1.6% held for the requirements' 2% at 1.25 times
+full load (1.08% times 1.25 is 1.35%). The analysis's own memory power, which
+the grid solver does not place on the grid, gives 8.23 mV at full load, as
+the drop target does.
