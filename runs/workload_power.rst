@@ -216,3 +216,6 @@ it. Every drop is under the 1.6% held for the requirements' 2% at 1.25 times
 full load (1.08% times 1.25 is 1.35%). The analysis's own memory power, which
 the grid solver does not place on the grid, gives 8.23 mV at full load, as
 the drop target does.
+
+``runs/ir_drop_workload.png`` is now run 12's full-load VDD map, copied from
+``build/handoff/power/workload_VDD.png``.
