@@ -292,3 +292,31 @@ Not checked
   since the models are written in func alone.
 - The power and IR-drop reports were not run for this record.
 - ``make handoff-case`` and the other bad cases are not part of ``make ci``.
+
+Run 12
+------
+
+``make handoff``, ``make handoff-parasitics`` and ``make handoff-model`` were
+run on run 12, the release layout (``eco.def`` of sha256
+``f2273a08fa7e79a7``, its GDS with the block's fill), at commit 6c80801,
+after the sign-off of run 12 had read the same DEF. The read-back passed
+with no warning, the three pin files equal the DEF and the abstract, and
+the pin tables equal the integration notes' copy. The parasitics agree with
+the sign-off's to the picofarad and picosecond:
+
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+Corner   C hand-off  C sign-off  Setup       Setup       Hold        Hold
+         (pF)        (pF)        hand-off    sign-off    hand-off    sign-off
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+slow     794.12      794.12      0.4486      0.4486      0.2301      0.2301
+typical  709.03      709.03      1.9943      1.9943      0.1389      0.1389
+fast     623.95      623.95      2.4215      2.4215      0.1008      0.1008
+=======  ==========  ==========  ==========  ==========  ==========  ==========
+
+The models against flat timing (``runs/model_vs_flat.rst``) agree on 194 of
+196 figures at the slow corner and 195 at the typical and fast corners; the
+misses are ``rst_n``'s recovery arc at every corner and one ``tdr_update``
+hold figure at the slow corner (28.9 ps against 20 ps), so
+``make handoff-model`` ends in error after writing its table. The clock
+files give the reference arrival of ``clk`` as 2.224, 1.414 and 0.952 ns at
+the slow, typical and fast corners.

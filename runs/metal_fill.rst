@@ -221,3 +221,32 @@ minimum and 4 points over its window minimum, so a new layout with denser
 Metal2 wiring can drop under it. The make rule then stops on the density
 check. The fill keeps 1 um (3.05 um on TopMetal1) inside the die edge, so chip
 wiring that ends at the block's edge still keeps the kit's fill spaces.
+
+Run 12
+------
+
+Run 12, the release layout, fills the rows with decap cells and the metals
+with this fill (``make gds``, the fill rule of f66706a and the Metal3 spacing
+of b76f513). Its fill rule passed, and the sign-off of run 12 (density on)
+passed every density rule but TopMetal2's, which stays open as a tool row
+because the chip owns that layer. Global and lowest-window densities in %:
+
+===========  ============  ===========  ==========
+Layer        Global        Lowest       Limits
+                           window       global
+===========  ============  ===========  ==========
+Metal1       41.82         39.72        35 to 60
+Metal2       36.81         29.37        35 to 60
+Metal3       38.04         30.64        35 to 60
+Metal4       40.53         35.49        35 to 60
+Metal5       38.06         32.53        35 to 60
+TopMetal1    53.78         --           25 to 70
+Activ        37.96         --           35 to 55
+TopMetal2    0.00          --           25 to 70
+===========  ============  ===========  ==========
+
+Activ is the PDK density deck's figure, the metals the own script's. The
+fill script broke twice in four runs with four threads, inside the tiling
+processor (``vector::_M_range_insert``), while its Python receiver inserted
+into a region; 2e8a809 lets the processor write the region itself, and three
+runs since gave run 12's fill shape for shape.
