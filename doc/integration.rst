@@ -42,7 +42,7 @@ Every functional input and output is registered next to its pin inside the
 block, with no logic between pin and register, except ``cfg_out_ready``,
 which drives the load enable of the ``cfg_out`` registers directly. Placement
 regions hold each of these registers within 200 um of its pin (105 um at
-most in the routed layout of run 11), so the chip's side of each interface
+most in the routed layout of run 12), so the chip's side of each interface
 does not depend on wiring across the block. The
 interface specification gives the protocols.
 
@@ -171,7 +171,7 @@ reference arrival, not to the latest sink. A slower edge at ``clk`` delays it
 by about as much as it delays the sinks of the timing models. The earliest
 ``clk`` sinks are the memories' clock pins, which are tapped ahead of the
 register tree by design. The hand-off writes these figures for each corner
-into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For run 11 they are:
+into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For run 12 they are:
 
 .. list-table::
    :header-rows: 1

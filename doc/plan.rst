@@ -435,8 +435,10 @@ At freeze the outline is fixed from that netlist:
      - 2571.36 x 1606.5 um (4.131 mm2)
    * - die
      - 2590.56 x 1621.62 um (4.201 mm2)
-   * - placed cell area, detailed placement (run 9)
-     - 0.850 mm2 (53.2% with the macros)
+   * - placed cell area, detailed placement (run 12, flow of 09aeb73)
+     - 0.862 mm2 (53.5% with the macros)
+   * - cell area routed, with the clock tree and repair (run 12)
+     - 0.899 mm2 (54.4% with the macros)
    * - lane channels
      - 252.4, 256.1 and 252.4 um
    * - corridor, east strip
