@@ -410,6 +410,11 @@ floorplan check holds that distance on every placed layout. The strip's 1200
 um keep its cells near 40% density, because regions act as fences to the
 other cells.
 
+Free row sites are filled with decap cells where they fit and plain fill
+cells elsewhere, before each detailed route, because the block's Activ must
+reach the PDK's global density of 35% on its own. Metal1 to Metal5 and
+TopMetal1 are filled in the GDS; TopMetal2 stays empty for the chip.
+
 Antennas are repaired after global routing, first by bridging a wire to an
 upper layer near its gate and then with a diode where the wire itself still
 breaks the ratio. The memories' LEF gives each input's gate area and its own

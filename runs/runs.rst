@@ -71,6 +71,8 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 10   a40ccf4   ECO            +0.576      +2.379      +0.270     +0.097     6         0
 10   a40ccf4   sign-off       +0.416      +2.436      +0.224     +0.098     6         0
 11   a40ccf4   ECO            +0.591      +2.377      +0.273     +0.100     6         0
+12   a40ccf4   ECO            +0.591      +2.377      +0.273     +0.100     6         0
+12   a40ccf4   sign-off       +0.449      +2.422      +0.230     +0.101     6         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -107,4 +109,8 @@ corners of the middle channel, which the detailed route clears. Run 10's
 whole sign-off failed only the PDK's global density of Activ (33.2%
 against 35%) and of TopMetal2, which the chip owns. Run 11 is run 10 with
 decap cells in the cell fill, placed before each detailed route, for the
-Activ density; up to the global route it is run 10.
+Activ density; up to the global route it is run 10. Its sign-off was
+stopped when a tie cell was found without a load. Run 12 is run 11 with the
+ECO stage also taking out tie cells that drive nothing, and is the release
+layout; its whole sign-off passed every check but the open TopMetal2
+density row (record Sign-off of run 12).
