@@ -406,7 +406,6 @@ Not checked
   TopMetal2 density rule stays open for the block, see the README).
 - Shift and memory-BIST timing through models, since none is handed off for
   those modes.
-- The PDK's stricter antenna deck on the block's GDS.
 
 Pin tables
 ----------

@@ -108,5 +108,6 @@ Not checked
 -----------
 
 The memories are black boxes to DRC and LVS, and glitch power is left out.
-Equivalence compares the scan outputs not at all. The PDK's stricter antenna
-deck was not run. TopMetal2 density is the chip's.
+Equivalence compares the scan outputs not at all. TopMetal2 density is the
+chip's. A stricter copy of the PDK's antenna deck, outside the sign-off,
+found no marker (record Antenna diodes at the memory inputs).
