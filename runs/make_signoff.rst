@@ -1,6 +1,42 @@
 make signoff from a clean checkout
 ==================================
 
+Release run, from a clean checkout of 2e8a809
+----------------------------------------------
+
+``make signoff`` and then ``make handoff`` were run once in a fresh clone of
+2e8a809, with an empty build folder, at 8 threads. ``make signoff`` now holds
+the release bars (``signoff run signoff/harlane_ec.toml --release``). It
+rebuilt the layout from synthesis to the filled GDS in about a quarter of an hour, and its
+DEF equals run 12's byte for byte (sha256 ``f2273a08fa7e79a7``); the final
+floorplan check and every target passed, and the sign-off took 62 minutes in
+all and ended
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1330 s
+         fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1295.28, 810.81) in harlane_ec [open: tool: ...]
+         note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 43 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF FAIL harlane_ec (not signed off): 29 passed; failed: drc; not applicable: lock, frozen, rebuilt, levels
+
+Every check passed but the one open row, the PDK's global TopMetal2 density,
+which the release bars count as a failure since nothing may be open there.
+The record check found every figure within 2% of ``runs/signoff.csv``: slow
+setup slack 0.449 ns, fast hold slack 0.101 ns, wire 4.42 m and 145.8 mW,
+as in run 12. The lock check is not applicable in a clone, which has no
+locked copy beside it.
+
+``make handoff`` then wrote every view from that layout in under two minutes
+and passed its read-back: the abstract and the three timing models equal the
+working tree's byte for byte, and the GDS holds the same shapes in another
+order, since the fill's threads finish in any order.
+
+Run 9, from a clean checkout of db0c20f
+---------------------------------------
+
 ``make signoff`` rebuilds every result from a clean checkout: synthesis,
 floorplan, placement, clock tree, routing, the ECO stage and the GDS, then
 the project's target scripts (``make targets``), then the whole sign-off. It
