@@ -16,7 +16,7 @@ clock skew     macro lead 1.145 ns (lanes 4) to 1.187 ns, slow     at least 0.9 
 power          idle cells 7.4%, two-port cells 34.1%               15%, 40% of full load    PASS
 power          two-port SRAM 25.1%                                 30% of full load         PASS
 IR drop        idle 0.11% (VDD), two-port 0.20% (VSS)              1.6%                     PASS
-scan shift     6542 flops on 8 chains of 817 and 818, no bit wrong every bit                PASS
+scan shift     6542 flops on 8 chains, no bit wrong                  every bit                PASS
 reset from X   0 of 2000 cycles with an unknown control output     none                     PASS
 =============  ==================================================  =======================  =======
 
