@@ -27,9 +27,12 @@ VSS = [["TopMetal1", 440.76, 8.0], ["TopMetal1", 1304.28, 8.0], ["TopMetal1", 21
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
-# the GDS carries its own metal fill on Metal1 to Metal5 and TopMetal1
-[decks]
-density = true
+# The GDS carries its own metal fill on Metal1 to Metal5 and TopMetal1, which DRC and LVS
+# read. The PDK's density rules are left out (the default) because they are chip rules: each
+# judges one layer's global density over the whole GDS, and TopMetal2 belongs to the chip, so
+# on the block alone TM2.c can only fail. The sign-off of run 12 ran them once on the filled
+# GDS (record Sign-off of run 12), and every density rule passed but TM2.c. The chip runs them
+# with its own TopMetal2 in place.
 
 [[mode]]
 name = "func"
