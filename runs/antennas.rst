@@ -54,13 +54,3 @@ Memory inputs over the ratio,     8 of 4,312  0 of 4,312
 without the blanket diodes
 Router antenna check              0           0
 ================================  ==========  ==========
-
-Stricter deck
--------------
-
-The sign-off's antenna check reads the router's figures, and the PDK's
-KLayout antenna deck counts a gate as protected by any diffusion on its net.
-A copy of that deck in which only a diode of more than 0.16 um2 protects a
-gate, run in KLayout on run 12's filled GDS (4 threads, 27 minutes), found
-no marker. That copy lives only in the build folder; it is not part of the
-sign-off, and it was not run on run 9.

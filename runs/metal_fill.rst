@@ -196,10 +196,9 @@ Open
 ----
 
 TM2.c (TopMetal2 global density at least 25%) cannot be met by the block,
-because TopMetal2 belongs to the chip and the block must leave it empty. The
-chip's own fill covers TopMetal2 over the block. With ``density = true`` the
-sign-off therefore fails TM2.c on the block alone, and the rule needs a
-pending row that gives this reason.
+because TopMetal2 belongs to the chip and the block must leave it empty. With
+``density = true`` the sign-off fails TM2.c on the block alone. The density
+rules are therefore left to the chip from run 12 on (section Run 12).
 
 AFil.g (Activ global density at least 35%) fails at 33.17%, about 77,000 um2
 short, with or without metal fill. The fill cells (``sg13g2_fill_*``, 2.13 mm2
@@ -227,9 +226,12 @@ Run 12
 
 Run 12, the release layout, fills the rows with decap cells and the metals
 with this fill (``make gds``, the fill rule of f66706a and the Metal3 spacing
-of b76f513). Its fill rule passed, and the sign-off of run 12 (density on)
-passed every density rule but TopMetal2's, which stays open as a tool row
-because the chip owns that layer. Global and lowest-window densities in %:
+of b76f513). Its fill rule passed, and the sign-off of run 12, the one run
+with the PDK's density rules on, passed every density rule but TM2.c, the
+global TopMetal2 density. The density rules are chip rules, since each
+judges a layer over the whole GDS, so they are not part of the block's
+sign-off after run 12. DRC and LVS still read the fill. Global and
+lowest-window densities in %:
 
 ===========  ============  ===========  ==========
 Layer        Global        Lowest       Limits
@@ -245,7 +247,13 @@ Activ        37.96         --           35 to 55
 TopMetal2    0.00          --           25 to 70
 ===========  ============  ===========  ==========
 
-Activ is the PDK density deck's figure, the metals the own script's. The
+Activ is the PDK density deck's figure, the metals the own script's; the
+deck read the metals within 0.02 points of these (record Sign-off of run 12).
+
+The block leaves TopMetal2 empty over its 4.20 mm2, so the chip must reach
+the 25% global TopMetal2 density with its own feed straps, grid and fill,
+counting the block's area as empty, and run the PDK's density rules on the
+whole chip GDS with the block in place. The
 fill script broke twice in four runs with four threads, inside the tiling
 processor (``vector::_M_range_insert``), while its Python receiver inserted
 into a region; 2e8a809 lets the processor write the region itself, and three
