@@ -231,6 +231,7 @@ foreach model $::env(CHECK_LIBS) {
     if {[llength $point]} { dict set models [string range [lindex $point 0] [string length ${name}_] end] $model }
 }
 set columns {corner clock reference_ns mean_ns earliest_ns latest_ns reference_pin}
+set references {}
 foreach path $::env(CHECK_CLOCKS) {
     set corner [lindex [split [file tail $path] .] end-1]
     if {![file exists $path]} {
@@ -257,6 +258,7 @@ foreach path $::env(CHECK_CLOCKS) {
             continue
         }
         dict set rows $clock [list $reference $mean $earliest $latest]
+        dict set references $corner $clock $pin
         if {$reference < $earliest || $reference > $latest || $mean < $earliest || $mean > $latest} {
             fault "clock file $path puts the $clock reference at $reference ns and the mean at $mean ns, outside its sinks ($earliest to $latest ns)"
         }
@@ -276,6 +278,38 @@ foreach path $::env(CHECK_CLOCKS) {
     }
     if {[dict size $rows] == 2} {
         puts "handoff check: $path gives the reference of clk at [lindex [dict get $rows clk] 0] ns and of tck at [lindex [dict get $rows tck] 0] ns"
+    }
+}
+
+# the constraints count every port delay from the register that the clock file of their
+# corner names
+foreach sdc $::env(CHECK_SDCS) {
+    set corner [lindex [split [file tail $sdc] .] end-1]
+    if {![dict exists $references $corner]} {
+        fault "$sdc names no corner of the clock files"
+        continue
+    }
+    set in [open $sdc]
+    set lines [split [read $in] \n]
+    close $in
+    set before [llength $faults]
+    set counted {}
+    foreach line $lines {
+        if {![regexp {^set_(input|output)_delay .*-clock \[get_clocks \{([^\}]+)\}\]} $line -> - clock]} continue
+        if {![regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} { set pin none }
+        dict set counted $clock $pin 1
+    }
+    foreach clock {clk tck} {
+        if {![dict exists $references $corner $clock]} continue
+        set expected [dict get $references $corner $clock]
+        if {![dict exists $counted $clock]} {
+            fault "$sdc has no port delay on $clock"
+        } elseif {[dict keys [dict get $counted $clock]] ne [list $expected]} {
+            fault "$sdc counts the port delays of $clock from {[dict keys [dict get $counted $clock]]}, not from the $corner clock file's reference $expected"
+        }
+    }
+    if {[llength $faults] == $before} {
+        puts "handoff check: $sdc counts its port delays from the $corner clock file's references"
     }
 }
 

@@ -1,0 +1,5 @@
+create_clock -name clk -period 7.5000 [get_ports {clk}]
+create_clock -name tck -period 50.0000 [get_ports {tck}]
+set_input_delay 3.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_freeze/A}] [get_ports {eq_freeze}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_freeze/A}] [get_ports {eq_freeze}]
+set_output_delay 25.0000 -clock [get_clocks {tck}] -max -add_delay [get_ports {tdr_tdo}]
