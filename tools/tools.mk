@@ -279,14 +279,16 @@ handoff: $(HANDOFF_DIR)/$(DESIGN_NAME).lef $(HANDOFF_MODELS) $(HANDOFF_CLOCKS) $
 	diff -u doc/integration_pins.rst $(HANDOFF_DIR)/pins.rst
 
 # the read-back must refuse views that disagree with the netlist, the mode or the corner,
-# a clock file that is missing, out of order or unlike its model, and the pin check an
+# a clock file that is missing, out of order or unlike its model, constraints that count
+# from another register than their corner's clock file, and the pin check an
 # abstract whose pins stand elsewhere than in the DEF, a neighbour's pin file out of order
 # and a feed point off its rail
 handoff-case:
 	mkdir -p $(HANDOFF_DIR)
 	-CHECK_NETLIST=tests/cases/handoff_ports.v CHECK_LEF=tests/cases/handoff_turned_pin.lef \
 	    CHECK_LIBS="tests/cases/handoff_missing_pin.lib tests/cases/handoff_typ_at_slow.lib tests/cases/handoff_clock_tree.lib" \
-	    CHECK_SPEFS=tests/cases/handoff_ports.spef CHECK_SDCS=tests/cases/handoff_ports.shift.sdc \
+	    CHECK_SPEFS=tests/cases/handoff_ports.spef \
+	    CHECK_SDCS="tests/cases/handoff_ports.shift.sdc tests/cases/handoff_ports.func.fast.sdc" \
 	    CHECK_CLOCKS="tests/cases/handoff_clocks.slow.txt tests/cases/handoff_clocks.typ.txt tests/cases/handoff_clocks.fast.txt" \
 	    CHECK_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(corner) $(firstword $(HANDOFF_LIBS_$(corner))))" \
 	    $(HANDOFF_CHECK) > $(HANDOFF_DIR)/case.log 2>&1
@@ -309,7 +311,11 @@ handoff-case:
 	grep -q "^handoff check: FAIL clock file .*handoff_clocks.slow.txt is missing" $(HANDOFF_DIR)/case.log
 	grep -q "^handoff check: FAIL clock file .*handoff_clocks.fast.txt gives clk sinks from 0.922 to 3.483 ns, the model 0.92218 to 2.75663 ns" \
 	    $(HANDOFF_DIR)/case.log
-	grep -q "^handoff check: FAIL, 15 faults" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL .*handoff_ports.shift.sdc names no corner of the clock files" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL .*handoff_ports.func.fast.sdc counts the port delays of clk from {u_freeze/A}, not from the fast clock file's reference" \
+	    $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL .*handoff_ports.func.fast.sdc counts the port delays of tck from {none}" $(HANDOFF_DIR)/case.log
+	grep -q "^handoff check: FAIL, 18 faults" $(HANDOFF_DIR)/case.log
 	python3 scripts/pin_table.py --def tests/cases/handoff_ports.def --lef tests/cases/handoff_turned_pin.lef \
 	    > $(HANDOFF_DIR)/case_pins.log; test $$? -eq 1
 	grep -q "^pin table: FAIL .*: pin eq_freeze has shapes" $(HANDOFF_DIR)/case_pins.log
