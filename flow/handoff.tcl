@@ -57,4 +57,62 @@ foreach clock {clk tck} {
 }
 close $clocks
 
-write_timing_model -library_name ${name}_$corner -cell_name $name $out/$name.$corner.lib
+set model $out/$name.$corner.lib
+write_timing_model -library_name ${name}_$corner -cell_name $name $model
+
+# rst_n and trst_n are bounded by set_max_delay -ignore_clock_latency, but the model writer
+# turns each into a check against the clock port less the early clock arrival at the
+# synchronizer, which promised the chip 0.5 to 2 ns more than flat timing allows. That
+# arrival is added back to each row of the check, at the row's clock-port slew
+set asynchronous {}
+foreach line $lines {
+    if {[regexp {set_max_delay -ignore_clock_latency -from \[get_ports (\w+)\]} $line -> port]} {
+        lappend asynchronous $port
+    }
+}
+set in [open $model]
+set text [read $in]
+close $in
+foreach port $asynchronous {
+    set endpoints {}
+    foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 10 -endpoint_path_count 1] {
+        if {[get_property $path endpoint_clock] ne ""} {
+            lappend endpoints [list [get_property $path slack] [get_property $path endpoint_clock_pin] \
+                                   [get_name [get_property $path endpoint_clock]]]
+        }
+    }
+    if {![llength $endpoints]} { error "handoff: $port reaches no clocked endpoint" }
+    lassign [lindex [lsort -real -index 0 $endpoints] 0] - clock_pin clock
+    set start [string first "pin(\"$port\")" $text]
+    set end [string first "pin(" $text [expr {$start + 1}]]
+    set bus [string first "bus(" $text [expr {$start + 1}]]
+    if {$bus >= 0 && ($end < 0 || $bus < $end)} { set end $bus }
+    if {$start < 0 || $end < 0} { error "handoff: the model has no pin group for $port" }
+    set group [string range $text $start [expr {$end - 1}]]
+    set tables [regexp -all -inline -indices {_constraint\((\w+)\) \{\s*values\(([^;]*)\);} $group]
+    if {![llength $tables]} { error "handoff: the model gives $port no check" }
+    set shifted $group
+    foreach match [lreverse [lmap {whole template values} $tables { list $template $values }]] {
+        lassign $match template values
+        set name [string range $group {*}$template]
+        set pattern [string map [list NAME $name] {lu_table_template\(NAME\)[^\}]*index_1\("([^"]+)"\)}]
+        if {![regexp $pattern $text -> slews]} {
+            error "handoff: the model has no index_1 for $name"
+        }
+        set rows {}
+        foreach slew [split $slews ,] row [regexp -all -inline {"[^"]*"} [string range $group {*}$values]] {
+            set_input_transition $slew [get_ports [get_full_name [get_property [get_clocks $clock] sources]]]
+            set latency [get_property $clock_pin arrival_min_rise]
+            lappend rows "\"[join [lmap value [split [string trim $row \"] ,] { format %.5f [expr {$value + $latency}] }] ,]\""
+            puts "handoff model: $port check at [get_full_name $clock_pin], $clock slew $slew, adds [format %.5f $latency] ns"
+        }
+        set shifted [string replace $shifted {*}$values [join $rows ",\\\n "]]
+    }
+    set text [string replace $text $start [expr {$end - 1}] $shifted]
+}
+foreach clock [all_clocks] {
+    set_input_transition 0 [get_ports [get_full_name [get_property $clock sources]]]
+}
+set out_file [open $model w]
+puts -nonewline $out_file $text
+close $out_file
