@@ -34,6 +34,11 @@ orientation N. All coordinates below are in micrometres from that origin.
 The abstract blocks Metal1 to Metal5 over the whole die, and TopMetal1
 everywhere but on the supply pins and a spacing of 1.64 um round them.
 TopMetal2 is free over the block, so the chip's grid can cross it there.
+The block's sign-off leaves the PDK's density rules to the chip, because
+each judges a layer over the whole GDS. The block reads 0% on TopMetal2, and
+the chip must reach that layer's 25% global density with its own straps,
+grid and fill, and run the density rules with the block in place. The
+block's own figures for the other layers are in the metal fill record.
 
 Edges and neighbours
 --------------------
@@ -92,7 +97,10 @@ stable at its pin from its max input delay after that arrival, and an output
 leaves its pin at most the max output delay before the next one. The
 delivered constraints carry this reference as a ``-reference_pin`` on a
 register of the block, resolved once for each corner. Every input is driven
-by ``sg13g2_buf_2`` in sign-off.
+by ``sg13g2_buf_2`` in sign-off. The delivered constraints keep that driving
+cell on the data inputs and leave ``clk`` and ``tck`` undriven, because the
+chip's tree drives them, so their reference register is the one that the
+clock files below name.
 
 .. list-table::
    :header-rows: 1
@@ -212,11 +220,10 @@ into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For run 12 they are:
      - 0.22
      - 0.22
 
-The delivered constraint files keep the sign-off's driving cell on every
-input, ``clk`` included, so their ``-reference_pin`` resolves to another
-register, whose arrival is about 0.1 ns later at the slow corner (2.34 ns
-against 2.21 ns on run 10's layout). The clock files and the timing models
-are written without that driver and agree with each other.
+The clock files, the timing models and the delivered constraints are all
+written without a driving cell on the clock ports, and every port delay of
+the constraints counts from the register that the clock file of its corner
+names.
 
 Supplies
 --------
@@ -357,9 +364,18 @@ therefore carry no arcs, because the func mode holds them at 0, and no
 shift-mode model is handed off: scan pins at 40 ns are judged with the
 netlist, the parasitics and the shift constraints. The ``clk``-to-``tck``
 crossing exceptions are left out of the model, which makes it slightly
-tighter than the block. The models time ``rst_n`` as a recovery check
-against ``clk`` instead of the 7.5 ns bound from the pin to the
-synchronizer, so the chip must keep that bound itself.
+tighter than the block.
+
+The resets are bounded from their pins, not timed against a clock edge. The
+models give ``rst_n`` a check against ``clk``, and ``trst_n`` one against
+``tck``, whose value is the block's part of that bound: the delay from the
+pin to the synchronizer and its recovery time, whatever the clock's slew
+(``rst_n`` 1.91, 1.17 and 0.76 ns and ``trst_n`` 0.32, 0.19 and 0.13 ns at
+the slow, typical and fast corners). The chip must bound the path from its
+reset source to the block's ``rst_n`` pin with ``set_max_delay
+-ignore_clock_latency`` to 7.5 ns less that value, or time the whole path
+with the model under a 7.5 ns bound as flat timing does (25 ns for
+``trst_n``).
 
 Checks of the views
 ~~~~~~~~~~~~~~~~~~~
@@ -371,8 +387,9 @@ The abstract must block Metal1 to Metal5 and TopMetal1, have VDD and VSS on
 TopMetal1 alone and no shape on TopMetal2. Each model must mark ``clk`` and
 ``tck`` as clocks and carry its own corner's voltage and temperature. Every
 parasitic file must annotate every driver that has a load. Each constraint
-file must give ``clk`` and ``tck`` the periods of its mode, and each clock
-file must parse and match its model's insertion delays. Any warning in that
+file must give ``clk`` and ``tck`` the periods of its mode and count every
+port delay from the register that its corner's clock file names, and each
+clock file must parse and match its model's insertion delays. Any warning in that
 session fails the check. The abstract's outline and every pin shape are then
 compared with the routed DEF, every feed point must meet a strap of its own
 rail, and the three pin files must equal the DEF and the abstract. The pin
@@ -384,9 +401,14 @@ reported.
 ``make handoff-parasitics`` compares the parasitics with the sign-off's
 extraction of the same DEF, and ``make handoff-model`` compares every port's
 setup, hold and clock-to-output figure of each model with flat timing of the
-netlist and its parasitics (2% or 20 ps, whichever is larger). Its listed
-misses are ``rst_n`` at every corner, for the reason above, and one hold
-figure of ``tdr_update`` at the slow corner (hand-off run record).
+netlist and its parasitics (2% or 20 ps, whichever is larger). Its one
+listed miss is the hold figure of ``tdr_update`` at the slow corner, where
+the model asks for 29 ps more hold than flat timing, which is the safe side.
+The timer that writes the models shortens the early delay of a gate whose
+inputs can switch together, by 27.6 ps on the ``sg13g2_a22oi_1`` of that
+path, and the sign-off's timer, which the comparison uses, does not. The
+writer's own flat timing of the hand-off netlist gives the model's figure
+exactly. The chip can use either figure; the model's is the more cautious.
 
 ``make chip-top`` places the abstract in a chip top 40 um larger on every
 side, feeds each rail from TopMetal2 straps over its six feed points, routes
@@ -402,8 +424,8 @@ Not checked
 
 - The chip's own clock tree, and the block's views in a full chip with its
   power grid and LVS.
-- TopMetal2 density, which belongs to the chip (the sign-off's global
-  TopMetal2 density rule stays open for the block, see the README).
+- The PDK's density rules on the chip, which must meet the TopMetal2
+  density over the block with its own metal.
 - Shift and memory-BIST timing through models, since none is handed off for
   those modes.
 

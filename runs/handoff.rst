@@ -320,3 +320,64 @@ hold figure at the slow corner (28.9 ps against 20 ps), so
 ``make handoff-model`` ends in error after writing its table. The clock
 files give the reference arrival of ``clk`` as 2.224, 1.414 and 0.952 ns at
 the slow, typical and fast corners.
+
+Release 1.0
+-----------
+
+Two faults of the run-12 views were mended for release 1.0, with the layout
+unchanged. ``make handoff`` and ``make handoff-model`` then ran in the
+release's clean checkout of a1b97d4 (record make signoff from a clean
+checkout), and their views equal the working tree's byte for byte.
+
+The delivered constraints kept the sign-off's driving cell on ``clk`` and
+``tck``. Every clock arrival then moved later, and ``-reference_pin``
+resolved to another register than the clock files name, about 0.1 ns later
+at the slow corner. ``flow/handoff_sdc.tcl`` now keeps the driving cell on
+the data inputs alone, since the chip's tree drives the clock ports, and the
+nine constraint files name the clock files' register at each corner:
+
+::
+
+   handoff check: .../harlane_ec.func.slow.sdc counts its port delays from the slow clock file's references
+   handoff check: PASS
+
+The read-back holds every constraint file to its corner's clock file.
+``make handoff-case`` gives it a constraint file whose ``clk`` delays count
+from another pin and whose ``tck`` delay names none, and it refuses both:
+
+::
+
+   handoff check: FAIL tests/cases/handoff_ports.func.fast.sdc counts the port delays of clk from {u_freeze/A}, not from the fast clock file's reference u_core.u_port_control.g_port[2].symbol_next_word[2]$_DFFE_PP0P_/CLK
+   handoff check: FAIL tests/cases/handoff_ports.func.fast.sdc counts the port delays of tck from {none}, not from the fast clock file's reference u_tdr.u_acknowledge_sync.stage1$_DFF_PP0_/CLK
+   handoff check: FAIL, 18 faults
+
+Flat timing bounds ``rst_n`` and ``trst_n`` with ``set_max_delay
+-ignore_clock_latency``. The model writer made each a check against the
+clock port whose value was the path to the synchronizer and its recovery
+time less the early clock arrival at the synchronizer, which the exception
+tells the timer to ignore. The models thus promised the chip 1.97 ns more on
+``rst_n`` and 0.47 ns more on ``trst_n`` at the slow corner than the block
+allows. On ``trst_n`` that gap had passed the comparison, whose 2% tolerance
+is loose on a figure that holds the 25 ns bound. ``flow/handoff.tcl`` now
+adds the early arrival back to each row of the check, taken at that row's
+clock-port slew, so the check no longer depends on the clock's slew:
+
+=======  ==================  ==================  ==================
+Corner   ``rst_n`` flat      before              after
+=======  ==================  ==================  ==================
+slow     1.9135              -0.0612             1.9138
+typical  1.1692              -0.0826             1.1695
+fast     0.7611              -0.0850             0.7612
+=======  ==================  ==================  ==================
+
+Times are the setup figures of the comparison in ns; ``trst_n`` now agrees
+to 0.1 ps at every corner.
+
+One miss stays: the hold of ``tdr_update`` at the slow corner, -0.2323 ns in
+the model against -0.2612 ns flat. The path runs through the
+``sg13g2_a22oi_1`` ``_069867_``. The timer that writes the models shortens
+the early delay of a gate whose inputs can switch together, 27.6 ps on its
+rising ``B2`` input, and the sign-off's timer, which the comparison uses,
+does not. Timed flat by the writer's own timer the netlist gives -0.2323 ns,
+the model's figure. The model asks for 29 ps more hold, so it is the more
+cautious of the two. The same effect moves the hold of ``tdr_sel`` by 3 ps.

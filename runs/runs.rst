@@ -112,5 +112,8 @@ decap cells in the cell fill, placed before each detailed route, for the
 Activ density; up to the global route it is run 10. Its sign-off was
 stopped when a tie cell was found without a load. Run 12 is run 11 with the
 ECO stage also taking out tie cells that drive nothing, and is the release
-layout; its whole sign-off passed every check but the open TopMetal2
-density row (record Sign-off of run 12).
+layout. Its whole sign-off, with the PDK's density rules on, passed every
+check but the global TopMetal2 density (record Sign-off of run 12). The
+density rules were then left to the chip, which owns TopMetal2, and release
+1.0 is run 12 signed off without them (record make signoff from a clean
+checkout).
