@@ -417,3 +417,18 @@ The neighbours stand at the reference arrival of the hand-off's clock files,
 
 Every interface meets at both corners. The scan pins were reported and not
 judged, as above (setup 1.521 and 1.429 ns slow on the func model).
+
+Release 1.0
+-----------
+
+``make chip-top`` ran again in the release's clean checkout of a1b97d4, on
+views written there from the same layout, and passed in 8.1 minutes with
+the figures above. Only the resets moved, because their model checks now
+carry the path to the synchronizer (record Hand-off views, Release 1.0):
+
+::
+
+   chip top timing: slow resets               input    2 pins   setup    3.098   hold     none
+   chip top timing: fast resets               input    2 pins   setup    5.552   hold     none
+
+against 5.133 and 6.415 ns with the models of run 12 before that fix.

@@ -1,6 +1,111 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.0, from a clean checkout of a1b97d4
+---------------------------------------------
+
+Release 1.0 was run once in a fresh clone of a1b97d4, with an empty build
+folder, at 8 threads. Five commands ran one after another in the same
+checkout and build:
+
+==========================  ================  ==========  ==========================================
+Command                     Verdict           Wall time   Result
+==========================  ================  ==========  ==========================================
+``make signoff``            SIGNOFF PASS      68 min      the layout of run 12 byte for byte, every target and check passed
+``make handoff``            passed            2.0 min     every view written and read back
+``make handoff-model``      error, 1 miss     1.6 min     the listed ``tdr_update`` hold miss at the slow corner
+``make workload-reports``   passed            24.6 min    power and drop reports of the three workload runs
+``make chip-top``           passed            8.1 min     every interface met at the slow and fast corners
+==========================  ================  ==========  ==========================================
+
+``make signoff`` rebuilt the layout from synthesis to the filled GDS. Its DEF
+equals run 12's byte for byte (sha256 ``f2273a08fa7e79a7``). The filled GDS
+differs from the working tree's in its bytes, and its shapes were not
+compared with it in this run; the sign-off's DRC and LVS passed on it. The final
+floorplan check and every target script passed. The sign-off ran under the
+release bars with nothing pending and ended
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 11 s
+   PASS  bench        16 of 16 items passed, 38 s
+   PASS  structure    6 of 6 items passed, 48 s
+   PASS  placement    3 of 3 items passed, 51 s
+   PASS  antenna      1 of 1 items passed, 95 s
+   PASS  parasitics   3 of 3 items passed, 138 s
+   PASS  electrical   28 of 28 items passed, 139 s
+   PASS  crossings    9 of 9 items passed, 139 s
+   PASS  slack        60 of 60 items passed, 148 s
+   PASS  corners      15 of 15 items passed, 150 s
+   PASS  grid         7 of 7 items passed, 155 s
+   PASS  equiv        6 of 6 items passed, 156 s
+   PASS  coverage     9 of 9 items passed, 160 s
+   PASS  macros       7 of 7 items passed, 173 s
+   PASS  clocks       24 of 24 items passed, 227 s
+   PASS  constrained  26 of 26 items passed, 227 s
+   PASS  exceptions   3 of 3 items passed, 228 s
+   PASS  sdc          30 of 30 items passed, 228 s
+   PASS  gatesim      24 of 24 items passed, 286 s
+   PASS  power        4 of 4 items passed, 490 s
+   PASS  mutants      2 of 2 items passed, 525 s
+   PASS  rtl          7 of 7 items passed, 662 s
+   PASS  ir           2 of 2 items passed, 810 s
+   PASS  lvs          10 of 10 items passed, 1025 s
+   PASS  drc          3 of 3 items passed, 1220 s
+   PASS  routing      6 of 6 items passed, 2072 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 43 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS harlane_ec: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The record check found every figure within 2% of ``runs/signoff.csv``
+(slow setup slack 0.449 ns, fast hold slack 0.101 ns, wire 4.42 m,
+145.8 mW), so the file was not renewed. The DRC ran the PDK's main rules on
+the filled GDS without the density rules, which are the chip's (record
+Sign-off of run 12), and without the extra rules, which a release of over
+10,000 cells leaves out; the sign-off of run 12 had run both. The lock check
+is not applicable in a clone, which has no locked copy beside it. It passed
+in the working tree, where the same configuration also ended SIGNOFF PASS
+under the release bars on the layout of run 12.
+
+The targets ran ahead of the sign-off, so the clock-skew script found no
+per-corner extraction of the layout and read the targets' typical one at
+both corners. It gave a least macro lead of 1.114 ns at the slow corner,
+against 1.145 ns on the sign-off's slow extraction of run 12. Every other
+target figure equals run 12's (``runs/targets.rst``).
+
+``make handoff`` wrote every view and passed its read-back. Each of the nine
+constraint files counts its port delays from the register that its corner's
+clock file names, and the models, constraint files and clock files equal the
+working tree's byte for byte. ``make handoff-model`` wrote
+``runs/model_vs_flat.rst``, equal to the committed table, and stopped on its
+one listed miss:
+
+.. code-block:: text
+
+   model vs flat: slow: 196 figures, 1 misses
+   model vs flat: typ: 196 figures, 0 misses
+   model vs flat: fast: 196 figures, 0 misses
+   model vs flat: FAIL slow tdr_update hold: model -0.2323 ns against flat -0.2612 ns (+28.9 ps, limit 20.0 ps, flat path to u_tdr.algorithm[1]$_DFFE_PP0P_/D)
+
+``make workload-reports`` gave the figures of run 12's record Power and
+static drop by workload run to the last digit (full load 159.618 mW with
+the memories' counted power, worst drop 12.927 mV on VSS, 1.08%).
+
+``make chip-top`` placed the abstract in the chip top, joined every feed
+point from TopMetal2 with 55 TopVia2 cuts, routed every pin with 0 router
+violations, found 0 DRC markers in the 40 um band round the block's edge and
+met every interface at the slow and fast corners. Its figures equal those of
+run 12's chip-top record but for the resets, whose checks now carry the
+block's part of their bound (record Hand-off views, Release 1.0): their
+least setup slack fell from 5.133 to 3.098 ns at the slow corner and from
+6.415 to 5.552 ns at the fast corner (run 12's views of the working tree
+before the fix, build of 01:22 on the day of this record).
+
+
 Release run, from a clean checkout of 2e8a809
 ----------------------------------------------
 
