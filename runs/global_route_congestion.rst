@@ -66,7 +66,9 @@ Metal3 reserve 0.3 (runs 8 and 9)                      0           0
 Every gcell edge over the adjusted capacity had free tracks in the raw
 capacity. ``runs/congestion.png`` is the global route of the final layout,
 drawn from its route guides by ``scripts/congestion_map.py`` (``make pictures``,
-which also draws ``doc/layout.png`` with ``flow/picture.tcl``): each
+which also draws the floorplan ``doc/layout.png`` with
+``scripts/floorplan_picture.py`` and the routed view ``runs/layout_routed.png``
+with ``flow/picture.tcl``): each
 gcell is shaded by the share of its tracks that the route guides take, red
 for horizontal layers and blue for vertical ones, and an edge over capacity
 would be white.
