@@ -34,11 +34,35 @@ orientation N. All coordinates below are in micrometres from that origin.
 The abstract blocks Metal1 to Metal5 over the whole die, and TopMetal1
 everywhere but on the supply pins and a spacing of 1.64 um round them.
 TopMetal2 is free over the block, so the chip's grid can cross it there.
-The block's sign-off leaves the PDK's density rules to the chip, because
-each judges a layer over the whole GDS. The block reads 0% on TopMetal2, and
-the chip must reach that layer's 25% global density with its own straps,
-grid and fill, and run the density rules with the block in place. The
-block's own figures for the other layers are in the metal fill record.
+The block carries its own metal fill on Metal1 to Metal5 and TopMetal1. Its
+sign-off leaves the PDK's density rules to the chip, because each judges a
+layer over the whole GDS. They were run once on the block, in the sign-off
+of run 12, and every density rule passed but TM2.c, the global TopMetal2
+density. The chip must reach that layer's 25% with its own straps, grid and
+fill, counting the block's area as empty, and run the density rules with the
+block in place. Global density of the block in run 12, in % of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Activ
+     - GatPoly
+     - Metal1
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+     - TopMetal2
+   * - 37.95
+     - 24.24
+     - 41.84
+     - 36.82
+     - 38.04
+     - 40.53
+     - 38.06
+     - 53.78
+     - 0.00
 
 Edges and neighbours
 --------------------
