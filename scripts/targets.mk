@@ -12,7 +12,7 @@ TARGET_NETLIST ?= $(FINAL_NETLIST)
 LAYOUT_STAGE = $(notdir $(basename $(TARGET_DEF)))
 NETLIST_STAGE = $(notdir $(basename $(TARGET_NETLIST)))
 
-TARGET_NAMES = utilization clock-gating hold-buffers clock-skew power ir-drop scan-shift reset-x
+TARGET_NAMES = utilization clock-gating hold-buffers clock-skew power clock-power ir-drop scan-shift reset-x
 RUN_TARGET = mkdir -p $(TARGETS_DIR); set -o pipefail;
 
 .PHONY: targets targets-cases targets-scan-shift-case $(TARGET_NAMES:%=targets-%)
@@ -58,6 +58,9 @@ targets-cases:
 	python3 scripts/power_budget.py tests/cases/targets/sram_uncounted $(SRAM_POWER) >> $(CASE_LOG) 2>&1; \
 	    test $$? -eq 2
 	grep -q "power_budget: cannot measure: .*/workload/gate.log has no memory access count" $(CASE_LOG)
+	python3 scripts/clock_power.py tests/cases/targets/clock_power_cut --release-clock $(RELEASE_CLOCK_MW) \
+	    --release-cells $(RELEASE_CELLS_MW) >> $(CASE_LOG) 2>&1; test $$? -eq 2
+	grep -q "clock_power: cannot measure: .*/log has no Clock row" $(CASE_LOG)
 	python3 scripts/ir_drop.py tests/cases/targets/power_cut >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "ir_drop: cannot measure: .* has no drop report for VDD" $(CASE_LOG)
 
@@ -68,12 +71,17 @@ $(TARGETS_DIR)/extract/$(LAYOUT_STAGE).spef: $(TARGET_DEF) scripts/extract.tcl
 	TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$@ openroad -exit -no_init scripts/extract.tcl > $(basename $@).log 2>&1
 
 # clock arrivals at both corners, each on the sign-off's extraction of that corner when a
-# sign-off run has read this very layout, else both on TARGET_SPEF, which the log then
-# says; TARGET_SPEF= estimates wires on a layout that is not routed
+# sign-off run has read this very layout, else on the hand-off's corner extractions, else
+# both on TARGET_SPEF, which the log then says; TARGET_SPEF= estimates wires on a layout
+# that is not routed. On the flow's own layout the hand-off's slow and fast extractions are
+# made first, so that a clean build, whose sign-off runs after the targets, times the slow
+# corner on a slow extraction
 SKEW_DIR = $(TARGETS_DIR)/skew
 SKEW_CORNERS = $(SKEW_DIR)/parasitics.tsv
 corner_name = $(patsubst sg13g2_stdcell_%.lib,%,$(notdir $(firstword $(1))))
-targets-clock-skew: $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF))
+SKEW_EXTRACTIONS = $(if $(filter $(FINAL_LAYOUT),$(TARGET_DEF)),$(HANDOFF_DIR)/$(DESIGN_NAME).slow.spef \
+                     $(HANDOFF_DIR)/$(DESIGN_NAME).fast.spef)
+targets-clock-skew: $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF)) $(SKEW_EXTRACTIONS)
 	mkdir -p $(SKEW_DIR) && rm -f $(SKEW_DIR)/*.tsv
 	-python3 scripts/corner_parasitics.py --def $(TARGET_DEF) --typical "$(TARGET_SPEF)" \
 	    --slow-corner $(call corner_name,$(SLOW_LIB_FILES)) --fast-corner $(call corner_name,$(FAST_LIB_FILES)) \
@@ -156,6 +164,22 @@ targets-power:
 	rm -f $(POWER_LOGS)
 	-$(MAKE) -k $(POWER_LOGS)
 	$(RUN_TARGET) python3 scripts/power_budget.py $(POWER_DIR) $(SRAM_POWER) | tee $(TARGETS_DIR)/power.log
+
+# clock-tree and standard-cell power at full load against release 1.0, whose layout (run 12)
+# gave 12.316 mW in the analysis's clock group and 64.009 mW of cells by this same method;
+# each buffer of the clock network takes the activity at its input, and the insertion
+# delays come from the clock-skew target's slow arrivals when it has run
+RELEASE_CLOCK_MW = 12.316
+RELEASE_CELLS_MW = 64.009
+CLOCK_POWER_DIR = $(TARGETS_DIR)/clock_power/$(LAYOUT_STAGE)
+targets-clock-power: $(POWER_DIR)/workload/window.saif $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF))
+	mkdir -p $(CLOCK_POWER_DIR) && rm -f $(CLOCK_POWER_DIR)/*.tsv
+	-CLOCK_ACTIVITY=propagate TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$(TARGET_SPEF) KIT=$(KIT) \
+	    SAIF_FILE=$(POWER_DIR)/workload/window.saif SAIF_SCOPE=harlane_ec_tb/dut OUT_DIR=$(CLOCK_POWER_DIR) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_power.tcl > $(CLOCK_POWER_DIR)/log 2>&1
+	$(RUN_TARGET) python3 scripts/clock_power.py $(CLOCK_POWER_DIR) --macro $(SRAM_CELL) \
+	    $(if $(wildcard $(SKEW_DIR)/slow.tsv),--arrivals $(SKEW_DIR)/slow.tsv) \
+	    --release-clock $(RELEASE_CLOCK_MW) --release-cells $(RELEASE_CELLS_MW) | tee $(TARGETS_DIR)/clock-power.log
 
 targets-ir-drop:
 	-$(MAKE) -k $(POWER_LOGS)
