@@ -461,22 +461,79 @@ each.
 Clocking
 --------
 
-``clk`` enters on the south edge in the gap between the lane columns. A trunk
-runs north through the gap with a tap for each channel and for the west and
-east strips. Clock gates (``sg13g2_slgcp_1``, opened by ``scan_en`` in shift)
-sit at two levels: unit gates near the trunk (each lane channel, the history
-and aligner, the BIST, the configuration handler and the port registers), and
-register-group gates below them. Each macro clock pin has its own gate,
-enabled only in cycles with an access on that port. Only the input registers,
+``clk`` enters on the south edge in the gap between the lane columns. A root
+buffer in the first rows above the lowest macros drives a trunk that runs
+north through the gap, with a tap for each lane channel at the channel's
+middle. Each strip has a tap of
+its own, placed at the mean position of the registers and gates that it
+clocks, and fed from the trunk at mid-height by one ``sg13g2_buf_16`` on
+each end of a wire of about 1 mm. Clock gates (``sg13g2_slgcp_1``, opened by
+``scan_en`` in shift) sit at two levels: unit gates (each lane channel, the
+history and aligner, the east strip, the BIST, the configuration handler and
+the port registers), and register-group gates below them. A channel's unit
+gate stands at its tap on the trunk and a strip unit's gate at its strip's
+tap, so that no gated branch crosses the lane array. The history unit's gate
+is the exception: it stands midway between its memories' clock pins, fed
+ungated from the west strip's tap. Each macro clock pin has its own gate,
+enabled only in cycles with an access on that port, and that gate stands at
+its memory's clock pins. Only the input registers,
 synchronizers and reset logic run free, so at least 90% of flops are behind
 two levels of gates.
 
-Macro clock pins are tapped ahead of the register tree so that the macros see
-the edge at least 0.9 ns before their lane's registers at the slow corner.
-The macros' input hold times are 0.85 ns (address) to 1.02 ns (data and mask)
-at the slow corner, against a register clock-to-output of 0.31 ns, so the lead
-carries most of the hold requirement. The read path (5.4 ns clock-to-output
-at the slow corner) gains the same lead.
+The macros must see the edge at least 0.9 ns before their lane's registers
+at the slow corner. The macros' input hold times are 0.85 ns (address) to
+1.02 ns (data and mask) at the slow corner, against a register clock-to-output
+of 0.31 ns, so the lead carries most of the hold requirement. The read path
+(5.4 ns clock-to-output at the slow corner) gains the same lead. The memory
+branch and the register branch part at the unit gate, so the lead is the
+register branch's delay behind the unit gate less the memory branch's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch, behind the unit gate, slow corner
+     - stages
+     - delay
+   * - memory, lane channel
+     - ``sg13g2_buf_8`` per lane column side, macro gate at the pins
+     - about 0.5 ns
+   * - memory, history
+     - macro gates driven by the unit gate, which stands between the two memories' clock pins
+     - about 0.35 ns
+   * - registers, the lead's aim
+     - memory branch plus 0.95 ns on placement estimates
+     - 1.3 to 1.45 ns
+
+The macro gates are held off the clock while the register tree is built and
+join it afterwards, so the tree builder never balances a memory branch
+against the registers. The aim of 0.95 ns on placement estimates covers the
+0.9 ns at sign-off,
+because extraction lengthened every lead by 0.03 to 0.2 ns in run 12. A lane
+channel's register trees span its four lanes, about 1.2 mm, and reach the aim
+without added stages. The history registers lie beside their gate, so the
+history unit takes a short chain of ``sg13g2_buf_2`` between its gate and its
+register tree, added one stage at a time until the lead meets the aim. Every
+other branch of the tree is balanced against the latest one, so the memory
+branches are kept short rather than the register branches long.
+
+Port budgets count from the mean clock arrival at the registers, so a longer
+register branch does not eat into them. The port registers of each edge must
+stay within 300 ps of that mean at every corner.
+
+The tree is built with clusters of at most 8 sinks, the kit's fanout limit.
+The sign-off limits the slew at a register's clock pin to 150 ps at the
+typical corner. On the placed tree of this plan the worst clock-pin slews were
+0.201 ns at the slow corner against 0.147 ns at the typical one, and 0.293 ns
+against 0.193 ns, so typical slews run at 0.66 to 0.73 times slow ones. The
+leaves aim at 167 ps at the slow corner, and a leaf that leaves a clock pin
+above 180 ps at the slow corner takes the next size of its cell, which keeps
+the typical slew under 132 ps. The tree builder's levels are built of
+inverters and the two smallest buffers, because in run 12 the 49
+``sg13g2_buf_8`` of the tree took 0.31 mW of internal power and the 99
+``sg13g2_inv_4`` took 0.10 mW. The root, the taps, the strips' feed and the
+macro buffers keep their sizes above. The placer lines registers up by their
+gated clocks, which shortens the leaves, and the tree's cells keep their size
+after the tree is built.
 
 Setup uncertainty is 225 ps and hold uncertainty 50 ps in every mode, with 5%
 OCV on cells and nets. ``tck`` (50 ns) is asynchronous to ``clk``. Crossings

@@ -24,7 +24,13 @@ proc firm_clock_cells {} {
             $inst setPlacementStatus FIRM
         } elseif {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
             set clock [[$inst findITerm CLK] getNet]
-            if {$clock ne "NULL" && [string match clk_tap_* [$clock getName]]} { $inst setPlacementStatus FIRM }
+            set gated [[$inst findITerm GCLK] getNet]
+            if {$gated ne "NULL"} {
+                foreach load [$gated getITerms] {
+                    if {[[[$load getInst] getMaster] getName] eq $::env(SRAM_CELL)} { $inst setPlacementStatus FIRM }
+                }
+            }
+            if {$clock ne "NULL" && [regexp {^clk_(tap|strip|macro)_} [$clock getName]]} { $inst setPlacementStatus FIRM }
         }
     }
 }
@@ -93,25 +99,56 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength [concat {*}[dict values $macro_gates]]] macro gates held back"
 
+# each macro gate stands at its memory's clock pins, on the side that the pins face, since
+# the gate's weak output once drove 220 um of wire and made that memory 0.4 ns late
+foreach inst [concat {*}[dict values $macro_gates]] {
+    set xs {}
+    set ys {}
+    foreach load [loads_of [[$inst findITerm GCLK] getNet]] {
+        set macro [$load getInst]
+        if {[[$macro getMaster] getName] ne $::env(SRAM_CELL)} continue
+        set box [$load getBBox]
+        lappend xs [to_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        lappend ys [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        set outline [$macro getBBox]
+    }
+    set pin_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set pin_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    set bottom [to_um [$outline yMin]]
+    set top [to_um [$outline yMax]]
+    if {$pin_y - $bottom < $top - $pin_y} {
+        place_at $inst $pin_x [expr {$bottom - 4}]
+    } else {
+        place_at $inst $pin_x [expr {$top + 1}]
+    }
+}
+
 # trunk
-# the unit gates move next to the trunk: a channel's at its channel, the others at
-# mid-height on the side of the registers they clock; free flops go to the tap of their region
+# a channel's unit gate stands at its channel's tap on the trunk. Each strip gets a tap amid
+# its own registers, fed from the trunk by one buffered wire, and the unit gates of the strip
+# stand at that tap, so that no gated branch crosses the lane array
 set taps {}
-set placed {}
+set tap_gates {}
+set strip_points {}
 foreach iterm [loads_of [[$block findBTerm clk] getNet]] {
     set inst [$iterm getInst]
     set name [$inst getName]
     lassign [$inst getLocation] x y
     set x [to_um $x]
     set y [to_um $y]
+    set points [list [list $x $y]]
+    if {[[$inst getMaster] getName] eq $gate_cell} {
+        set points {}
+        foreach load [loads_of [[$inst findITerm GCLK] getNet]] {
+            lassign [[$load getInst] getLocation] load_x load_y
+            lappend points [list [to_um $load_x] [to_um $load_y]]
+        }
+    }
     if {[regexp {g_channel_gate\\?\[(\d+)\\?\]} $name -> channel_index]} {
         set tap channel$channel_index
     } elseif {[[$inst getMaster] getName] eq $gate_cell} {
-        set xs {}
-        foreach load [loads_of [[$inst findITerm GCLK] getNet]] {
-            lappend xs [to_um [lindex [[$load getInst] getLocation] 0]]
-        }
-        set tap [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] < $trunk_x ? "west" : "east"}]
+        set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set tap [expr {$mean_x < $trunk_x ? "west" : "east"}]
     } elseif {$x < $west_edge} {
         set tap west
     } elseif {$x > $east_edge} {
@@ -123,19 +160,56 @@ foreach iterm [loads_of [[$block findBTerm clk] getNet]] {
                 abs($y - $height) < abs($y - [dict get $tap_heights $tap])} { set tap $candidate }
         }
     }
-    if {[[$inst getMaster] getName] eq $gate_cell} {
-        set side [expr {$tap eq "west" ? -1 : 1}]
-        dict incr placed $tap
-        place_at $inst [expr {$trunk_x + $side * (6 + 8 * [dict get $placed $tap])}] [dict get $tap_heights $tap]
-    }
+    if {$tap in {west east}} { dict lappend strip_points $tap {*}$points }
+    if {[[$inst getMaster] getName] eq $gate_cell} { dict lappend tap_gates $tap $inst }
     dict lappend taps $tap "$name/[[$iterm getMTerm] getName]"
 }
+
+# a strip's tap stands at the mean place of the registers that it reaches
+set tap_places {}
+dict for {tap height} $tap_heights {
+    dict set tap_places $tap [list [expr {$trunk_x + ($tap eq "east" ? 6 : -6)}] $height]
+}
+dict for {tap points} $strip_points {
+    set mean_x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set mean_y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    dict set tap_places $tap [list $mean_x $mean_y]
+}
+set strip_owners {}
+dict for {tap gates} $tap_gates {
+    lassign [dict get $tap_places $tap] tap_x tap_y
+    set offset 6
+    foreach inst $gates {
+        set owned [[$inst findITerm GCLK] getNet]
+        if {$tap in {west east} && [dict exists $macro_gates [$owned getName]]} {
+            dict set strip_owners [$owned getName] 1
+            # a strip unit that owns memories has its gate between their clock pins, so
+            # that the memory branch stays short and the register tree makes the lead
+            set points [lmap gate [dict get $macro_gates [$owned getName]] { $gate getLocation }]
+            place_at $inst [to_um [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]] \
+                [to_um [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]]
+            continue
+        }
+        place_at $inst [expr {$tap_x + ($tap eq "west" ? -$offset : $offset)}] $tap_y
+        incr offset 8
+    }
+}
 dict for {tap pins} $taps {
-    set tap_x [expr {$trunk_x + ($tap eq "east" ? 6 : -6)}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins $pins] \
-        -location [list $tap_x [dict get $tap_heights $tap]] \
+    lassign [dict get $tap_places $tap] tap_x tap_y
+    set count [llength $pins]
+    set cell sg13g2_buf_8
+    if {$tap in {west east}} {
+        # the strips' feed runs about a millimetre from the trunk
+        set cell sg13g2_buf_16
+        set strip [insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] \
+            -location [list $tap_x $tap_y] -buffer_name clk_strip_buffer_$tap -net_name clk_strip_$tap]
+        set pins [list [get_full_name $strip]/A]
+        set tap_x [expr {$trunk_x + ($tap eq "east" ? 6 : -6)}]
+        set tap_y [dict get $tap_heights $tap]
+    }
+    insert_buffer -buffer_cell $cell -load_pins [get_pins $pins] -location [list $tap_x $tap_y] \
         -buffer_name clk_tap_buffer_$tap -net_name clk_tap_$tap
-    puts "clock tree: tap $tap at [format %.1f [dict get $tap_heights $tap]] um takes [llength $pins] loads"
+    puts [format "clock tree: tap %s at %.1f %.1f um takes %d loads" $tap {*}[dict get $tap_places $tap] $count]
 }
 
 # the root stands at the foot of the trunk, in the first rows above the lowest macros
@@ -160,17 +234,24 @@ dict for {net_name gates} $macro_gates {
             -buffer_name clk_lead_buffer -net_name clk_lead]
     }
     dict set unit_gates $net_name $unit_gate
-    dict set lead_heads $net_name [get_full_name $head]
+    if {$lead_stages > 0} {
+        dict set lead_heads $net_name [get_full_name $head]
+    }
 }
 set unit_nets [lmap gate [dict values $unit_gates] { [[$gate findITerm GCLK] getNet] getName }]
-set_dont_touch [get_nets $unit_nets]
+if {$lead_stages > 0} {
+    set_dont_touch [get_nets $unit_nets]
+}
 detailed_placement
 firm_clock_cells
 
 # register tree
 # the trunk stays as it is; the tree builder balances every branch below the taps
+set tree_options [list -sink_clustering_size 8 -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
+    -max_skew 0.15 -load_ratio $::env(CLOCK_LOAD_RATIO) -buf_list $::env(CLOCK_TREE_CELLS)]
+puts "clock tree: builder options $tree_options"
 set_dont_touch [get_nets [list clk [$trunk_net getName]]]
-clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+clock_tree_synthesis {*}$tree_options
 
 # macro clocks
 # each unit gate drives its macro gates through a buffer of its own per lane column, ahead of the
@@ -181,6 +262,14 @@ set macro_buffers {}
 unset_dont_touch [get_nets $unit_nets]
 dict for {net_name gates} $macro_gates {
     set unit_net [[[dict get $unit_gates $net_name] findITerm GCLK] getNet]
+    # a strip unit's gate stands amid its memories and drives their gates itself
+    if {[dict exists $strip_owners $net_name]} {
+        foreach gate $gates {
+            [$gate findITerm CLK] connect $unit_net
+            lappend macro_buffers [list $gate CLK $unit_net]
+        }
+        continue
+    }
     set groups {}
     foreach gate $gates {
         lassign [$gate getLocation] x y
@@ -192,7 +281,7 @@ dict for {net_name gates} $macro_gates {
         $net setSigType CLOCK
         [$buffer findITerm A] connect $unit_net
         [$buffer findITerm X] connect $net
-        lappend macro_buffers [list $buffer $unit_net]
+        lappend macro_buffers [list $buffer A $unit_net]
         foreach gate $members {
             [$gate findITerm CLK] connect $net
         }
@@ -234,9 +323,22 @@ proc add_lead {limit} {
         set lead [unit_lead $macros]
         set added 0
         while {$lead < $::env(CLOCK_MACRO_LEAD) && $added < $limit} {
-            set head [dict get $lead_heads $net_name]
-            lassign [[$block findInst $head] getLocation] x y
-            set head [insert_buffer -buffer_cell $lead_buffer -load_pins [get_pins $head/A] \
+            if {[dict exists $lead_heads $net_name]} {
+                set head [dict get $lead_heads $net_name]
+                lassign [[$block findInst $head] getLocation] x y
+                set pins [get_pins $head/A]
+            } else {
+                # the first stage takes every load of the unit gate but the macro buffers
+                lassign [[dict get $unit_gates $net_name] getLocation] x y
+                set pins {}
+                foreach load [loads_of [[[dict get $unit_gates $net_name] findITerm GCLK] getNet]] {
+                    if {[string match clk_macro_buffer* [[$load getInst] getName]]} continue
+                    if {[[[$load getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} continue
+                    lappend pins [[$load getInst] getName]/[[$load getMTerm] getName]
+                }
+                set pins [get_pins $pins]
+            }
+            set head [insert_buffer -buffer_cell $lead_buffer -load_pins $pins \
                 -location [list [to_um $x] [expr {[to_um $y] + 3.78}]] -buffer_name clk_lead_buffer -net_name clk_lead]
             dict set lead_heads $net_name [get_full_name $head]
             estimate_parasitics -placement
@@ -272,15 +374,19 @@ firm_clock_cells
 # the register tree is built again with the longer chains in place and the macros held back
 if {$added > 0} {
     foreach entry $macro_buffers {
-        [[lindex $entry 0] findITerm A] disconnect
+        lassign $entry inst pin
+        [$inst findITerm $pin] disconnect
     }
-    set held [concat $unit_nets [concat {*}[lmap head [dict values $lead_heads] { chain_nets $head }]]]
+    set held {}
+    dict for {net_name head} $lead_heads {
+        lappend held $net_name {*}[chain_nets $head]
+    }
     set_dont_touch [get_nets $held]
-    clock_tree_synthesis -sink_clustering_size 8 -max_skew 0.15
+    clock_tree_synthesis {*}$tree_options
     unset_dont_touch [get_nets $held]
     foreach entry $macro_buffers {
-        lassign $entry buffer unit_net
-        [$buffer findITerm A] connect $unit_net
+        lassign $entry inst pin unit_net
+        [$inst findITerm $pin] connect $unit_net
     }
     detailed_placement
     add_lead 2
@@ -293,6 +399,71 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# leaves over CLOCK_PIN_SLEW at a register's clock pin take the next size of their cell, since
+# the tree builder leaves some of them weak where the rows are full; the sign-off allows
+# 150 ps at the typical corner, where slews run at about 0.7 times the slow corner's
+foreach round {1 2 3} {
+    estimate_parasitics -placement
+    set weak {}
+    foreach pin [all_registers -clock_pins] {
+        if {[get_property $pin slew_max] <= $::env(CLOCK_PIN_SLEW)} continue
+        set driver [driver_of [[sta::sta_to_db_pin $pin] getNet]]
+        if {$driver ne "NULL"} { dict set weak [$driver getName] $driver }
+    }
+    if {![dict size $weak]} break
+    dict for {name inst} $weak {
+        if {[regexp {^(sg13g2_(?:inv|buf))_(\d+)$} [[$inst getMaster] getName] -> family size] && $size < 16} {
+            replace_cell [get_cells $name] ${family}_[expr {$size * 2}]
+        }
+    }
+    puts "clock tree: [dict size $weak] leaves over the pin slew limit took a larger cell"
+}
+
+# the tree's cells keep their size from here on: setup repair sizes every cell together and
+# took clock leaves down to slews over the sign-off's limit
+set_dont_touch [get_cells {clkbuf_* clk_*_buffer*}]
+
+# reset trees
+# placement repair leaves each reset net as some 2,000 buffers in chains up to 60 deep, whose
+# recovery paths across the die setup repair could not mend once the tree stood; the trees
+# are taken out down to the reset pins and built again from the pins' places
+proc remove_reset_trees {} {
+    set roots {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set reset [$inst findITerm RESET_B]
+        if {$reset eq "NULL" || [$reset getNet] eq "NULL"} continue
+        set driver [driver_of [$reset getNet]]
+        while {$driver ne "NULL" && [string match sg13g2_buf* [[$driver getMaster] getName]]} {
+            set driver [driver_of [[$driver findITerm A] getNet]]
+        }
+        if {$driver ne "NULL"} { dict set roots [$driver getName] $driver }
+    }
+    set buffers {}
+    dict for {name root} $roots {
+        set front {}
+        foreach iterm [$root getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend front [$iterm getNet] }
+        }
+        while {[llength $front]} {
+            set next {}
+            foreach net $front {
+                foreach load [loads_of $net] {
+                    set inst [$load getInst]
+                    if {![string match sg13g2_buf* [[$inst getMaster] getName]]} continue
+                    lappend buffers [$inst getName]
+                    lappend next [[$inst findITerm X] getNet]
+                }
+            }
+            set front $next
+        }
+    }
+    puts "clock tree: [llength $buffers] buffers of [dict size $roots] reset trees taken out"
+    if {[llength $buffers]} {
+        remove_buffers {*}$buffers
+    }
+}
+remove_reset_trees
+
 # repair at both corners
 # the hold margin covers the macros' input hold, which the lead does not carry alone
 repair_design
@@ -300,7 +471,19 @@ repair_timing -setup
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 # setup repair leaves rebuffered nets over the fanout limit of 8
 repair_design
+# that repair also buffers reset nets against crosstalk and has cost their recovery paths
+# a nanosecond, which full timing then kept setup repair from mending: the reset trees are
+# built once more, and their removal checks repaired
 detailed_placement
+if {[worst_slack -max] < 0} {
+    remove_reset_trees
+    repair_design
+    detailed_placement
+    estimate_parasitics -placement
+    repair_timing -setup -skip_cell_moves
+    repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+    detailed_placement
+}
 check_placement -verbose
 
 report_corners

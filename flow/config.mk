@@ -63,11 +63,21 @@ export SCAN_CLOCK = clk
 
 # placement
 export PLACE_DENSITY = 0.60
+# registers are lined up by their gated clocks, which shortens the clock tree's leaves
+export PLACE_AREA_PER_POWER = 2
 
 # clock tree
+# the memories' lead is aimed at 0.95 ns on placement estimates for 0.9 ns at sign-off, and
+# stages are added to a unit's chain only where its register tree falls short
 export CLOCK_LEAD_BUFFER = sg13g2_buf_2
-export CLOCK_LEAD_STAGES = 3
-export CLOCK_MACRO_LEAD = 1.0
+export CLOCK_LEAD_STAGES = 0
+export CLOCK_MACRO_LEAD = 0.95
+# leaves aim at 167 ps at the slow corner (the libraries' 83.6 ps scaled by 1.2/0.6) and a
+# clock pin over 180 ps gets a stronger leaf, for the sign-off's 150 ps at the typical corner
+export CLOCK_LOAD_RATIO = 1.2
+export CLOCK_PIN_SLEW = 0.18
+export CLOCK_CLUSTER_DIAMETER = 250
+export CLOCK_TREE_CELLS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16 sg13g2_buf_1 sg13g2_buf_2
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing

@@ -2,6 +2,7 @@ set flow [file dirname [info script]]
 set stage_input $::env(FLOW_DIR)/floorplan/floorplan.odb
 source $flow/open.tcl
 
+set_opt_config -area_per_power $::env(PLACE_AREA_PER_POWER)
 global_placement -timing_driven -density $::env(PLACE_DENSITY)
 
 source $flow/scan.tcl
