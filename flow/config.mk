@@ -53,6 +53,9 @@ export PORT_REGION_DEPTH = 30
 export PORT_REGION_REACH = 40
 export EAST_STRIP_UNITS = u_core.u_residual.* u_core.u_estimate.*
 export EAST_STRIP_HEIGHT = 1200
+# the configuration handler in the south-west strip, under the history macros
+export CONFIGURATION_UNITS = u_config.*
+export CONFIGURATION_HEIGHT = 200
 export LANE_PATTERN = channel\\?\[(\d+)\\?\].*lane\\?\[(\d+)\\?\]
 export MIN_ROUTING_LAYER = Metal1
 export MAX_ROUTING_LAYER = Metal5
@@ -81,12 +84,12 @@ export CLOCK_TREE_CELLS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-# Metal2 keeps 0.4 of its tracks and Metal3 0.3 for pin access: with more in reserve the
-# global route left one or two tracks over on a single edge of the densest channel, at a
-# place that moved with every small change of the placement, where the detailed route then
-# closed at once with no violation
-export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.3 Metal4 0.15 Metal5 0.15
-export ROUTE_OVERFLOW_LIMIT = 6
+# Metal2 keeps 0.4 of its tracks and Metal3 0.2 for pin access. The global route ends one
+# track over at the upper west corner of the middle channel, in the gcell that the lane
+# macro cuts 1.44 um from its edge, where the router counts too little room round the
+# macro's westmost pins; the stage allows that one track and the detailed route clears it
+export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.15
+export ROUTE_OVERFLOW_LIMIT = 1
 export ANTENNA_CELL = sg13g2_antennanp
 
 # ECO on the routed database

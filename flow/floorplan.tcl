@@ -419,6 +419,17 @@ hold_in_region east_strip [list \
     [list $port_left $strip_bottom $strip_right $port_bottom] \
     [list $port_left $port_top $strip_right $strip_top]] $strip_cells
 
+# configuration handler
+# the handler stands in the south-west strip under the history macros, between its own pins
+# and the corridor; left to the placer, its reply logic filled the middle channel, which
+# pushed that channel's lane registers into the corridor and overflowed its west mouth
+set config_cells [unit_cells $::env(CONFIGURATION_UNITS) $held]
+foreach inst $config_cells { dict set held $inst 1 }
+lassign [dict get $port_boxes south] south_left south_bottom south_right south_top
+hold_in_region configuration [list [snap_box [list $south_left [expr {$south_top + $row_height}] \
+    [expr {$left + $macro_width}] [expr {min($south_top + $::env(CONFIGURATION_HEIGHT), $history_low - $halo)}]]]] \
+    $config_cells
+
 source $flow/grid.tcl
 
 save_stage $::env(FLOW_DIR)/floorplan floorplan
