@@ -85,7 +85,7 @@ targets-clock-skew: $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF)) $(SKEW_EXTRACTIONS
 	mkdir -p $(SKEW_DIR) && rm -f $(SKEW_DIR)/*.tsv
 	-python3 scripts/corner_parasitics.py --def $(TARGET_DEF) --typical "$(TARGET_SPEF)" \
 	    --slow-corner $(call corner_name,$(SLOW_LIB_FILES)) --fast-corner $(call corner_name,$(FAST_LIB_FILES)) \
-	    --runs $(wildcard $(abspath $(FLOW_DIR)/../signoff)/*) --flow $(FLOW_DIR) > $(SKEW_CORNERS)
+	    --runs $(wildcard $(abspath $(FLOW_DIR)/../signoff)/*) --flow $(FLOW_DIR) --handoff $(HANDOFF_DIR) > $(SKEW_CORNERS)
 	-for corner in slow fast; do \
 	    spef=$$(awk -F '\t' -v corner=$$corner '$$1 == corner {print $$2}' $(SKEW_CORNERS)); \
 	    CORNER=$$corner TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$$spef OUT_FILE=$(SKEW_DIR)/$$corner.tsv \
