@@ -66,6 +66,19 @@ check-floorplan-case:
 	    --routed > $(FLOW_DIR)/check_floorplan_idle.log 2>&1; test $$? -eq 1
 	grep "FAIL cells: .* drive nothing, such as \['idle_buffer'" $(FLOW_DIR)/check_floorplan_idle.log
 
+# the new abstract against a released one (REFERENCE_LEF), since the chip floorplan holds the
+# block's outline and pins: size, class and every pin's direction, use and shapes must be equal
+.PHONY: abstract-compare abstract-compare-case
+abstract-compare: $(HANDOFF_DIR)/$(DESIGN_NAME).lef
+	test -f "$(REFERENCE_LEF)"
+	python3 scripts/compare_abstract.py $(REFERENCE_LEF) $<
+
+# the comparison must fail on a clock pin moved by 4 um
+abstract-compare-case:
+	python3 scripts/compare_abstract.py tests/cases/handoff_turned_pin.lef tests/cases/abstract_moved_clock_pin.lef \
+	    > $(FLOW_DIR)/abstract_compare_case.log 2>&1; test $$? -eq 1
+	grep -q "pin clk shapes" $(FLOW_DIR)/abstract_compare_case.log
+
 # GDS: the final DEF merged with the cells' and the memory's layouts, then filled; the
 # technology file's LEF paths count from the DEF's folder
 KLAYOUT_TECH = $(FLOW_DIR)/eco/klayout.lyt
