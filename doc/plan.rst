@@ -464,21 +464,26 @@ Clocking
 ``clk`` enters on the south edge in the gap between the lane columns. A root
 buffer in the first rows above the lowest macros drives a trunk that runs
 north through the gap, with a tap for each lane channel at the channel's
-middle. Each strip has a tap of
-its own, placed at the mean position of the registers and gates that it
-clocks, and fed from the trunk at mid-height by one ``sg13g2_buf_16`` on
-each end of a wire of about 1 mm. Clock gates (``sg13g2_slgcp_1``, opened by
-``scan_en`` in shift) sit at two levels: unit gates (each lane channel, the
-history and aligner, the east strip, the BIST, the configuration handler and
-the port registers), and register-group gates below them. A channel's unit
-gate stands at its tap on the trunk and a strip unit's gate at its strip's
-tap, so that no gated branch crosses the lane array. The history unit's gate
-is the exception: it stands midway between its memories' clock pins, fed
-ungated from the west strip's tap. Each macro clock pin has its own gate,
-enabled only in cycles with an access on that port, and that gate stands at
-its memory's clock pins. Only the input registers,
-synchronizers and reset logic run free, so at least 90% of flops are behind
-two levels of gates.
+middle. Each strip has a tap of its own, placed at the mean position of the
+registers and gates that it clocks, and fed from the trunk at mid-height by
+one ``sg13g2_buf_16`` at each end of a wire of about 1 mm.
+
+Clock gates (``sg13g2_slgcp_1``, opened by ``scan_en`` in shift) sit at two
+levels: unit gates and register-group gates below them. The unit gates serve
+each lane channel, the history and aligner, the control units of the west
+strip (port control, pass scheduler and coefficient access), and the residual
+and estimate units of the east strip. The configuration handler (343 flops),
+the BIST controller (56) and the core's pin and slot registers (40) have no
+gate, and the input registers, synchronizers and reset logic run free as
+well. In all, 467 of the 6,590 flops run free and the 24 of the test data
+register sit behind one level, so 92.55% are behind two levels.
+
+A channel's unit gate stands at its tap on the trunk and a strip unit's gate
+at its strip's tap, so that no gated branch crosses the lane array. The
+history unit's gate is the exception: it stands midway between its memories'
+clock pins, fed ungated from the west strip's tap. Each macro clock pin has
+its own gate, enabled only in cycles with an access on that port, and that
+gate stands at its memory's clock pins.
 
 The macros must see the edge at least 0.9 ns before their lane's registers
 at the slow corner. The macros' input hold times are 0.85 ns (address) to
@@ -533,7 +538,9 @@ inverters and the two smallest buffers, because in run 12 the 49
 ``sg13g2_inv_4`` took 0.10 mW. The root, the taps, the strips' feed and the
 macro buffers keep their sizes above. The placer lines registers up by their
 gated clocks, which shortens the leaves, and the tree's cells keep their size
-after the tree is built.
+through the repairs that follow. Once the layout is routed and extracted,
+each leaf takes the next smaller size of its cell wherever every clock pin
+that it drives stays under 180 ps at the slow corner.
 
 Setup uncertainty is 225 ps and hold uncertainty 50 ps in every mode, with 5%
 OCV on cells and nets. ``tck`` (50 ns) is asynchronous to ``clk``. Crossings

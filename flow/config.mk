@@ -75,8 +75,10 @@ export PLACE_AREA_PER_POWER = 2
 export CLOCK_LEAD_BUFFER = sg13g2_buf_2
 export CLOCK_LEAD_STAGES = 0
 export CLOCK_MACRO_LEAD = 0.95
-# leaves aim at 167 ps at the slow corner (the libraries' 83.6 ps scaled by 1.2/0.6) and a
-# clock pin over 180 ps gets a stronger leaf, for the sign-off's 150 ps at the typical corner
+# leaves aim at 167 ps at the slow corner (the libraries' 83.6 ps scaled by 1.2/0.6); a clock
+# pin over 180 ps gets a stronger leaf after the tree, and on the extracted wires of the ECO
+# stage a leaf takes a smaller cell where its pins stay under it, for the sign-off's 150 ps at
+# the typical corner
 export CLOCK_LOAD_RATIO = 1.2
 export CLOCK_PIN_SLEW = 0.18
 export CLOCK_CLUSTER_DIAMETER = 250
