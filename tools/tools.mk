@@ -48,7 +48,8 @@ $(eval $(call stage_stamp,groute,$(CTS_DB) flow/open.tcl flow/global_route.tcl $
 $(eval $(call stage_stamp,route,$(GROUTE_DB) flow/open.tcl flow/route.tcl $(SDC_FILE),$(KIT_SETTINGS) \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stage_stamp,eco,$(ROUTE_DB) flow/open.tcl flow/eco.tcl $(SDC_FILE),$(KIT_SETTINGS) \
-    ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
+    ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+    CLOCK_PIN_SLEW))
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
