@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed twice from the requirements and the plan alone, the
-first time before design work. Each finding below comes with a failing case. The specification has been
+first time before design work, and its clocking section once more when the
+clock tree was designed again for power. Each finding below comes with a failing case. The specification has been
 corrected for every finding except R11, which records why it stands. The last
 column names the test or run that covers the finding; the status of each is
 given in the README's table of open items.
@@ -155,3 +156,72 @@ after the read) and reviewed in the same way before it was built.
      - minor
      - The rule is kept with its true reason: each port has at most one pass in progress, which the stopping state relies on.
      - Bench runs ``burst`` and ``coef_access``.
+
+Clock tree for power
+--------------------
+
+The clocking section was written again for release 1.1 (strip taps, macro
+gates at their pins, lead stages only where needed, an inverter tree with
+relaxed leaves) and reviewed from the requirements and the plan alone. The
+reviewer's findings follow, with what was done about each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - Every branch is balanced against the latest one, and the macro clock pins are sinks like any other, so a tree tool pads each memory branch up to its registers' delay. The lead falls to zero, and hold at a macro's data and mask pins then needs 0.76 ns of extra delay on about 900 pins.
+     - serious
+     - The plan now says that the macro gates are held off the clock while the register tree is built and join it afterwards, so no memory branch is balanced. The flow did so already.
+     - The clock-skew target's lead of every memory on the extracted layout; the hold-buffer target.
+   * - C2
+     - The slew figures do not follow from a factor of 0.7 between typical and slow slews (167 ps is 150 / 0.9), and a 180 ps limit at the slow corner fails at the typical one if the factor is 0.9.
+     - moderate
+     - The plan now gives the factor as measured on the placed tree (0.66 to 0.73, from two pairs of worst clock-pin slews) and the corner at which the sign-off holds 150 ps (typical). 180 ps at the slow corner is then under 132 ps at the typical one.
+     - Sign-off check ``clocks`` (clock-pin slew at the typical corner).
+   * - C3
+     - Lengthening the register branches eats the south-edge output budget: 7.5 - 0.225 - 4.1 ns must cover the insertion delay, the clock-to-output and the wire.
+     - moderate
+     - None needed: the sign-off counts port budgets from the mean clock arrival at the registers, so insertion delay common to all registers does not enter them. The plan now says so, and that port registers must stay within 300 ps of that mean.
+     - Sign-off checks ``slack`` (port paths) and ``clocks`` (port skew).
+   * - C4
+     - The macro gates are opened by ``scan_en`` in shift, so every macro is clocked while its enables, addresses and ``BIST_EN`` shift through arbitrary values, without the cycle of enables held low that the datasheet asks before ``BIST_EN`` changes.
+     - moderate
+     - None in this release: the RTL is frozen. The memories' contents are not kept across scan, and the chip's scan flow must not rely on them. Listed as open.
+     - Not covered.
+   * - C5
+     - The history gate is placed in two ways: at the west strip's tap (the mean place of the strip's sinks, pulled south by the configuration and BIST units) and between its memories' clock pins.
+     - minor
+     - The plan now says that the history gate stands between its memories' clock pins and is fed ungated from the west strip's tap, as the flow does.
+     - Clock tree stage log (the history's lead and added stages); the clock-skew target.
+   * - C6
+     - One port-register unit gate serves registers on both strips, so its gated branch would cross the lane array, and the floorplan counts input registers as port registers while the clocking section says they run free.
+     - minor
+     - The plan's list of unit gates was wrong: the RTL has no port-register gate. The list now follows the RTL (three channel gates, history, the west strip's control units, the east strip), and the port registers that run free hang on their strip's tap.
+     - Clock tree stage log (loads of each tap); the clock-gating target.
+   * - C7
+     - The list of what runs free is incomplete: the pass sequencer, port state and activation sequencer belong to no listed unit, the slot counter can never stop, and the BIST collars have no stated gate.
+     - minor
+     - The plan now lists every unit gate and what runs free, with the flop counts of the netlist (467 free, 24 behind one level, 92.55% behind two). The sequencers are the west strip's control units.
+     - Clock-gating target.
+   * - C8
+     - The adder tree's root and accumulators stand behind the east strip's gate, which must open for every sample, so the claim that the tree clocks stop at their unit gates in idle is false for them.
+     - minor
+     - None in this release: the RTL is frozen, and the idle target is measured on the idle workload's activity, in which that gate opens only for the samples that arrive.
+     - Power target (idle share).
+   * - C9
+     - Small faults in the text: "the two smallest buffers" against the larger buffers of the trunk, feeds and chains; a root buffer "at the foot of the gap", where the gap has no rows; no value for the ``tck`` crossing bound.
+     - minor
+     - The plan now names the cells of each part of the tree and places the root in the first rows above the lowest macros. The crossing bound is given with its reason in the constraints.
+     - Sign-off checks ``sdc`` and ``crossings``.
+
+The reviewer could not check, from the two documents alone, hold into the
+memories at the fast corner, an upper bound on the lead, idle power, the gate
+levels by flop count, the branch delays that the history chain needs, and the
+slews on the feeds. Each is measured on the layout: routed timing at both
+corners, the power and clock-gating targets, and the clock tree stage log.

@@ -72,3 +72,77 @@ with ``flow/picture.tcl``): each
 gcell is shaded by the share of its tracks that the route guides take, red
 for horizontal layers and blue for vertical ones, and an edge over capacity
 would be white.
+
+Release 1.1
+-----------
+
+Run 12's global route used 6 tracks of the stage's allowance of 6, all at the
+two west corners of the middle channel. Once placement lined registers up by
+their gated clocks (record Clock power at full load), run 13 ended 16 tracks
+over at the same mouth:
+
+.. code-block:: text
+
+   capacity:17 usage:19 congestion:2 (957.6000, 676.8000) - (964.8000, 684.0000)
+   capacity:15 usage:17 congestion:2 (928.8000, 669.6000) - (936.0000, 676.8000)
+   capacity:14 usage:15 congestion:1 (957.6000, 936.0000) - (964.8000, 943.2000)
+
+The corridor between the history macros and the west lane column is the only
+vertical path west of the column gap, and about 620 vertical wires crossed
+it at y = 612 um, 18 of the 19 to 21 tracks of each gcell column there. The
+configuration handler's reply logic (15,400 um2) stood in the middle channel,
+which was 0.58 full against 0.36 and 0.34 for the other two, and the
+channel's own lane registers were pushed into the corridor: each 128-register
+bank of lanes 0 and 1 formed a column there, reaching from y = 352 to
+1,285 um, and every one of their wires turned a corner of the channel's west
+mouth. The via stacks under the Metal5 strap row at y = 671.6 um and the
+TopMetal1 mesh pair at x = 929.6 to 943.6 um leave 19 and 15 vertical tracks
+a gcell there.
+
+A placement region now holds the configuration handler in the south-west
+strip, under the history macros, between its pins and the corridor. In a
+trial whose region reached up to the lower history macro's halo, the middle
+channel took its lanes back (63,000 um2 of them against 24,000) and the
+crossings at the strap row fell from 727 to 561; the region now ends 200 um
+above the south pin row, which keeps the handler's registers closer. With Metal3 keeping
+0.2 of its tracks in place of 0.3, run 14's route ends one track over:
+
+.. code-block:: text
+
+   capacity:12 usage:13 congestion:1 (957.6000, 936.0000) - (964.8000, 943.2000)
+
+That edge leads into the gcell that the upper macro of lane 1 cuts 1.44 um
+above its lower edge, which holds the macro's westmost pins. The nets through
+it are the macro's first data outputs and inputs, two of its tie cells and
+their loads, which stand in the corridor beside the macro. The stage allows
+this one track (``ROUTE_OVERFLOW_LIMIT`` = 1), and run 14's detailed route
+ended with no violation.
+
+=============================================================  ======  =====
+Global route (placement lines registers up by their clocks)    Tracks  Edges
+=============================================================  ======  =====
+Run 13                                                         16      12
+Configuration handler in the south-west strip, Metal3 0.3      3       3
+Same, Metal3 0.2 (run 14)                                      1       1
+=============================================================  ======  =====
+
+These were tried and dropped, each on its own placement:
+
+* Soft blockages at the corners of the west-column macros' pin edges, or 45
+  um wide along their corridor sides: 5 to 40 tracks, the overflow moved.
+* ``-routability_driven`` placement: the same placement.
+* A placement density of 0.65: 10 to 319 tracks.
+* Placement regions that hold each channel's lanes in their channel:
+  setup missed by 0.2 to 4.8 ns after the clock tree, and hold repair
+  found no room.
+* The coefficient-access unit held in the middle channel beside the column
+  gap: 79 tracks, in the gap.
+* Hard blockages 20 to 40 um wide beside the pin-edge corners of the
+  west-column macros: 2 to 4 tracks.
+* Tie cells that hold a macro pin moved under it, past the halo: the corner
+  stayed one track over and another edge went over in channel 0.
+* 200 congestion rounds, or no timing weight on the nets: 1 to 2 tracks.
+
+The corner's last track moves with every change of the clock tree: trees
+built with leaves aimed at 181 ps, or with clusters up to 400 um across, left
+4 tracks there. The allowance of one track is therefore listed as open.

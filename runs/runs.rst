@@ -73,6 +73,14 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 11   a40ccf4   ECO            +0.591      +2.377      +0.273     +0.100     6         0
 12   a40ccf4   ECO            +0.591      +2.377      +0.273     +0.100     6         0
 12   a40ccf4   sign-off       +0.449      +2.422      +0.230     +0.101     6         0
+13   a40ccf4   clock tree     +0.237      +1.807      +0.191     +0.100     --        --
+13   a40ccf4   global route   +0.412      +2.187      -0.040     -0.117     16        --
+13   a40ccf4   ECO            +0.601      +2.116      +0.287     +0.102     16        0
+13   a40ccf4   sign-off       +0.129      +2.173      +0.282     +0.057     16        --
+14   a40ccf4   clock tree     +0.400      +1.953      +0.155     +0.100     --        --
+14   a40ccf4   global route   +0.512      +2.249      -0.095     -0.016     1         --
+14   a40ccf4   ECO            +0.590      +2.297      +0.301     +0.101     1         0
+14   a40ccf4   sign-off       +0.149      +2.256      +0.287     +0.087     1         --
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -117,3 +125,14 @@ check but the global TopMetal2 density (record Sign-off of run 12). The
 density rules were then left to the chip, which owns TopMetal2, and release
 1.0 is run 12 signed off without them (record make signoff from a clean
 checkout).
+
+Runs 13 and 14 build the clock tree for power (record Clock power at full
+load). Run 13 is the flow of 0986901 with its global-route allowance lifted
+on the command line: placement now lines registers up by their gated
+clocks, and its global route ended 16 tracks over at the middle channel's
+west mouth. Its sign-off row is the slack, electrical and clock checks
+alone, and its target scripts were run on it. Run 14 adds the configuration
+handler's placement region and Metal3's lower reserve (e76e9a8), which
+bring the global route to one track over; its sign-off row is the slack,
+electrical and clock checks alone, and release 1.1's whole sign-off is
+recorded in make signoff from a clean checkout.
