@@ -9,6 +9,27 @@ clock ``tck`` at 20 MHz. The block is placed in the chip floorplan as it is
 delivered: its outline, pins and supply pins must not be moved, mirrored or
 re-pinned, because its pin order was written for its three neighbours.
 
+Release 1.1 against release 1.0
+-------------------------------
+
+Release 1.1 keeps release 1.0's outline, pins, pin order, memory places and
+supply grid: its abstract equals release 1.0's in size, class and every
+pin's direction, use and shapes (``make abstract-compare``), and the three
+pin order files are equal to the byte. What changes for the chip:
+
+* The clock reference arrivals, and with them the timing models and the
+  delivered constraints (section Timing budgets). The clock tree was built
+  again for power.
+* The power at full load, on the workload run's activity (run 15): the
+  standard cells draw 59.8 mW against release 1.0's 64.0 mW (6.5% less), and
+  their clock tree 8.97 mW against 12.32 mW (27.2% less). With the memories'
+  95.6 mW, which did not change, the block draws 155.4 mW against 159.6 mW.
+  The supply plan of section Supplies holds: the drop at full load reads
+  0.67% on VDD and 0.69% on VSS (targets of run 15).
+* The timing models' one listed miss, a hold figure of ``tdr_update`` at the
+  slow corner, now has a twin on ``tdr_sel``, of the same size and to the
+  same endpoint (section Hand-off files).
+
 Outline
 -------
 
@@ -203,7 +224,8 @@ reference arrival, not to the latest sink. A slower edge at ``clk`` delays it
 by about as much as it delays the sinks of the timing models. The earliest
 ``clk`` sinks are the memories' clock pins, which are tapped ahead of the
 register tree by design. The hand-off writes these figures for each corner
-into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For run 12 they are:
+into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For release 1.1
+(run 15) they are, beside release 1.0's reference arrival:
 
 .. list-table::
    :header-rows: 1
@@ -213,36 +235,49 @@ into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For run 12 they are:
      - earliest sink (ns)
      - reference arrival (ns)
      - latest sink (ns)
+     - release 1.0 reference (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 0.93
-     - 2.22
+     - 0.94
+     - 2.40
      - 2.80
+     - 2.22
    * - ``clk``
      - typical (1.20 V, 25 C)
-     - 0.59
-     - 1.41
+     - 0.61
+     - 1.51
      - 1.72
+     - 1.41
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.40
+     - 0.41
+     - 1.00
+     - 1.16
      - 0.95
-     - 1.12
    * - ``tck``
      - slow
-     - 0.49
+     - 0.45
      - 0.50
-     - 0.51
+     - 0.54
+     - 0.50
    * - ``tck``
      - typical
+     - 0.28
      - 0.31
-     - 0.32
      - 0.33
+     - 0.32
    * - ``tck``
      - fast
+     - 0.18
+     - 0.21
      - 0.22
      - 0.22
-     - 0.22
+
+Release 1.1 rebuilt the clock tree for power, so the reference arrival of
+``clk`` is 0.18 ns later at the slow corner, 0.10 ns at the typical one and
+0.05 ns at the fast one. A chip that balanced its tree to release 1.0's
+clock files must balance it again to these, and read the new timing models,
+whose clock-to-output and input figures move with the reference.
 
 The clock files, the timing models and the delivered constraints are all
 written without a driving cell on the clock ports, and every port delay of
@@ -425,14 +460,17 @@ reported.
 ``make handoff-parasitics`` compares the parasitics with the sign-off's
 extraction of the same DEF, and ``make handoff-model`` compares every port's
 setup, hold and clock-to-output figure of each model with flat timing of the
-netlist and its parasitics (2% or 20 ps, whichever is larger). Its one
-listed miss is the hold figure of ``tdr_update`` at the slow corner, where
-the model asks for 29 ps more hold than flat timing, which is the safe side.
-The timer that writes the models shortens the early delay of a gate whose
-inputs can switch together, by 27.6 ps on the ``sg13g2_a22oi_1`` of that
-path, and the sign-off's timer, which the comparison uses, does not. The
-writer's own flat timing of the hand-off netlist gives the model's figure
-exactly. The chip can use either figure; the model's is the more cautious.
+netlist and its parasitics (2% or 20 ps, whichever is larger). Its listed
+misses are the hold figures of ``tdr_update`` and ``tdr_sel`` at the slow
+corner, where the model asks for 29 ps more hold than flat timing, which is
+the safe side. Both reach ``u_tdr.algorithm[1]`` through the same gate. In
+release 1.0, where ``tdr_update`` alone missed, the cause was found: the
+timer that writes the models shortens the early delay of a gate whose inputs
+can switch together, by 27.6 ps on the ``sg13g2_a22oi_1`` of that path, and
+the sign-off's timer, which the comparison uses, does not, while the
+writer's own flat timing gave the model's figure exactly. In release 1.1
+the same gap (28.7 and 28.8 ps) on the same endpoint was not traced again.
+The chip can use either figure; the model's is the more cautious.
 
 ``make chip-top`` places the abstract in a chip top 40 um larger on every
 side, feeds each rail from TopMetal2 straps over its six feed points, routes

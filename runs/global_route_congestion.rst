@@ -142,6 +142,11 @@ These were tried and dropped, each on its own placement:
 * Tie cells that hold a macro pin moved under it, past the halo: the corner
   stayed one track over and another edge went over in channel 0.
 * 200 congestion rounds, or no timing weight on the nets: 1 to 2 tracks.
+* Lower reserves on run 15's clock tree, from its clock-tree database:
+  Metal3 keeping 0.15 of its tracks left 2 tracks over, and Metal5 keeping
+  0.1 left 3. The corner's gcell read a capacity of 12 and a use of 13 in
+  both, as in run 15, so its horizontal capacity is not set by the reserves;
+  the added tracks elsewhere only moved other nets into neighbouring gcells.
 
 The corner's last track moves with every change of the clock tree: trees
 built with leaves aimed at 181 ps, or with clusters up to 400 um across, left

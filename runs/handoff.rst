@@ -381,3 +381,46 @@ rising ``B2`` input, and the sign-off's timer, which the comparison uses,
 does not. Timed flat by the writer's own timer the netlist gives -0.2323 ns,
 the model's figure. The model asks for 29 ps more hold, so it is the more
 cautious of the two. The same effect moves the hold of ``tdr_sel`` by 3 ps.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the block's outline, pins, memory places and grid, and
+builds the clock tree again (record Clock power at full load). ``make
+handoff`` wrote every view from run 15's layout (``eco.def`` of sha256
+``0d3311b8862bb6c5``) and passed its read-back, in the working tree and in
+the clean checkout of the release run. The chip floorplan holds release
+1.0's abstract, so the new one was held to it:
+
+.. code-block:: text
+
+   make abstract-compare REFERENCE_LEF=.../release-1.0/build/handoff/harlane_ec.lef
+   compare_abstract: outline 2590.56 x 1621.62 um, 105 pins against 105 in the reference
+   compare_abstract: outline, class and every pin's direction, use and shapes are equal: PASS
+
+where the reference is the abstract that ``make handoff`` wrote in the clean
+checkout of a1b97d4. The three pin order files (``pins_front_end.csv``,
+``pins_equalizer.csv``, ``pins_controller.csv``) equal release 1.0's byte for
+byte and read back against the new DEF and abstract, and the integration
+notes' pin tables are unchanged. The DEF's 14 memory placements, its special
+nets (the supply grid), its pins and its die area give the same SHA-256 as
+run 12's (``577ffad3``, ``fc24da09``, ``e25d290a`` over the sorted memory
+lines and the two sections, which were compared by hand).
+
+The clock reference arrival of ``clk`` moved from 2.224 to 2.401 ns at the
+slow corner, from 1.41 to 1.51 ns at the typical one and from 0.95 to
+1.00 ns at the fast one; the integration notes give the new table. ``make
+handoff-model`` compared every figure of the new models with flat timing
+and missed two, both on the safe side and to the same endpoint:
+
+.. code-block:: text
+
+   model vs flat: FAIL slow tdr_sel hold: model -0.3957 ns against flat -0.4244 ns (+28.7 ps, limit 20.0 ps, flat path to u_tdr.algorithm[1]$_DFFE_PP0P_/D)
+   model vs flat: FAIL slow tdr_update hold: model -0.2820 ns against flat -0.3108 ns (+28.8 ps, limit 20.0 ps, flat path to u_tdr.algorithm[1]$_DFFE_PP0P_/D)
+
+``tdr_update`` missed in release 1.0 by the same 28.9 ps for the cause found
+then (the model writer's timer shortens the early delay of a gate whose
+inputs can switch together); ``tdr_sel`` now reaches the same register
+through the same gate. The new tree did not move either within the
+tolerance, and both stay listed. The cause was not traced again on this
+layout.

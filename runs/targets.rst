@@ -1,6 +1,38 @@
 Target figures
 ==============
 
+Run 15
+------
+
+Run 15 is the release 1.1 layout: RTL a40ccf4, the flow of d305d93,
+``eco.def`` of sha256 ``0d3311b8862bb6c5``. ``make signoff`` in a clean
+checkout of 118efbd ran every target on it before the sign-off, and the
+summary ended ``targets: PASS``. The clock skew target read the hand-off's
+slow and fast extractions of the DEF, which a clean build now makes first.
+
+=============  ==================================================  =======================  =======
+Target         Figure                                              Limit                    Verdict
+=============  ==================================================  =======================  =======
+utilization    53.38% at detailed placement, aspect 1.6006:1       53% +/- 2, 1.6:1 +/- 1%  PASS
+clock gating   92.55% of 6590 flops behind two gate levels         at least 90%             PASS
+hold buffers   2078 buffers, 15,426 um2, 1.72% of cell area        under 10%                PASS
+clock skew     macro lead 1.042 ns (history) to 1.363 ns, slow     at least 0.9 ns slow     PASS
+power          idle cells 6.7%, two-port cells 33.4%               15%, 40% of full load    PASS
+power          two-port SRAM 25.1%                                 30% of full load         PASS
+clock power    clock group 8.966 mW, 72.8% of run 12's             at most 75%              PASS
+clock power    cells 59.835 mW, 93.5% of run 12's                  at most 97%              PASS
+IR drop        idle 0.13% (VDD), two-port 0.19% (VSS)              1.6%                     PASS
+scan shift     6542 flops on 8 chains, no bit wrong                every bit                PASS
+reset from X   0 of 2000 cycles with an unknown control output     none                     PASS
+=============  ==================================================  =======================  =======
+
+Full load is 155.4 mW at the typical corner by the power target (59.8 mW of
+cells and 95.6 mW of memories counted at their pins), against 159.6 mW in
+run 12.
+
+Run 12
+------
+
 Run 12 is the release layout: RTL a40ccf4, the flow of 09aeb73, ``eco.def``
 of sha256 ``f2273a08fa7e79a7``. ``make targets`` measured every target on
 its ECO stage's DEF and netlist at d5767de, with the sign-off's own
