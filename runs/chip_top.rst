@@ -432,3 +432,36 @@ carry the path to the synchronizer (record Hand-off views, Release 1.0):
    chip top timing: fast resets               input    2 pins   setup    5.552   hold     none
 
 against 5.133 and 6.415 ns with the models of run 12 before that fix.
+
+Release 1.1
+-----------
+
+``make chip-top`` ran in the release run from a clean checkout of fb75be6,
+on views written there from run 15's layout, and passed in 13.2 minutes:
+every feed point joined with 55 TopVia2 cuts, 206 nets routed with 0 router
+violations, 0 DRC markers within 40 um of the block's edge. The neighbours
+are clocked at release 1.1's reference arrivals, clk 2.401 ns and tck
+0.498 ns at the slow corner, 0.999 and 0.210 ns at the fast one. Worst slack
+in ns:
+
+::
+
+   chip top timing: slow front_end            input   27 pins   setup    2.501   hold    0.807
+   chip top timing: slow equalizer            input    8 pins   setup    3.011   hold    0.690
+   chip top timing: slow equalizer            output  20 pins   setup    3.138   hold    0.933
+   chip top timing: slow controller           input   10 pins   setup    1.057   hold    0.707
+   chip top timing: slow controller           output  10 pins   setup    2.323   hold    0.540
+   chip top timing: slow test_data_register   input    5 pins   setup   22.226   hold    0.450
+   chip top timing: slow test_data_register   output   1 pins   setup   23.927   hold    0.745
+   chip top timing: slow resets               input    2 pins   setup    2.693   hold     none
+   chip top timing: fast front_end            input   27 pins   setup    3.378   hold    0.236
+   chip top timing: fast equalizer            input    8 pins   setup    3.814   hold    0.224
+   chip top timing: fast equalizer            output  20 pins   setup    3.845   hold    0.327
+   chip top timing: fast controller           input   10 pins   setup    2.333   hold    0.247
+   chip top timing: fast controller           output  10 pins   setup    2.848   hold    0.196
+   chip top timing: fast test_data_register   input    5 pins   setup   23.811   hold    0.151
+   chip top timing: fast test_data_register   output   1 pins   setup   24.469   hold    0.239
+   chip top timing: fast resets               input    2 pins   setup    5.416   hold     none
+
+Every judged interface meets at both corners. The scan pins were reported
+and not judged (setup 1.453 and 1.364 ns slow).

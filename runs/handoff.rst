@@ -389,7 +389,8 @@ Release 1.1 keeps the block's outline, pins, memory places and grid, and
 builds the clock tree again (record Clock power at full load). ``make
 handoff`` wrote every view from run 15's layout (``eco.def`` of sha256
 ``0d3311b8862bb6c5``) and passed its read-back, in the working tree and in
-the clean checkout of the release run. The chip floorplan holds release
+the release run from a clean checkout of fb75be6 (record make signoff from a
+clean checkout). The chip floorplan holds release
 1.0's abstract, so the new one was held to it:
 
 .. code-block:: text
@@ -405,7 +406,8 @@ byte and read back against the new DEF and abstract, and the integration
 notes' pin tables are unchanged. The DEF's 14 memory placements, its special
 nets (the supply grid), its pins and its die area give the same SHA-256 as
 run 12's (``577ffad3``, ``fc24da09``, ``e25d290a`` over the sorted memory
-lines and the two sections, which were compared by hand).
+lines and the two sections, computed once by a shell command that is not
+part of the flow).
 
 The clock reference arrival of ``clk`` moved from 2.224 to 2.401 ns at the
 slow corner, from 1.41 to 1.51 ns at the typical one and from 0.95 to

@@ -1,6 +1,121 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.1, from a clean checkout of fb75be6
+---------------------------------------------
+
+Release 1.1 was run once in a fresh clone of fb75be6, with an empty build
+folder, at 8 threads. Six commands ran one after another in the same
+checkout and build:
+
+==========================  ================  ==========  ==========================================
+Command                     Verdict           Wall time   Result
+==========================  ================  ==========  ==========================================
+``make signoff``            SIGNOFF PASS      122 min     the layout of run 15 byte for byte, every target and check passed
+``make handoff``            passed            1.7 min     every view written and read back
+``make handoff-model``      error, 2 misses   2.7 min     the listed ``tdr_sel`` and ``tdr_update`` hold misses at the slow corner
+``make workload-reports``   passed            30.5 min    power and drop reports of the three workload runs
+``make chip-top``           passed            13.2 min    every interface met at the slow and fast corners
+``make abstract-compare``   passed            2 s         outline, class and pins equal release 1.0's abstract
+==========================  ================  ==========  ==========================================
+
+``make signoff`` rebuilt the layout from synthesis to the filled GDS and ran
+the target scripts in about 45 minutes. Its DEF equals run 15's byte for
+byte (sha256 ``0d3311b8862bb6c5``), its global route ended one track over,
+within the stage's allowance of one, and its detailed route with no
+violation. The final floorplan check and every target script passed, the
+clock-power target among them; the clock-skew target read the hand-off's
+slow and fast extractions, which the clean build now makes first. The
+sign-off ran under the release bars with nothing pending and ended
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 20 s
+   PASS  bench        16 of 16 items passed, 54 s
+   PASS  structure    6 of 6 items passed, 100 s
+   PASS  placement    3 of 3 items passed, 114 s
+   PASS  coverage     9 of 9 items passed, 167 s
+   PASS  antenna      1 of 1 items passed, 227 s
+   PASS  parasitics   3 of 3 items passed, 331 s
+   PASS  electrical   28 of 28 items passed, 332 s
+   PASS  crossings    9 of 9 items passed, 350 s
+   PASS  slack        60 of 60 items passed, 357 s
+   PASS  corners      15 of 15 items passed, 362 s
+   PASS  equiv        6 of 6 items passed, 393 s
+   PASS  grid         7 of 7 items passed, 471 s
+   PASS  exceptions   3 of 3 items passed, 620 s
+   PASS  clocks       24 of 24 items passed, 622 s
+   PASS  constrained  26 of 26 items passed, 622 s
+   PASS  macros       7 of 7 items passed, 624 s
+   PASS  sdc          30 of 30 items passed, 624 s
+   PASS  gatesim      24 of 24 items passed, 707 s
+   PASS  power        4 of 4 items passed, 863 s
+   PASS  mutants      2 of 2 items passed, 974 s
+   PASS  rtl          7 of 7 items passed, 1335 s
+   PASS  ir           2 of 2 items passed, 1378 s
+   PASS  lvs          10 of 10 items passed, 1916 s
+   PASS  drc          3 of 3 items passed, 2387 s
+   PASS  routing      6 of 6 items passed, 4584 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 80 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS harlane_ec: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The lock check is not applicable in a clone, which has no locked copy beside
+it, and that line is left out above. It passed in the working tree, in the
+sign-off of run 15 with ``--record`` that renewed ``runs/signoff.csv`` ahead
+of this run (SIGNOFF PASS, with the record check not applicable since it
+wrote the figures). The record check of this run then found every figure
+within 2% of that file, and all 114 figures of its report equal those of
+the ``--record`` run: slow setup slack +0.461 ns, slow hold +0.251 ns, fast
+hold +0.090 ns, 59,494 placed cells, wire 4.28 m, 141.3 mW by the
+sign-off's power check, drop 0.70% (8.4 mV). The DRC ran the PDK's main
+rules without the density rules, which are the chip's, and without the
+extra rules, which a release of over 10,000 cells leaves out. The sign-off's
+routing check took 4,584 s here and 3,762 s in the ``--record`` run, against
+2,072 s for release 1.0.
+
+``make handoff`` wrote every view and passed its read-back. ``make
+handoff-model`` wrote ``runs/model_vs_flat.rst`` and stopped on its two
+listed misses, both on the hold path to ``u_tdr.algorithm[1]``:
+
+.. code-block:: text
+
+   model vs flat: slow: 196 figures, 2 misses
+   model vs flat: typ: 196 figures, 0 misses
+   model vs flat: fast: 196 figures, 0 misses
+   model vs flat: FAIL slow tdr_sel hold: model -0.3957 ns against flat -0.4244 ns (+28.7 ps, limit 20.0 ps, flat path to u_tdr.algorithm[1]$_DFFE_PP0P_/D)
+   model vs flat: FAIL slow tdr_update hold: model -0.2820 ns against flat -0.3108 ns (+28.8 ps, limit 20.0 ps, flat path to u_tdr.algorithm[1]$_DFFE_PP0P_/D)
+
+``make workload-reports`` passed its check, and its figures are those of
+the record Power and static drop by workload run, section Release 1.1 (full
+load 155.444 mW with the memories' counted power, worst drop 13.208 mV on
+VSS, 1.10%).
+
+``make chip-top`` placed the new abstract in the chip top, joined every feed
+point from TopMetal2 with 55 TopVia2 cuts, routed all 206 nets with 0 router
+violations, found 0 DRC markers within 40 um of the block's edge and met
+every interface at the slow and fast corners, with the neighbours clocked at
+the new reference arrivals (record The block in a chip top, section Release
+1.1).
+
+``make abstract-compare`` compared the checkout's abstract with the abstract
+that ``make handoff`` writes from a clean checkout of a1b97d4, release 1.0
+(its DEF again of sha256 ``f2273a08fa7e79a7``):
+
+.. code-block:: text
+
+   compare_abstract: outline 2590.56 x 1621.62 um, 105 pins against 105 in the reference
+   compare_abstract: outline, class and every pin's direction, use and shapes are equal: PASS
+
+Each wall time was taken by the shell around each command. The sign-off's
+checks took longer in this stop's runs than in release 1.0's: its DRC took
+2,387 s here and 4,210 s in the ``--record`` run, against 1,220 s.
+
 Release 1.0, from a clean checkout of a1b97d4
 ---------------------------------------------
 

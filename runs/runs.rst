@@ -81,6 +81,8 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 14   a40ccf4   global route   +0.512      +2.249      -0.095     -0.016     1         --
 14   a40ccf4   ECO            +0.590      +2.297      +0.301     +0.101     1         0
 14   a40ccf4   sign-off       +0.149      +2.256      +0.287     +0.087     1         --
+15   a40ccf4   ECO            +0.603      +2.275      +0.308     +0.099     1         0
+15   a40ccf4   sign-off       +0.461      +2.251      +0.251     +0.090     1         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -134,5 +136,8 @@ west mouth. Its sign-off row is the slack, electrical and clock checks
 alone, and its target scripts were run on it. Run 14 adds the configuration
 handler's placement region and Metal3's lower reserve (e76e9a8), which
 bring the global route to one track over; its sign-off row is the slack,
-electrical and clock checks alone, and release 1.1's whole sign-off is
-recorded in make signoff from a clean checkout.
+electrical and clock checks alone. Run 15 is run 14 with the ECO stage
+sizing 405 clock leaves one size down on the extracted wires (d305d93); up
+to the detailed route it is run 14. Its whole sign-off passed with the
+figures recorded (``signoff.csv``), and it is release 1.1, whose sign-off
+from a clean checkout is recorded in make signoff from a clean checkout.

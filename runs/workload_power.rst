@@ -7,7 +7,8 @@ returns the current. The chip feeds each rail at six TopMetal1 points, three
 on the north edge and three on the south. The hand-off carries a power and
 drop report for each of the three workload runs of the testbench
 (``workload``, ``idle`` and ``two_ports``), with a drop map of each rail.
-This record gives the method and the figures of run 9.
+This record gives the method and the figures of run 9, run 12 (release 1.0)
+and run 15 (release 1.1).
 
 Reports
 -------
@@ -119,9 +120,10 @@ drops 11.933 mV, at lane 2 of channel 1. The groups of the full-load run read:
 
 .. figure:: ir_drop_workload.png
 
-   Static drop of VDD in the workload run on run 9, from zero (dark) to
-   13.42 mV (yellow), with the memories at their counted power. It is the
-   hand-off's ``workload_VDD.png``, drawn by ``scripts/drop_map.py``.
+   Static drop of VDD in the workload run, now on run 15 (section Release
+   1.1), from zero (dark) to the worst node (yellow), with the memories at
+   their counted power. It is the hand-off's ``workload_VDD.png``, drawn by
+   ``scripts/drop_map.py``; run 9's map went up to 13.42 mV.
 
 The full-load drop of 1.12% is under the specification's 1.6% at full-load
 power. Counting the memories' current raised it from 0.72%, so the margin
@@ -217,5 +219,37 @@ full load (1.08% times 1.25 is 1.35%). The analysis's own memory power, which
 the grid solver does not place on the grid, gives 8.23 mV at full load, as
 the drop target does.
 
-``runs/ir_drop_workload.png`` is now run 12's full-load VDD map, copied from
-``build/handoff/power/workload_VDD.png``.
+Release 1.1 (run 15)
+--------------------
+
+``make workload-reports`` ran in the release run from a clean checkout of
+fb75be6 (record make signoff from a clean checkout), on run 15's layout
+(``eco.def``, SHA-256 0d3311b8), and its check passed. Figures in mW and mV
+at the typical corner (1.2 V), with release 1.0's (run 12) below each:
+
+===========  ==========  ==========  ==========  ================  ================
+Run          Cells mW    Memory mW   Total mW    VDD worst         VSS worst
+===========  ==========  ==========  ==========  ================  ================
+workload     59.835      95.609      155.444     12.752 (1.06%)    13.208 (1.10%)
+  run 12     64.009      95.609      159.618     12.372 (1.03%)    12.927 (1.08%)
+idle         4.018       0.002       4.020       1.596 (0.13%)     1.560 (0.13%)
+  run 12     4.711       0.002       4.713       1.306 (0.11%)     0.873 (0.07%)
+two_ports    19.959      23.997      43.957      3.144 (0.26%)     3.019 (0.25%)
+  run 12     21.803      23.997      45.800      3.438 (0.29%)     3.662 (0.31%)
+===========  ==========  ==========  ==========  ================  ================
+
+The cells draw 4.17 mW less at full load, from the new clock tree, and the
+memories the same. The worst full-load points are again in the column gap at
+mid-height, at (1682.4, 816.5) um on VSS and (1679.5, 797.0) um on VDD,
+where the clock trunk meets the middle channel; the drop there rose by
+0.3 to 0.4 mV while the total current fell, and the cause was not traced.
+The idle drop's worst point moved to the south-west, at (535.5, 230.0) um,
+beside the configuration handler's new region, and rose by 0.3 mV; it was
+not traced further either. Every drop
+stays under the 1.6% held for the requirements' 2% at 1.25 times full load
+(1.10% times 1.25 is 1.38%). The analysis's own memory power, which the
+grid solver does not place on the grid, gives 8.29 mV (0.69%) at full load,
+as the drop target does.
+
+``runs/ir_drop_workload.png`` is run 15's full-load VDD map, copied from
+``build/handoff/power/workload_VDD.png`` of that run.
