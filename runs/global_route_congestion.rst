@@ -151,3 +151,48 @@ These were tried and dropped, each on its own placement:
 The corner's last track moves with every change of the clock tree: trees
 built with leaves aimed at 181 ps, or with clusters up to 400 um across, left
 4 tracks there. The allowance of one track is therefore listed as open.
+
+The corner's capacity
+---------------------
+
+Later tries, each a global route alone on run 15's clock-tree database with
+the stage's settings at 4 threads (which repeats run 15's route: one track,
+capacity 12, use 13, at the same gcell), read the corner as follows. The
+gcell east of the corner, (964.8, 936.0) - (972.0, 943.2), is 80% macro,
+since the lane macro's pin edge lies at y = 937.44 um. Over the macro only
+Metal5 is open, less the core grid's VSS strap at y = 936.24 to 937.44 um,
+and Metal3 keeps the three tracks of the 1.44 um strip below the edge. The
+horizontal capacity into that gcell, 12 in all, is therefore nearly all
+Metal5's, which is why no Metal3 reserve moved it. Of the 13 nets across
+the edge, 9 reach the macro's westmost pins (read data, write data and two
+tie cells) and 4 run from the corridor beside the macro to the channel east
+of the corner. The row of gcells that the pin edge cuts is the only row over
+a lane macro from which a wire can drop into the channel, so the router uses
+its Metal5 as a path along the channel. The other way in, down the corridor
+to the rows below, passes the corner gcell (957.6, 928.8), which is full.
+
+=================================================================  ======  ====================================
+Global route, run 15's clock tree                                  Tracks  Where
+=================================================================  ======  ====================================
+As run 15                                                          1       the corner
+Metal5 over every cut pin-edge row halved, from the macro's edge   6       lane 1's corner and channel 0
+The same from the macro's second gcell                             3       corridor row west of the corner,
+                                                                           channel 0 (the corner within its
+                                                                           capacity, Metal3 one over)
+Tie cells of macro pins put under their pins past the halo         3       the corner, the corridor row west
+(201 cells more than 5 um off)                                             of it, channel 0
+The same for 926 cells more than 1 um off                          2       the corner, channel 0
+No reserve on Metal5                                               3       the corner and the corridor row
+No reserve on Metal4 and Metal5                                    2       the corner and the corridor row
+No reserve on Metal4                                               1       channel 0
+The corner's 13 nets routed again, one at a time, the rest held    1       the corner (the same route)
+=================================================================  ======  ====================================
+
+A test of reserves kept only in gcells that hold cells was dropped: the
+router's region adjustment also cuts the gcells round each box, so 14 boxes
+of one gcell row cut 2.9 times what one box over the same area cut, and the
+test took half of Metal3 away. The router's routability check, which routes
+a copy without timing, reports that the placed design will route; a global
+route without timing on the same database ended 4 tracks over. None of
+these changes went into the flow: each moved the track or added others,
+and the stage still allows one track.
