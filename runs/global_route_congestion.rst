@@ -157,7 +157,9 @@ The corner's capacity
 
 Later tries, each a global route alone on run 15's clock-tree database with
 the stage's settings at 4 threads (which repeats run 15's route: one track,
-capacity 12, use 13, at the same gcell), read the corner as follows. The
+capacity 12, use 13, at the same gcell), and one run of the flow from the
+floorplan at 8 threads (whose unchanged settings repeat run 15's global
+route byte for byte), read the corner as follows. The
 gcell east of the corner, (964.8, 936.0) - (972.0, 943.2), is 80% macro,
 since the lane macro's pin edge lies at y = 937.44 um. Over the macro only
 Metal5 is open, less the core grid's VSS strap at y = 936.24 to 937.44 um,
@@ -186,6 +188,8 @@ No reserve on Metal5                                               3       the c
 No reserve on Metal4 and Metal5                                    2       the corner and the corridor row
 No reserve on Metal4                                               1       channel 0
 The corner's 13 nets routed again, one at a time, the rest held    1       the corner (the same route)
+Configuration handler's region up to the lower history macro's     3       the corner, the gcell south of it,
+halo, from the floorplan on                                                the upper history macro's east corner
 =================================================================  ======  ====================================
 
 A test of reserves kept only in gcells that hold cells was dropped: the
