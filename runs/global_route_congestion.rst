@@ -189,7 +189,7 @@ No reserve on Metal4 and Metal5                                    2       the c
 No reserve on Metal4                                               1       channel 0
 The corner's 13 nets routed again, one at a time, the rest held    1       the corner (the same route)
 Configuration handler's region up to the lower history macro's     3       the corner, the gcell south of it,
-halo, from the floorplan on                                                the upper history macro's east corner
+halo, from the floorplan on                                                the lower history macro's east corner
 =================================================================  ======  ====================================
 
 A test of reserves kept only in gcells that hold cells was dropped: the
