@@ -9,9 +9,7 @@ set block [ord::get_db_block]
 
 # global route
 # Metal2 and Metal3 carry the pin access of the rows, so they give up more capacity. The
-# router writes its report only where it overflows. Gcells that straddle a lane macro's
-# corner at a channel mouth can read one track over, which the detailed route clears at
-# once, so the stage stops only above ROUTE_OVERFLOW_LIMIT tracks in all
+# router writes its report only where it overflows, and any overflow stops the stage
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -31,8 +29,8 @@ if {[file exists $reports/congestion.rpt]} {
     close [open $reports/congestion.rpt w]
 }
 puts "global route: $overflow tracks over capacity"
-if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
-    error "global route: $overflow tracks over, above $::env(ROUTE_OVERFLOW_LIMIT), see $reports/congestion.rpt"
+if {$overflow > 0} {
+    error "global route: $overflow tracks over capacity, see $reports/congestion.rpt"
 }
 
 estimate_parasitics -global_routing
