@@ -43,9 +43,6 @@ export MACRO_HALO = 20
 export COLUMN_GAP = 40
 export BACK_TO_BACK = 10
 export CORRIDOR_MIN = 75
-# cells in the corridor's east half, beside the west lane column, at most this percentage of
-# its area: that half carries the wires between the channels and into their west mouths
-export CORRIDOR_DENSITY = 40
 export EAST_STRIP = 170
 export CHANNEL_MIN = 160
 export HISTORY_PATTERN = *history*

@@ -43,7 +43,17 @@ repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -jumpe
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas
 
-# fill before the detailed route, so the router sees it
+# fill before the detailed route, so the router sees it; the blockage that kept the cells
+# out of the corridor's east half, the only one that spans the core's height, goes first,
+# so that the fill and later repairs may stand there
+set core [$block getCoreArea]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == [$core yMin] && [$box yMax] == [$core yMax] && ![$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+        puts "global route: the corridor's blockage taken away before the fill"
+    }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
