@@ -150,7 +150,8 @@ These were tried and dropped, each on its own placement:
 
 The corner's last track moves with every change of the clock tree: trees
 built with leaves aimed at 181 ps, or with clusters up to 400 um across, left
-4 tracks there. The allowance of one track is therefore listed as open.
+4 tracks there. The allowance of one track was therefore listed as open until
+run 17 (below).
 
 The corner's capacity
 ---------------------
@@ -199,4 +200,78 @@ test took half of Metal3 away. The router's routability check, which routes
 a copy without timing, reports that the placed design will route; a global
 route without timing on the same database ended 4 tracks over. None of
 these changes went into the flow: each moved the track or added others,
-and the stage still allows one track.
+and the stage still allowed one track.
+
+The corridor's east half (runs 16 and 17)
+------------------------------------------
+
+The router's own map of run 15's global route (the gcell capacities and
+uses that it stores in the database) showed that the corner is the end of a
+larger shortage. Along the middle channel's west mouth (the gcell column at
+x = 957.6 to 964.8 um) Metal3 and Metal5 used 9 to 13 of their 17 tracks in
+each row from y = 698 to 900 um, but every track of the top five rows. The
+corridor's vertical tracks (Metal2 and Metal4) were used up in its east half,
+beside the west lane column, from y = 900 to 1087 um: 292 of its 884 gcells
+there had no track left, and the mean was 1.45 free tracks a gcell, while the
+west half beside the history macros had 5 to 11. Wires that came down the
+corridor to the channel could not get further south than its top rows, and
+the row that lane 5's memory cuts at its pin edge took the rest.
+
+The cells there made the demand. The corridor's east half held cells at
+0.59 of its area beside the middle channel (x = 830 to 965 um, y = 900 to
+1080 um), and about 12,500 um2 of the middle channel's own cells stood in
+the corridor above y = 1000 um: the ``update_product`` registers of all
+four of its lanes (5,200 um2), its ``entry_error``, ``stage_error`` and
+``stage_window`` registers (3,000 um2), and lane 5's word registers. The
+channel's west half was 0.58 full and its east half 0.31.
+
+These were tried, each from the floorplan at the flow's 8 threads unless
+marked, and judged at the global route; the bands of 40% lie beside the
+middle channel's west mouth and lane 5's memory:
+
+======================================================================  ======  ==========================================
+Global route                                                            Tracks  Where
+======================================================================  ======  ==========================================
+Run 15                                                                  1       the corner
+Placement density 0.55 in place of 0.6                                  4       the corner, channel 0's upper west corner,
+                                                                                two corridor gcells below the corner
+Placement's power price (area per power) 1 in place of 2                2       the corner, the corridor west of it
+Routability-driven placement aimed at 0.9 of capacity                   2       the corner, the corridor above it
+Metal2 keeping 0.3 or 0.35 of its tracks, on run 15's tree (4 threads)  2, 3    the corner among them
+Cells at most 40% in x = 850 to 965.76 um, y = 681 to 1222 um           2       channel 0 under the wide TopMetal1 pair at
+                                                                                x = 1318 um; the corridor beside lane 4's
+                                                                                pin-edge corner
+The same over channel 1's whole height (y = 544 to 1222 um)             0       --
+The same over the corridor's whole height (7 threads)                   0       --
+The same from the corridor's middle (x = 839.1 um), whole height        0       --
+Run 16: that band in the flow                                           0       --
+Run 17: the band as a full blockage up to the global route              0       --
+======================================================================  ======  ==========================================
+
+Run 16 put the band into the flow as a partial blockage of 40% from the
+corridor's middle to the west lane column over the core's whole height.
+The placer spread cells there at 40%, but the legalization that ends global
+placement moved every one of them out, and the fill skipped the band as
+well, which left about 0.2 mm2 with no decap cell. Run 16's sign-off was
+therefore stopped in its metal fill, after an ECO at +0.461 ns slow setup on
+the flow's extraction. Run
+17 makes the band what the placement did: a full placement blockage, which
+the global route stage takes away before the fill, so that the band gets
+decap cells (15,881 in run 17) and the ECO's repairs may stand there (13
+buffers and inverters in run 17). Its global route ends with no overflow,
+the stage now stops at any overflow, and the detailed route ended with no
+violation.
+
+===================================================================================  ======  ==========  ==========
+Global route (router's own map)                                                      Run 12  Run 15      Run 17
+===================================================================================  ======  ==========  ==========
+Tracks over capacity                                                                 6       1           0
+Corridor's east half, y = 900 to 1087 um: gcells of 884 with no vertical track left  --      292         16
+The same, mean free vertical tracks a gcell                                          --      1.45        5.98
+Mouth column, top five rows: Metal3 and Metal5 tracks used of 172                    --      166         130
+Corridor's west half, cell density                                                   --      0.44        0.50
+Middle channel, west half and east half, cell density                                --      0.58, 0.31  0.60, 0.37
+===================================================================================  ======  ==========  ==========
+
+Run 12's map was not read; its global route used the stage's then
+allowance of 6 tracks at the same two corners.
