@@ -254,13 +254,50 @@ The placer spread cells there at 40%, but the legalization that ends global
 placement moved every one of them out, and the fill skipped the band as
 well, which left about 0.2 mm2 with no decap cell. Run 16's sign-off was
 therefore stopped in its metal fill, after an ECO at +0.461 ns slow setup on
-the flow's extraction. Run
-17 makes the band what the placement did: a full placement blockage, which
-the global route stage takes away before the fill, so that the band gets
-decap cells (15,881 in run 17) and the ECO's repairs may stand there (13
-buffers and inverters in run 17). Its global route ends with no overflow,
-the stage now stops at any overflow, and the detailed route ended with no
-violation.
+the flow's extraction. Run 17 (87a9cb4) made the band what the placement
+did: a full placement blockage, which the global route stage took away
+before the fill, so that the band got decap cells (15,881) and the ECO's
+repairs could stand there (13 buffers and inverters). Its global route
+ended with no overflow and its detailed route with no violation, the
+Activ density stayed at run 15's 37.89% (windows 35.79% to 40.06%), and
+every target but one passed: the clock tree spent 9.430 mW at full load,
+76.6% of release 1.0's, against at most 75% (run 15: 8.966 mW, 72.8%). The
+make signoff of run 17 stopped at that target.
+
+The clock tree lost on its branches: their wire rose from 16.19 to 18.33 pF
+and the padding buffers from 153 to 187, and most of the rise lies in the
+lanes' trees (4.471 to 4.843 mW). The cells that had stood in the corridor's
+east half went into its west half (cell density 0.44 to 0.50) and into the
+middle channel (0.58 to 0.60 in its west half, 0.31 to 0.37 in its east
+half), and the tree grew from 15 to 18 levels. Further layouts with the
+band, each estimated by the clock-power target's own script on run 17's
+workload activity (which on run 15's layout gives run 15's 8.966 mW
+exactly):
+
+===================================================================  ======  ========
+Layout                                                               Tracks  Clock mW
+===================================================================  ======  ========
+Run 15, no band                                                      1       8.966
+Run 17, full band over the core's height                             0       9.430
+Band from x = 902.4 um (a quarter of the corridor)                   0       9.694
+Band from x = 871.2 um (6 threads)                                   0       9.531
+Partial band of 25%, taken away before the legalization (6 threads)  0       9.541
+Partial band of 40%, taken away before the legalization              1       9.380
+Run 17's placement, leaves aimed at 181 ps                           0       9.487
+Full band, placement's power price 3 in place of 2                   2       9.643
+Band over channel 1's height only (y = 544 to 1222 um)               4       --
+Band over lanes 4 and 5 only (y = 544 to 1074 um, 7 threads)         1       --
+===================================================================  ======  ========
+
+Every layout that routes with no overflow spends at least 9.380 mW in its
+clock tree, against the target's 9.237 mW, and the bands that leave channels
+0 and 2 open push the overflow to channel 0's upper west corner and under
+its wide TopMetal1 pair. The band was therefore taken out of the flow again,
+and the release stays run 15, with the stage's allowance of one track; the
+flow at HEAD rebuilds run 15's ``eco.def`` byte for byte (sha256
+``0d3311b8862bb6c5``). The two targets pull against each other here: the
+registers beside the lane column that keep the clock tree short are the
+cells whose wires fill the corridor's last tracks.
 
 ===================================================================================  ======  ==========  ==========
 Global route (router's own map)                                                      Run 12  Run 15      Run 17

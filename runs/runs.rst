@@ -83,6 +83,12 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 14   a40ccf4   sign-off       +0.149      +2.256      +0.287     +0.087     1         --
 15   a40ccf4   ECO            +0.603      +2.275      +0.308     +0.099     1         0
 15   a40ccf4   sign-off       +0.461      +2.251      +0.251     +0.090     1         0
+16   a40ccf4   clock tree     +0.496      +1.977      +0.193     +0.100     --        --
+16   a40ccf4   global route   +0.479      +2.246      -0.075     -0.049     0         --
+16   a40ccf4   ECO            +0.461      +2.155      +0.129     +0.095     0         0
+17   a40ccf4   clock tree     +0.401      +1.883      +0.186     +0.100     --        --
+17   a40ccf4   global route   +0.192      +2.201      -0.070     -0.044     0         --
+17   a40ccf4   ECO            +0.588      +2.257      +0.293     +0.101     0         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -141,3 +147,16 @@ sizing 405 clock leaves one size down on the extracted wires (d305d93); up
 to the detailed route it is run 14. Its whole sign-off passed with the
 figures recorded (``signoff.csv``), and it is release 1.1, whose sign-off
 from a clean checkout is recorded in make signoff from a clean checkout.
+
+Runs 16 and 17 keep the corridor's east half, from the corridor's middle to
+the west lane column over the core's whole height, free for the wires
+between the channels and into their west mouths (record Global-route
+congestion). Run 16 (b20d2bd) did it with a partial blockage of 40%, which
+the placement's legalization emptied of cells and the fill skipped; its
+sign-off was stopped in the metal fill. Run 17 (87a9cb4) held the band as a
+full placement blockage up to the global route, which took it away before
+the fill. Both global routes ended with no overflow, but run 17's clock tree
+spent 9.430 mW at full load, 76.6% of release 1.0's against at most 75%, and
+its ``make signoff`` stopped at that target. Six more layouts with the band
+spent 9.380 to 9.694 mW, so the band was taken out of the flow again
+(record Global-route congestion), and release 1.1 stays run 15.
