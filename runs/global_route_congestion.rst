@@ -284,13 +284,18 @@ Band from x = 871.2 um (6 threads)                                   0       9.5
 Partial band of 25%, taken away before the legalization (6 threads)  0       9.541
 Partial band of 40%, taken away before the legalization              1       9.380
 Run 17's placement, leaves aimed at 181 ps                           0       9.487
+Run 17's placement, clock pins allowed 200 ps (627 leaves smaller)   0       9.329
 Full band, placement's power price 3 in place of 2                   2       9.643
 Band over channel 1's height only (y = 544 to 1222 um)               4       --
 Band over lanes 4 and 5 only (y = 544 to 1074 um, 7 threads)         1       --
 ===================================================================  ======  ========
 
-Every layout that routes with no overflow spends at least 9.380 mW in its
-clock tree, against the target's 9.237 mW, and the bands that leave channels
+The row of 200 ps lets the ECO stage give a smaller cell to every clock leaf
+whose register pins stay under 200 ps at the slow corner, in place of the
+flow's 180 ps (``CLOCK_PIN_SLEW``), which eats into the margin to the
+sign-off's 150 ps at the typical corner; it was not taken either. Every
+layout with the band spent at least 9.329 mW in its clock tree,
+against the target's 9.237 mW, and the bands that leave channels
 0 and 2 open push the overflow to channel 0's upper west corner and under
 its wide TopMetal1 pair. The band was therefore taken out of the flow again,
 and the release stays run 15, with the stage's allowance of one track; the
