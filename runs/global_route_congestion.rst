@@ -286,11 +286,14 @@ Partial band of 40%, taken away before the legalization              1       9.3
 Run 17's placement, leaves aimed at 181 ps                           0       9.487
 Run 17's placement, clock pins allowed 200 ps (627 leaves smaller)   0       9.329
 Full band, placement's power price 3 in place of 2                   2       9.643
+Full band, placement density 0.65 in place of 0.61       9.282
+Full band, placement density 0.62 (6 threads)    2       9.452
 Band over channel 1's height only (y = 544 to 1222 um)               4       --
 Band over lanes 4 and 5 only (y = 544 to 1074 um, 7 threads)         1       --
 ===================================================================  ======  ========
 
-The row of 200 ps lets the ECO stage give a smaller cell to every clock leaf
+The denser placement of 0.65 gave the clock tree back 0.15 mW but left one
+track over at the lower history macro's east corner. The row of 200 ps lets the ECO stage give a smaller cell to every clock leaf
 whose register pins stay under 200 ps at the slow corner, in place of the
 flow's 180 ps (``CLOCK_PIN_SLEW``), which eats into the margin to the
 sign-off's 150 ps at the typical corner; it was not taken either. Every

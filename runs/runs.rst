@@ -157,6 +157,6 @@ sign-off was stopped in the metal fill. Run 17 (87a9cb4) held the band as a
 full placement blockage up to the global route, which took it away before
 the fill. Both global routes ended with no overflow, but run 17's clock tree
 spent 9.430 mW at full load, 76.6% of release 1.0's against at most 75%, and
-its ``make signoff`` stopped at that target. Seven more layouts with the
-band spent 9.329 to 9.694 mW, so the band was taken out of the flow again
+its ``make signoff`` stopped at that target. Nine more layouts with the
+band spent 9.282 to 9.694 mW, so the band was taken out of the flow again
 (record Global-route congestion), and release 1.1 stays run 15.
