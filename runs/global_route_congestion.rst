@@ -286,23 +286,24 @@ Partial band of 40%, taken away before the legalization              1       9.3
 Run 17's placement, leaves aimed at 181 ps                           0       9.487
 Run 17's placement, clock pins allowed 200 ps (627 leaves smaller)   0       9.329
 Full band, placement's power price 3 in place of 2                   2       9.643
-Full band, placement density 0.65 in place of 0.61       9.282
-Full band, placement density 0.62 (6 threads)    2       9.452
+Full band, placement density 0.65 in place of 0.6                    1       9.282
+Full band, placement density 0.62 (6 threads)                        2       9.452
 Band over channel 1's height only (y = 544 to 1222 um)               4       --
 Band over lanes 4 and 5 only (y = 544 to 1074 um, 7 threads)         1       --
 ===================================================================  ======  ========
 
-The denser placement of 0.65 gave the clock tree back 0.15 mW but left one
-track over at the lower history macro's east corner. The row of 200 ps lets the ECO stage give a smaller cell to every clock leaf
-whose register pins stay under 200 ps at the slow corner, in place of the
-flow's 180 ps (``CLOCK_PIN_SLEW``), which eats into the margin to the
-sign-off's 150 ps at the typical corner; it was not taken either. Every
-layout with the band spent at least 9.329 mW in its clock tree,
-against the target's 9.237 mW, and the bands that leave channels
+The denser placement of 0.65 gave the clock tree back 0.15 mW against run 17
+but left one track over at the lower history macro's east corner. The row of
+200 ps lets the ECO stage give a smaller cell to every clock leaf whose
+register pins stay under 200 ps at the slow corner, in place of the flow's
+180 ps (``CLOCK_PIN_SLEW``), which eats into the margin to the sign-off's
+150 ps at the typical corner; it was not taken either. Every layout with the
+band spent at least 9.282 mW in its clock tree (9.329 mW among those with no
+overflow), against the target's 9.237 mW, and the bands that leave channels
 0 and 2 open push the overflow to channel 0's upper west corner and under
 its wide TopMetal1 pair. The band was therefore taken out of the flow again,
 and the release stays run 15, with the stage's allowance of one track; the
-flow at HEAD rebuilds run 15's ``eco.def`` byte for byte (sha256
+flow of b2d4c93 rebuilt run 15's ``eco.def`` byte for byte (sha256
 ``0d3311b8862bb6c5``). The two targets pull against each other here: the
 registers beside the lane column that keep the clock tree short are the
 cells whose wires fill the corridor's last tracks.
@@ -318,5 +319,5 @@ Corridor's west half, cell density                                              
 Middle channel, west half and east half, cell density                                --      0.58, 0.31  0.60, 0.37
 ===================================================================================  ======  ==========  ==========
 
-Run 12's map was not read; its global route used the stage's then
-allowance of 6 tracks at the same two corners.
+Run 12's map was not read; its global route used all 6 tracks that the
+stage then allowed, at the same two corners.
