@@ -308,6 +308,13 @@ flow of b2d4c93 rebuilt run 15's ``eco.def`` byte for byte (sha256
 registers beside the lane column that keep the clock tree short are the
 cells whose wires fill the corridor's last tracks.
 
+A trial that held each channel's pipeline registers (``entry_*``,
+``stage_*``) and its lanes' ``update_product`` registers, with the gates
+that feed only them, in a placement region over the channel was stopped
+before its clock tree: the placer's regions keep every other cell out, so
+the top level's utilization rose from 30.5% to 44.8% with the lanes' own
+logic shut out of the channels.
+
 ===================================================================================  ======  ==========  ==========
 Global route (router's own map)                                                      Run 12  Run 15      Run 17
 ===================================================================================  ======  ==========  ==========
