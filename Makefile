@@ -100,7 +100,7 @@ include flow/fill.mk
 # pictures of the final layout, all committed: the floorplan with its data flow for the README,
 # drawn from the DEF without the wiring, the viewer's routed view, and the global router's use
 # of the tracks. PICTURE_RUN is the run that the build folder holds, for the title line
-PICTURE_RUN = 15
+PICTURE_RUN = 17
 pictures: $(ECO_DB)
 	python3 scripts/floorplan_picture.py --def $(FINAL_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --run $(PICTURE_RUN) \
 	    --lane-pattern '$(LANE_PATTERN)' --history-pattern '$(HISTORY_PATTERN)' --channel-lanes $(CHANNEL_LANES) \

@@ -86,12 +86,9 @@ export CLOCK_TREE_CELLS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-# Metal2 keeps 0.4 of its tracks and Metal3 0.2 for pin access. The global route ends one
-# track over at the upper west corner of the middle channel, in the gcell that the lane
-# macro cuts 1.44 um from its edge, where the router counts too little room round the
-# macro's westmost pins; the stage allows that one track and the detailed route clears it
+# Metal2 keeps 0.4 of its tracks and Metal3 0.2 for pin access; the global route stops at
+# any gcell edge over capacity
 export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.15
-export ROUTE_OVERFLOW_LIMIT = 1
 export ANTENNA_CELL = sg13g2_antennanp
 
 # ECO on the routed database

@@ -169,6 +169,15 @@ foreach inst $history {
     $blockage setSoft
 }
 
+# the corridor's east half, between its middle and the west lane column, carries the
+# vertical wires between the channels and the wires into their west mouths. Left to the
+# placer it filled up to the target density with the middle channel's registers, whose
+# wires took its last tracks (the global route of run 15 ended one track over at the
+# channel's upper west corner), so a blockage keeps the placer's cells out of it. The
+# global route stage takes it away before the fill, which puts decap cells there
+set corridor_middle [expr {($left + $macro_width + $west_column) / 2}]
+create_blockage -region [list $corridor_middle $bottom $west_column $top]
+
 # lanes 13 and 14 take the facing pair kept free in the north of the west strip
 foreach entry [lrange $lanes 12 end] {
     lassign $entry lane inst

@@ -9,9 +9,7 @@ set block [ord::get_db_block]
 
 # global route
 # Metal2 and Metal3 carry the pin access of the rows, so they give up more capacity. The
-# router writes its report only where it overflows. Gcells that straddle a lane macro's
-# corner at a channel mouth can read one track over, which the detailed route clears at
-# once, so the stage stops only above ROUTE_OVERFLOW_LIMIT tracks in all
+# router writes its report only where it overflows, and any overflow stops the stage
 foreach {layer adjustment} $::env(ROUTING_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -31,8 +29,8 @@ if {[file exists $reports/congestion.rpt]} {
     close [open $reports/congestion.rpt w]
 }
 puts "global route: $overflow tracks over capacity"
-if {$overflow > $::env(ROUTE_OVERFLOW_LIMIT)} {
-    error "global route: $overflow tracks over, above $::env(ROUTE_OVERFLOW_LIMIT), see $reports/congestion.rpt"
+if {$overflow > 0} {
+    error "global route: $overflow tracks over capacity, see $reports/congestion.rpt"
 }
 
 estimate_parasitics -global_routing
@@ -45,7 +43,17 @@ repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN) -jumpe
 repair_antennas $::env(ANTENNA_CELL) -ratio_margin $::env(ANTENNA_MARGIN)
 check_antennas
 
-# fill before the detailed route, so the router sees it
+# fill before the detailed route, so the router sees it; the blockage that kept the cells
+# out of the corridor's east half, the only one that spans the core's height, goes first,
+# so that the fill and later repairs may stand there
+set core [$block getCoreArea]
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box yMin] == [$core yMin] && [$box yMax] == [$core yMax] && ![$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+        puts "global route: the corridor's blockage taken away before the fill"
+    }
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
