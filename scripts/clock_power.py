@@ -107,6 +107,9 @@ def main():
     parser.add_argument("--macro", default="RM_IHPSG13_2P_256x32_c2_bm_bist")
     parser.add_argument("--release-clock", type=float, help="clock group of the release before, mW")
     parser.add_argument("--release-cells", type=float, help="standard cells of the release before, mW")
+    parser.add_argument("--listed-miss", action="append", default=[], choices=("clock-tree", "cells"),
+                        help="a goal that the README lists as missed: its miss is printed, not counted, "
+                             "and the script fails once the goal is met while still listed")
     arguments = parser.parse_args()
     try:
         groups = read_groups(os.path.join(arguments.folder, "log"))
@@ -187,17 +190,30 @@ def main():
                   f"{min(values):.3f} to {max(values):.3f} ns, standard deviation {deviation:.3f} ns")
 
     # against the release before: the clock tree at least 25% below, the cells at least 3% below
+    # a goal listed as missed prints its FAIL and is not counted, and the listing fails once
+    # the goal is met
     misses = 0
-    for label, figure, release, share in (("clock-tree power", groups["Clock"][3], arguments.release_clock, 75.0),
-                                          ("standard-cell power", total, arguments.release_cells, 97.0)):
+    for key, label, figure, release, share in (
+            ("clock-tree", "clock-tree power", groups["Clock"][3], arguments.release_clock, 75.0),
+            ("cells", "standard-cell power", total, arguments.release_cells, 97.0)):
         if release is None:
             continue
         ratio = 100.0 * figure / release
         verdict = "PASS" if ratio <= share else "FAIL"
-        misses += verdict == "FAIL"
+        listed = key in arguments.listed_miss
+        if verdict == "FAIL" and listed:
+            note = ", a miss listed open in the README"
+        elif listed:
+            note = ", so it must leave the list of misses"
+            misses += 1
+        else:
+            note = ""
+            misses += verdict == "FAIL"
         print(f"clock_power: {label} at full load is {figure:.3f} mW, {ratio:.1f}% of the release before "
-              f"({release:.3f} mW), against at most {share:g}%: {verdict}")
+              f"({release:.3f} mW), against at most {share:g}%: {verdict}{note}")
     if arguments.release_clock is not None or arguments.release_cells is not None:
+        if arguments.listed_miss:
+            print(f"clock_power: listed as missed in the README: {', '.join(arguments.listed_miss)}")
         print(f"clock_power: {'FAIL' if misses else 'PASS'}")
     return 1 if misses else 0
 

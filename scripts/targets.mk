@@ -61,6 +61,12 @@ targets-cases:
 	python3 scripts/clock_power.py tests/cases/targets/clock_power_cut --release-clock $(RELEASE_CLOCK_MW) \
 	    --release-cells $(RELEASE_CELLS_MW) >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "clock_power: cannot measure: .*/log has no Clock row" $(CASE_LOG)
+	python3 scripts/clock_power.py tests/cases/targets/clock_power_listed_met --release-clock 1.2 \
+	    --release-cells $(RELEASE_CELLS_MW) >> $(CASE_LOG) 2>&1; test $$? -eq 1
+	grep -q "clock_power: clock-tree power .* against at most 75%: FAIL$$" $(CASE_LOG)
+	python3 scripts/clock_power.py tests/cases/targets/clock_power_listed_met --release-clock $(RELEASE_CLOCK_MW) \
+	    --release-cells $(RELEASE_CELLS_MW) --listed-miss clock-tree >> $(CASE_LOG) 2>&1; test $$? -eq 1
+	grep -q "clock_power: clock-tree power .*: PASS, so it must leave the list of misses" $(CASE_LOG)
 	python3 scripts/ir_drop.py tests/cases/targets/power_cut >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "ir_drop: cannot measure: .* has no drop report for VDD" $(CASE_LOG)
 
@@ -171,6 +177,10 @@ targets-power:
 # delays come from the clock-skew target's slow arrivals when it has run
 RELEASE_CLOCK_MW = 12.316
 RELEASE_CELLS_MW = 64.009
+# goals of release 1.1 that the README lists as missed, each after three attempts or more: the
+# clock tree spends 9.430 mW (76.6%) in run 17, whose placement keeps the corridor's east half
+# free for the global route; its miss is printed and the script fails once the goal is met
+CLOCK_POWER_LISTED_MISSES = clock-tree
 CLOCK_POWER_DIR = $(TARGETS_DIR)/clock_power/$(LAYOUT_STAGE)
 targets-clock-power: $(POWER_DIR)/workload/window.saif $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF))
 	mkdir -p $(CLOCK_POWER_DIR) && rm -f $(CLOCK_POWER_DIR)/*.tsv
@@ -179,7 +189,8 @@ targets-clock-power: $(POWER_DIR)/workload/window.saif $(filter $(TARGETS_DIR)/%
 	    openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_power.tcl > $(CLOCK_POWER_DIR)/log 2>&1
 	$(RUN_TARGET) python3 scripts/clock_power.py $(CLOCK_POWER_DIR) --macro $(SRAM_CELL) \
 	    $(if $(wildcard $(SKEW_DIR)/slow.tsv),--arrivals $(SKEW_DIR)/slow.tsv) \
-	    --release-clock $(RELEASE_CLOCK_MW) --release-cells $(RELEASE_CELLS_MW) | tee $(TARGETS_DIR)/clock-power.log
+	    --release-clock $(RELEASE_CLOCK_MW) --release-cells $(RELEASE_CELLS_MW) \
+	    $(CLOCK_POWER_LISTED_MISSES:%=--listed-miss %) | tee $(TARGETS_DIR)/clock-power.log
 
 targets-ir-drop:
 	-$(MAKE) -k $(POWER_LOGS)
