@@ -290,8 +290,12 @@ Full band, placement density 0.65 in place of 0.6                    1       9.2
 Full band, placement density 0.62 (6 threads)                        2       9.452
 Band over channel 1's height only (y = 544 to 1222 um)               4       --
 Band over lanes 4 and 5 only (y = 544 to 1074 um, 7 threads)         1       --
+Band from x = 775.8 um (three quarters of the corridor)              21      --
 ===================================================================  ======  ========
 
+The band from x = 775.8 um pushed the corridor's cells out to the die's west
+edge, where 19 of its 21 tracks over lay (x = 0 to 7.2 um, y = 936 to
+1073 um, beside the west pin row); it was judged at the global route.
 The denser placement of 0.65 gave the clock tree back 0.15 mW against run 17
 but left one track over at the lower history macro's east corner. The row of
 200 ps lets the ECO stage give a smaller cell to every clock leaf whose
