@@ -379,6 +379,18 @@ by master and instance name, and stand on the placement grid.
      - tree root, accumulators, estimate queues, subtract and the east pins, at mid-height
      - 170 um
 
+The corridor's east half, from its middle to the west lane column over the
+core's whole height, is kept free of placed cells up to the global route, so
+that its vertical tracks carry the wires between the channels and into
+their west mouths. Left to the placer it filled with the middle channel's
+registers, whose wires took its last tracks, and the global route ended
+over capacity at the middle channel's upper west corner. The global route
+stage takes the blockage away before the fill, so decap cells and the
+ECO's repair cells may stand there. It cost the clock tree 0.46 mW at full
+load in run 17 against run 15: the registers that stood there moved into
+the corridor's west half and the channel, and the tree's branch wires grew
+from 16.2 to 18.3 pF.
+
 Each macro keeps a 20 um halo on its pin edge only. The 40 um gap between
 the lane columns has no rows, so it is a routing passage between the
 channels, and the trunk of the clock tree runs up it. Soft blockages keep
