@@ -286,6 +286,7 @@ Partial band of 40%, taken away before the legalization              1       9.3
 Run 17's placement, leaves aimed at 181 ps                           0       9.487
 Run 17's placement, clock pins allowed 200 ps (627 leaves smaller)   0       9.329
 Full band, placement's power price 3 in place of 2                   2       9.643
+Full band, taken away after the global placement                     0       9.599
 Full band, placement density 0.65 in place of 0.6                    1       9.282
 Full band, placement density 0.62 (6 threads)                        2       9.452
 Band over channel 1's height only (y = 544 to 1222 um)               4       --
@@ -293,6 +294,9 @@ Band over lanes 4 and 5 only (y = 544 to 1074 um, 7 threads)         1       --
 Band from x = 775.8 um (three quarters of the corridor)              21      --
 ===================================================================  ======  ========
 
+The band taken away after the global placement let the clock tree's and
+the repairs' cells stand in it (the branches' wire stayed at 18.28 pF, and
+the tree spent more), so the tree's buffers were not what the band cost.
 The band from x = 775.8 um pushed the corridor's cells out to the die's west
 edge, where 19 of its 21 tracks over lay (x = 0 to 7.2 um, y = 936 to
 1073 um, beside the west pin row); it was judged at the global route.
