@@ -287,6 +287,9 @@ Run 17's placement, leaves aimed at 181 ps                           0       9.4
 Run 17's placement, clock pins allowed 200 ps (627 leaves smaller)   0       9.329
 Full band, placement's power price 3 in place of 2                   2       9.643
 Full band, taken away after the global placement                     0       9.599
+Run 17's tree, clock nets at 0.42 um spacing on Metal1 to Metal5     2       9.215
+The same on Metal1, Metal3 and Metal5                                0       9.364
+The same on Metal3 to Metal5, nets that drive no register only       0       9.423
 Full band, placement density 0.65 in place of 0.6                    1       9.282
 Full band, placement density 0.62 (6 threads)                        2       9.452
 Band over channel 1's height only (y = 544 to 1222 um)               4       --
@@ -297,6 +300,20 @@ Band from x = 775.8 um (three quarters of the corridor)              21      --
 The band taken away after the global placement let the clock tree's and
 the repairs' cells stand in it (the branches' wire stayed at 18.28 pF, and
 the tree spent more), so the tree's buffers were not what the band cost.
+A spacing rule of 0.42 um (twice the minimum on Metal2 to Metal5) on the
+clock nets of run 17's tree, set ahead of the global route, took 4% to 6%
+off the tree's wire capacitance. On every layer it brought the tree to
+9.215 mW (74.8%), but the global route ended 2 tracks over (the corridor's
+west half at y = 1066 um, whose vertical tracks run 15 of 15 in run 17,
+and channel 0), and the other cells spent 0.36 mW more, since their wires
+went round; that row was routed on past the overflow for the estimate
+alone. The two narrower rules routed with no overflow but left the tree
+above 9.36 mW. Of five more rules tried at the global route alone, four
+ended 1 or 2 tracks over (every clock net on Metal3 to Metal5, on Metal2
+to Metal5 or on Metal3 and Metal5, and the nets that drive no register on
+every layer); the fifth, the nets that drive no register on Metal3 and
+Metal5, ended with none and was not taken further, since the same nets'
+rule on Metal3 to Metal5 had saved only 0.007 mW.
 The band from x = 775.8 um pushed the corridor's cells out to the die's west
 edge, where 19 of its 21 tracks over lay (x = 0 to 7.2 um, y = 936 to
 1073 um, beside the west pin row); it was judged at the global route.
