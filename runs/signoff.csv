@@ -5,16 +5,16 @@ harlane_ec,bench_latency_spread_cycles,0
 harlane_ec,bench_port_kbaud,775.19
 harlane_ec,bench_power_from_ns,945296
 harlane_ec,bench_power_to_ns,1.00503e+06
-harlane_ec,cell_area_um2,898611
+harlane_ec,cell_area_um2,896530
 harlane_ec,core_area_um2,4.13089e+06
 harlane_ec,die_area_um2,4.2009e+06
 harlane_ec,excepted_endpoints,13324
 harlane_ec,exceptions,30
-harlane_ec,hold_slack_ns,0.090334
+harlane_ec,hold_slack_ns,0.084771
 harlane_ec,max_delays_ns,72.5
 harlane_ec,period_ns,7.5
-harlane_ec,power_mw,141.275
-harlane_ec,setup_slack_ns,0.46133
+harlane_ec,power_mw,141.654
+harlane_ec,setup_slack_ns,0.473389
 harlane_ec,synth_cells,46139
 harlane_ec,timed_endpoints,65638
-harlane_ec,wire_length_um,4.27707e+06
+harlane_ec,wire_length_um,4.47577e+06
