@@ -19,16 +19,17 @@ pin order files are equal to the byte. What changes for the chip:
 
 * The clock reference arrivals, and with them the timing models and the
   delivered constraints (section Timing budgets). The clock tree was built
-  again for power.
-* The power at full load, on the workload run's activity (run 15): the
-  standard cells draw 59.8 mW against release 1.0's 64.0 mW (6.5% less), and
-  their clock tree 8.97 mW against 12.32 mW (27.2% less). With the memories'
-  95.6 mW, which did not change, the block draws 155.4 mW against 159.6 mW.
+  again for power, and the placement keeps the corridor's east half free of
+  cells up to the global route.
+* The power at full load, on the workload run's activity (run 17): the
+  standard cells draw 60.2 mW against release 1.0's 64.0 mW (5.9% less), and
+  their clock tree 9.43 mW against 12.32 mW (23.4% less). With the memories'
+  95.6 mW, which did not change, the block draws 155.8 mW against 159.6 mW.
   The supply plan of section Supplies holds: the drop at full load reads
-  0.67% on VDD and 0.69% on VSS (targets of run 15).
-* The timing models' one listed miss, a hold figure of ``tdr_update`` at the
-  slow corner, now has a twin on ``tdr_sel``, of the same size and to the
-  same endpoint (section Hand-off files).
+  0.72% on VDD and on VSS (targets of run 17).
+* The timing models' listed misses, hold figures of ``tdr_update`` and
+  ``tdr_sel`` at the slow corner, are joined by ``tdr_capture`` at the slow
+  and typical corners, all on the safe side (section Hand-off files).
 
 Outline
 -------
@@ -225,7 +226,7 @@ by about as much as it delays the sinks of the timing models. The earliest
 ``clk`` sinks are the memories' clock pins, which are tapped ahead of the
 register tree by design. The hand-off writes these figures for each corner
 into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For release 1.1
-(run 15) they are, beside release 1.0's reference arrival:
+(run 17) they are, beside release 1.0's reference arrival:
 
 .. list-table::
    :header-rows: 1
@@ -238,44 +239,45 @@ into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For release 1.1
      - release 1.0 reference (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 0.94
-     - 2.40
-     - 2.80
+     - 0.99
+     - 2.38
+     - 2.81
      - 2.22
    * - ``clk``
      - typical (1.20 V, 25 C)
-     - 0.61
+     - 0.63
      - 1.51
-     - 1.72
+     - 1.77
      - 1.41
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.41
-     - 1.00
-     - 1.16
+     - 0.42
+     - 1.01
+     - 1.21
      - 0.95
    * - ``tck``
      - slow
-     - 0.45
-     - 0.50
-     - 0.54
+     - 0.39
+     - 0.43
+     - 0.46
      - 0.50
    * - ``tck``
      - typical
+     - 0.25
      - 0.28
-     - 0.31
-     - 0.33
+     - 0.29
      - 0.32
    * - ``tck``
      - fast
-     - 0.18
-     - 0.21
-     - 0.22
+     - 0.16
+     - 0.19
+     - 0.20
      - 0.22
 
 Release 1.1 rebuilt the clock tree for power, so the reference arrival of
-``clk`` is 0.18 ns later at the slow corner, 0.10 ns at the typical one and
-0.05 ns at the fast one. A chip that balanced its tree to release 1.0's
+``clk`` is 0.16 ns later at the slow corner, 0.10 ns at the typical one and
+0.06 ns at the fast one, and that of ``tck`` 0.07, 0.04 and 0.03 ns
+earlier. A chip that balanced its tree to release 1.0's
 clock files must balance it again to these, and read the new timing models,
 whose clock-to-output and input figures move with the reference.
 
@@ -461,16 +463,23 @@ reported.
 extraction of the same DEF, and ``make handoff-model`` compares every port's
 setup, hold and clock-to-output figure of each model with flat timing of the
 netlist and its parasitics (2% or 20 ps, whichever is larger). Its listed
-misses are the hold figures of ``tdr_update`` and ``tdr_sel`` at the slow
-corner, where the model asks for 29 ps more hold than flat timing, which is
-the safe side. Both reach ``u_tdr.algorithm[1]`` through the same gate. In
-release 1.0, where ``tdr_update`` alone missed, the cause was found: the
-timer that writes the models shortens the early delay of a gate whose inputs
-can switch together, by 27.6 ps on the ``sg13g2_a22oi_1`` of that path, and
-the sign-off's timer, which the comparison uses, does not, while the
-writer's own flat timing gave the model's figure exactly. In release 1.1
-the same gap (28.7 and 28.8 ps) on the same endpoint was not traced again.
-The chip can use either figure; the model's is the more cautious.
+misses are hold figures, each on the safe side, where the model asks for
+more hold than flat timing: ``tdr_update`` and ``tdr_sel`` at the slow
+corner (28.2 and 28.1 ps, both to ``u_tdr.done``) and ``tdr_capture`` at
+the slow and typical corners (33.7 and 22.7 ps, to
+``u_tdr.shift_register[0]``). In release 1.0, where ``tdr_update`` alone
+missed, the cause was found: the timer that writes the models shortens the
+early delay of a gate whose inputs can switch together, by 27.6 ps on the
+``sg13g2_a22oi_1`` of that path, and the sign-off's timer, which the
+comparison uses, does not, while the writer's own flat timing gave the
+model's figure exactly. In release 1.1 (run 17) the gaps were not traced
+to a gate. Their flat hold paths at the slow corner end in gates of several
+inputs: ``tdr_capture``'s, which is new, runs through an input buffer, an
+``sg13g2_nand2_1`` and a buffer into an ``sg13g2_a22oi_1`` before
+``u_tdr.shift_register[0]``, and ``tdr_update``'s through an
+``sg13g2_nand4_1`` and an ``sg13g2_a21o_1`` to ``u_tdr.done``; the writer's
+own paths were not read. The chip can use either figure; the model's is the
+more cautious.
 
 ``make chip-top`` places the abstract in a chip top 40 um larger on every
 side, feeds each rail from TopMetal2 straps over its six feed points, routes

@@ -382,10 +382,51 @@ does not. Timed flat by the writer's own timer the netlist gives -0.2323 ns,
 the model's figure. The model asks for 29 ps more hold, so it is the more
 cautious of the two. The same effect moves the hold of ``tdr_sel`` by 3 ps.
 
-Release 1.1
------------
+Release 1.1 (run 17)
+--------------------
 
-Release 1.1 keeps the block's outline, pins, memory places and grid, and
+Run 17 keeps the corridor's east half free of placed cells up to the global
+route, and is otherwise run 15's flow. ``make handoff`` wrote every view
+from run 17's layout (``eco.def`` of sha256 ``4ac62444fdca79b2``) and passed
+its read-back in the release runs (record make signoff from a clean
+checkout): its reference arrivals are clk 2.382, 1.506 and 1.006 ns and
+tck 0.432, 0.278 and 0.192 ns at the slow, typical and fast corners, and
+every delivered constraint file counts its port delays from them. The
+three pin order files are equal byte for byte to those of run 15's release
+run, and the pin table equals the integration notes'. In run 17's DEF the
+14 memory placements (sorted), the special nets and the pins give the same
+SHA-256 as in run 12's DEF, and the die area is the same (computed once by
+shell commands that are not part of the flow; the special nets and the
+pins give ``fc24da09`` and ``e25d290a``, as above).
+
+``make handoff-model`` missed four figures, each a hold figure where the
+model asks for more hold than flat timing, so on the safe side:
+
+.. code-block:: text
+
+   model vs flat: FAIL slow tdr_capture hold: model -0.2424 ns against flat -0.2761 ns (+33.7 ps, limit 20.0 ps, flat path to u_tdr.shift_register[0]$_DFFE_PP0P_/D)
+   model vs flat: FAIL slow tdr_sel hold: model -0.2614 ns against flat -0.2895 ns (+28.1 ps, limit 20.0 ps, flat path to u_tdr.done$_DFFE_PP0P_/D)
+   model vs flat: FAIL slow tdr_update hold: model -0.1928 ns against flat -0.2210 ns (+28.2 ps, limit 20.0 ps, flat path to u_tdr.done$_DFFE_PP0P_/D)
+   model vs flat: FAIL typ tdr_capture hold: model -0.1370 ns against flat -0.1597 ns (+22.7 ps, limit 20.0 ps, flat path to u_tdr.shift_register[0]$_DFFE_PP0P_/D)
+
+The flat paths end in gates of several inputs, the kind whose early delay
+the model writer's timer shortens (found for ``tdr_update`` in release 1.0):
+``tdr_capture``'s in an ``sg13g2_a22oi_1``, and ``tdr_update``'s in an
+``sg13g2_nand4_1`` and an ``sg13g2_a21o_1``. The writer's own paths were not
+read on this layout, and all four stay listed.
+
+``make abstract-compare`` held the new abstract to release 1.0's, as for run
+15:
+
+.. code-block:: text
+
+   compare_abstract: outline 2590.56 x 1621.62 um, 105 pins against 105 in the reference
+   compare_abstract: outline, class and every pin's direction, use and shapes are equal: PASS
+
+Run 15 (signed off at fb75be6)
+------------------------------
+
+Run 15 keeps the block's outline, pins, memory places and grid, and
 builds the clock tree again (record Clock power at full load). ``make
 handoff`` wrote every view from run 15's layout (``eco.def`` of sha256
 ``0d3311b8862bb6c5``) and passed its read-back, in the working tree and in
