@@ -433,8 +433,42 @@ carry the path to the synchronizer (record Hand-off views, Release 1.0):
 
 against 5.133 and 6.415 ns with the models of run 12 before that fix.
 
-Release 1.1
------------
+Release 1.1 (run 17)
+--------------------
+
+``make chip-top`` ran in the release run, in the clean checkout of 1e78d17
+moved to 58eda72, on views written there from run 17's layout, beside the
+sign-off under the release bars, and passed in 13.8 minutes: every feed
+point joined with 55 TopVia2 cuts, 206 nets routed with 0 router
+violations, 0 DRC markers within 40 um of the block's edge. The neighbours
+are clocked at release 1.1's reference arrivals, clk 2.382 ns and tck
+0.432 ns at the slow corner, 1.006 and 0.192 ns at the fast one. Worst slack
+in ns:
+
+::
+
+   chip top timing: slow front_end            input   27 pins   setup    2.636   hold    0.701
+   chip top timing: slow equalizer            input    8 pins   setup    3.019   hold    0.660
+   chip top timing: slow equalizer            output  20 pins   setup    3.069   hold    0.998
+   chip top timing: slow controller           input   10 pins   setup    1.152   hold    0.611
+   chip top timing: slow controller           output  10 pins   setup    1.770   hold    0.824
+   chip top timing: slow test_data_register   input    5 pins   setup   22.813   hold    0.441
+   chip top timing: slow test_data_register   output   1 pins   setup   24.058   hold    0.635
+   chip top timing: slow resets               input    2 pins   setup    2.957   hold     none
+   chip top timing: fast front_end            input   27 pins   setup    3.433   hold    0.190
+   chip top timing: fast equalizer            input    8 pins   setup    3.794   hold    0.240
+   chip top timing: fast equalizer            output  20 pins   setup    3.851   hold    0.324
+   chip top timing: fast controller           input   10 pins   setup    2.367   hold    0.208
+   chip top timing: fast controller           output  10 pins   setup    2.604   hold    0.297
+   chip top timing: fast test_data_register   input    5 pins   setup   24.000   hold    0.156
+   chip top timing: fast test_data_register   output   1 pins   setup   24.516   hold    0.198
+   chip top timing: fast resets               input    2 pins   setup    5.500   hold     none
+
+Every judged interface meets at both corners. The scan pins were reported
+(setup 1.831 and 1.239 ns slow, hold 0.189 and 0.353 ns fast).
+
+Run 15 (signed off at fb75be6)
+------------------------------
 
 ``make chip-top`` ran in the release run from a clean checkout of fb75be6,
 on views written there from run 15's layout, and passed in 13.2 minutes:

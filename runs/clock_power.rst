@@ -184,3 +184,56 @@ against 0.9 ns.
 Against run 12 the leaves' internal power fell by two thirds, the branches'
 pins by half and the padding by half. The flops' own clock pins (2.1 mW)
 and the wire of the branches and leaves (3.2 mW) are now the largest parts.
+
+Run 17 (release 1.1)
+--------------------
+
+Run 17 keeps the corridor's east half free of placed cells up to the global
+route (record Global-route congestion), so that its global route ends with
+no overflow. The registers that stood there went into the corridor's west
+half and the middle channel, and its tree spends more. Figures from ``make
+targets`` in the clean checkout of 1e78d17, with run 17's own gate-level
+workload run:
+
+==========================  =========  =========  =========
+Figure                      Run 12     Run 15     Run 17
+==========================  =========  =========  =========
+clock group (mW)            12.316     8.966      9.430
+share of run 12             100%       72.8%      76.6%
+standard cells (mW)         64.009     59.835     60.214
+share of run 12             100%       93.5%      94.1%
+sequential group (mW)       33.866     33.256     33.336
+combinational group (mW)    17.826     17.613     17.449
+global route overflow       6          1          0
+setup slow, sign-off (ns)   +0.449     +0.461     +0.473
+==========================  =========  =========  =========
+
+The clock group misses the goal of 75% and is listed as open; the cells
+meet theirs, and the registers' group stays below run 12's. Run 17 by part
+of the tree:
+
+=====================  =====  ===========  =======  =======  ========  =======
+Part of the tree       cells  internal mW  wire mW  pins mW  total mW  wire pF
+=====================  =====  ===========  =======  =======  ========  =======
+leaf buffers           1071   0.565        1.469    2.110    4.144     14.79
+branch buffers         394    0.514        2.063    1.018    3.595     18.33
+padding buffers        187    0.209        0.164    0.201    0.575     1.71
+group gates            91     0.271        0.016    0.035    0.322     0.30
+macro buffers, gates   34     0.171        0.108    0.058    0.335     0.58
+trunk, taps, strips    8      0.127        0.118    0.025    0.271     0.63
+lead chains            6      0.016        0.001    0.019    0.036     0.01
+unit gates             5      0.020        0.010    0.017    0.047     0.05
+=====================  =====  ===========  =======  =======  ========  =======
+
+Against run 15 the branches' wire grew by 2.1 pF (0.25 mW) and the leaves'
+by 0.9 pF (0.09 mW), and 34 more padding buffers stand in the tree, which
+has 18 levels below the clock port where run 15's had 15 (149 buffers on
+level 16 and 13 on levels 17 and 18). The rise is spread over most units'
+trees rather than one branch: summed by the first clock gate above each
+net (both layouts on run 17's workload activity), the middle channel's
+unit gate added 0.06 mW, the product gate of its lanes 0.05 mW, and 14
+other gates 0.01 to 0.03 mW each, as the whole placement moved. At the slow corner the
+registers' clock arrives 2.644 ns after the port on average (2.197 to 3.084
+ns, standard deviation 0.194 ns) and the memories' 1.265 ns (1.174 to 1.737
+ns), and the least lead of a memory over its registers is 1.060 ns (the
+history unit), against 0.9 ns.

@@ -326,12 +326,23 @@ register pins stay under 200 ps at the slow corner, in place of the flow's
 band spent at least 9.282 mW in its clock tree (9.329 mW among those with no
 overflow), against the target's 9.237 mW, and the bands that leave channels
 0 and 2 open push the overflow to channel 0's upper west corner and under
-its wide TopMetal1 pair. The band was therefore taken out of the flow again,
-and the release stays run 15, with the stage's allowance of one track; the
-flow of b2d4c93 rebuilt run 15's ``eco.def`` byte for byte (sha256
-``0d3311b8862bb6c5``). The two targets pull against each other here: the
-registers beside the lane column that keep the clock tree short are the
-cells whose wires fill the corridor's last tracks.
+its wide TopMetal1 pair. The band was therefore first taken out of the flow
+again, with the stage's allowance of one track; the flow of b2d4c93 rebuilt
+run 15's ``eco.def`` byte for byte (sha256 ``0d3311b8862bb6c5``). The two
+targets pull against each other here: the registers beside the lane column
+that keep the clock tree short are the cells whose wires fill the
+corridor's last tracks.
+
+Release 1.1 asks for a global route with no overflow and no allowance, and
+lets a goal of its power list stay open, with its best figure and cause,
+after three well-founded attempts. The band therefore went back into the
+flow at 1e78d17, with no allowance (any overflow stops the stage), and the
+clock-tree goal is listed as missed. From a clean checkout of 1e78d17 with
+an empty build, ``make signoff`` rebuilt run 17's ``eco.def`` byte for byte
+(sha256 ``4ac62444fdca79b2``); its global route ended with no overflow and
+its detailed route with no violation, and run 17 is release 1.1. The rows
+above from the band taken away after the global placement on were tried
+beside that release run.
 
 A trial that held each channel's pipeline registers (``entry_*``,
 ``stage_*``) and its lanes' ``update_product`` registers, with the gates

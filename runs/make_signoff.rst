@@ -1,8 +1,68 @@
 make signoff from a clean checkout
 ==================================
 
-Release 1.1, from a clean checkout of fb75be6
----------------------------------------------
+Release 1.1 (run 17), from a clean checkout of 1e78d17
+------------------------------------------------------
+
+Release 1.1 is run 17, the layout with the corridor's east half kept free
+of placed cells up to the global route. Its release run began in a fresh
+clone of 1e78d17 with an empty build folder, at 8 threads, with ``make
+signoff SIGNOFF_BARS=--record``, since run 17's figures lie further from
+run 15's record than the record check allows (wire 4.48 m against 4.28 m).
+That file was committed in 58eda72, which differs from 1e78d17 only in it,
+the specification's floorplan text and the global-route record (no flow,
+script, constraint or RTL file), and the same checkout and build were moved
+to 58eda72 for the release bars:
+
+======================================  ================  ==========  =======================================================================
+Command                                 Verdict           Wall time   Result
+======================================  ================  ==========  =======================================================================
+``make signoff SIGNOFF_BARS=--record``  SIGNOFF PASS      139 min     the layout of run 17 byte for byte, every target and check passed
+``make signoff`` (at 58eda72)           SIGNOFF PASS      108 min     the flow up to date, every target run again, the record check passed
+``make handoff``                        passed            2.0 min     every view written and read back
+``make handoff-model``                  error, 4 misses   2.8 min     the listed hold misses of ``tdr_capture``, ``tdr_sel``, ``tdr_update``
+``make chip-top``                       passed            13.8 min    every interface met at the slow and fast corners
+``make workload-reports``               passed            36.7 min    power and drop reports of the three workload runs
+``make abstract-compare``               passed            4 s         outline, class and pins equal release 1.0's abstract
+======================================  ================  ==========  =======================================================================
+
+The first ``make signoff`` rebuilt the layout from synthesis to the filled
+GDS in about 8 minutes: its DEF equals run 17's byte for byte (sha256
+``4ac62444fdca79b2``), its global route ended with no overflow under a
+stage that allows none, and its detailed route with no violation. The
+final floorplan check and every target script passed; the clock-power
+script printed the clock-tree goal's listed miss (9.430 mW, 76.6%) and
+passed on the standard-cell goal (60.214 mW, 94.1%). Its sign-off wrote
+the figures (record check not applicable) and ended SIGNOFF PASS. Slow
+setup slack +0.473 ns, slow hold +0.243 ns, fast hold +0.085 ns, 59,358
+placed cells, wire 4.48 m, 141.7 mW by the sign-off's power check, drop
+0.72% (8.7 mV).
+
+The second ``make signoff``, under the release bars with nothing pending,
+found the flow up to date, ran the target scripts again (the same figures)
+and ended
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 4828 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 114 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS harlane_ec: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+with every one of its 114 figures equal to the first run's but the RTL
+simulation's run time. The lock check is not applicable in a clone, which
+has no locked copy beside it; it passes in the working tree. ``make
+handoff``, ``make handoff-model`` and ``make chip-top`` ran beside this
+sign-off, since none of them writes what it reads; ``make handoff-model``
+rewrote ``runs/model_vs_flat.rst`` in the checkout, which was saved and
+restored before the sign-off's own checks began, and is committed as
+written. ``make workload-reports`` and ``make abstract-compare`` ran after
+it.
+
+Run 15, from a clean checkout of fb75be6
+----------------------------------------
 
 Release 1.1 was run once in a fresh clone of fb75be6, with an empty build
 folder, at 8 threads. Six commands ran one after another in the same

@@ -89,6 +89,7 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 17   a40ccf4   clock tree     +0.401      +1.883      +0.186     +0.100     --        --
 17   a40ccf4   global route   +0.192      +2.201      -0.070     -0.044     0         --
 17   a40ccf4   ECO            +0.588      +2.257      +0.293     +0.101     0         0
+17   a40ccf4   sign-off       +0.473      +2.286      +0.243     +0.085     0         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -158,5 +159,13 @@ full placement blockage up to the global route, which took it away before
 the fill. Both global routes ended with no overflow, but run 17's clock tree
 spent 9.430 mW at full load, 76.6% of release 1.0's against at most 75%, and
 its ``make signoff`` stopped at that target. Nine more layouts with the
-band spent 9.282 to 9.694 mW, so the band was taken out of the flow again
-(record Global-route congestion), and release 1.1 stays run 15.
+band spent 9.282 to 9.694 mW, so the band was first taken out of the flow
+again. Since release 1.1 asks for a global route with no overflow and no
+allowance, and lets a power goal stay open after three attempts, the band
+went back into the flow (1e78d17), the clock-tree goal was listed as
+missed, and five more layouts and five global routes were tried beside the
+release run (record Global-route congestion). Run 17 is release 1.1: from
+a clean checkout of
+1e78d17, ``make signoff`` rebuilt its DEF byte for byte, and its whole
+sign-off passed with the figures recorded; its sign-off row comes from
+that run.

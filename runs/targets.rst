@@ -1,11 +1,42 @@
 Target figures
 ==============
 
+Run 17
+------
+
+Run 17 is the release 1.1 layout: RTL a40ccf4, the flow of 1e78d17,
+``eco.def`` of sha256 ``4ac62444fdca79b2``. ``make signoff`` in a clean
+checkout of 1e78d17 ran every target on it before the sign-off, and ran them
+again in the same checkout at 58eda72 before the sign-off under the release
+bars, with the same figures; both summaries ended ``targets: PASS``. The
+clock-tree goal is missed and listed (``CLOCK_POWER_LISTED_MISSES``), so the
+clock-power script prints its FAIL and passes on the standard-cell goal.
+
+=============  ==================================================  =======================  ===============
+Target         Figure                                              Limit                    Verdict
+=============  ==================================================  =======================  ===============
+utilization    53.45% at detailed placement, aspect 1.6006:1       53% +/- 2, 1.6:1 +/- 1%  PASS
+clock gating   92.55% of 6590 flops behind two gate levels         at least 90%             PASS
+hold buffers   2046 buffers, 15,219 um2, 1.70% of cell area        under 10%                PASS
+clock skew     macro lead 1.060 ns (history) to 1.642 ns, slow     at least 0.9 ns slow     PASS
+power          idle cells 6.7%, two-port cells 33.5%               15%, 40% of full load    PASS
+power          two-port SRAM 25.1%                                 30% of full load         PASS
+clock power    clock group 9.430 mW, 76.6% of run 12's             at most 75%              FAIL, listed
+clock power    cells 60.214 mW, 94.1% of run 12's                  at most 97%              PASS
+IR drop        idle 0.15% (VSS), two-port 0.21% (VDD, VSS)         1.6%                     PASS
+scan shift     6542 flops on 8 chains, no bit wrong                every bit                PASS
+reset from X   0 of 2000 cycles with an unknown control output     none                     PASS
+=============  ==================================================  =======================  ===============
+
+Full load is 155.8 mW at the typical corner by the power target (60.2 mW of
+cells and 95.6 mW of memories counted at their pins), against 159.6 mW in
+run 12.
+
 Run 15
 ------
 
-Run 15 is the release 1.1 layout: RTL a40ccf4, the flow of d305d93,
-``eco.def`` of sha256 ``0d3311b8862bb6c5``. ``make signoff`` in a clean
+Run 15 is the layout signed off at fb75be6 before the corridor's band: RTL
+a40ccf4, the flow of d305d93, ``eco.def`` of sha256 ``0d3311b8862bb6c5``. ``make signoff`` in a clean
 checkout of 118efbd ran every target on it before the sign-off, and the
 summary ended ``targets: PASS``. The clock skew target read the hand-off's
 slow and fast extractions of the DEF, which a clean build now makes first.

@@ -7,8 +7,8 @@ returns the current. The chip feeds each rail at six TopMetal1 points, three
 on the north edge and three on the south. The hand-off carries a power and
 drop report for each of the three workload runs of the testbench
 (``workload``, ``idle`` and ``two_ports``), with a drop map of each rail.
-This record gives the method and the figures of run 9, run 12 (release 1.0)
-and run 15 (release 1.1).
+This record gives the method and the figures of run 9, run 12 (release 1.0),
+run 15 and run 17 (release 1.1).
 
 Reports
 -------
@@ -120,7 +120,7 @@ drops 11.933 mV, at lane 2 of channel 1. The groups of the full-load run read:
 
 .. figure:: ir_drop_workload.png
 
-   Static drop of VDD in the workload run, now on run 15 (section Release
+   Static drop of VDD in the workload run, now on run 17 (section Release
    1.1), from zero (dark) to the worst node (yellow), with the memories at
    their counted power. It is the hand-off's ``workload_VDD.png``, drawn by
    ``scripts/drop_map.py``; run 9's map went up to 13.42 mV.
@@ -219,8 +219,43 @@ full load (1.08% times 1.25 is 1.35%). The analysis's own memory power, which
 the grid solver does not place on the grid, gives 8.23 mV at full load, as
 the drop target does.
 
-Release 1.1 (run 15)
+Release 1.1 (run 17)
 --------------------
+
+``make workload-reports`` ran from a clean checkout of 58eda72 with an empty
+build folder, after that checkout's ``make signoff`` had run its targets
+(record make signoff from a clean checkout), on run 17's layout
+(``eco.def``, SHA-256 4ac62444), and its check passed. Figures in mW and mV
+at the typical corner (1.2 V), with run 15's and release 1.0's (run 12)
+below each:
+
+===========  ==========  ==========  ==========  ================  ================
+Run          Cells mW    Memory mW   Total mW    VDD worst         VSS worst
+===========  ==========  ==========  ==========  ================  ================
+workload     60.214      95.609      155.823     13.326 (1.11%)    13.359 (1.11%)
+  run 15     59.835      95.609      155.444     12.752 (1.06%)    13.208 (1.10%)
+  run 12     64.009      95.609      159.618     12.372 (1.03%)    12.927 (1.08%)
+idle         4.063       0.002       4.065       1.718 (0.14%)     1.754 (0.15%)
+  run 15     4.018       0.002       4.020       1.596 (0.13%)     1.560 (0.13%)
+two_ports    20.192      23.997      44.189      3.415 (0.28%)     3.259 (0.27%)
+  run 15     19.959      23.997      43.957      3.144 (0.26%)     3.019 (0.25%)
+===========  ==========  ==========  ==========  ================  ================
+
+The cells draw 0.38 mW more at full load than in run 15, from the clock
+tree, and still 3.80 mW less than in release 1.0. The worst full-load
+points stay in the column gap at mid-height, at (1687.9, 820.9) um on VDD
+and (1498.6, 816.1) um on VSS, where the clock trunk meets the middle
+channel, and the idle drop's worst points stay in the south-west beside the
+configuration handler's region, by the west strip's clock buffer. Every drop
+stays under the 1.6% held for the requirements' 2% at 1.25 times full load
+(1.11% times 1.25 is 1.39%). The analysis's own memory power, which the
+grid solver does not place on the grid, gives 8.62 mV (0.72%) at full load,
+as the drop target does. ``runs/ir_drop_workload.png`` is now run 17's
+full-load VDD map, copied from ``build/handoff/power/workload_VDD.png`` of
+that clean checkout.
+
+Run 15 (signed off at fb75be6)
+------------------------------
 
 ``make workload-reports`` ran in the release run from a clean checkout of
 fb75be6 (record make signoff from a clean checkout), on run 15's layout
@@ -251,5 +286,6 @@ stays under the 1.6% held for the requirements' 2% at 1.25 times full load
 grid solver does not place on the grid, gives 8.29 mV (0.69%) at full load,
 as the drop target does.
 
-``runs/ir_drop_workload.png`` is run 15's full-load VDD map, copied from
-``build/handoff/power/workload_VDD.png`` of that run.
+Run 15's full-load VDD map was copied from
+``build/handoff/power/workload_VDD.png`` of that run into
+``runs/ir_drop_workload.png``, which now holds run 17's.
