@@ -442,8 +442,9 @@ sign-off under the release bars, and passed in 13.8 minutes: every feed
 point joined with 55 TopVia2 cuts, 206 nets routed with 0 router
 violations, 0 DRC markers within 40 um of the block's edge. The neighbours
 are clocked at release 1.1's reference arrivals, clk 2.382 ns and tck
-0.432 ns at the slow corner, 1.006 and 0.192 ns at the fast one. Worst slack
-in ns:
+0.432 ns at the slow corner, 1.006 and 0.192 ns at the fast one. It passed
+again from a clean checkout of 58eda72 (15.0 minutes) with the same
+timing lines. Worst slack in ns:
 
 ::
 

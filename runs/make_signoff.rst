@@ -61,6 +61,41 @@ restored before the sign-off's own checks began, and is committed as
 written. ``make workload-reports`` and ``make abstract-compare`` ran after
 it.
 
+Release 1.1 (run 17), from a clean checkout of 58eda72
+------------------------------------------------------
+
+Release 1.1 was then run once more in a fresh clone of 58eda72, with an
+empty build folder, at 8 threads, with ``make signoff`` under the release
+bars from the start:
+
+==========================  ================  ==========  ==========================================================
+Command                     Verdict           Wall time   Result
+==========================  ================  ==========  ==========================================================
+``make signoff``            SIGNOFF PASS      149 min     the layout of run 17 byte for byte, every target and check passed
+``make handoff``            passed            4.9 min     every view written and read back
+``make workload-reports``   passed            43.1 min    the same figures as in the run above
+``make chip-top``           passed            15.0 min    every interface met at the slow and fast corners
+``make handoff-model``      error, 4 misses   2.7 min     the same four listed misses, ``runs/model_vs_flat.rst`` unchanged
+``make abstract-compare``   passed            3 s         outline, class and pins equal release 1.0's abstract
+==========================  ================  ==========  ==========================================================
+
+Its DEF equals run 17's byte for byte (sha256 ``4ac62444fdca79b2``), its
+global route ended with no overflow, its sign-off ended with the record
+check at 21 of 21 and ``SIGNOFF PASS harlane_ec: 30 passed; not applicable:
+lock, frozen, rebuilt, levels``, with nothing pending, and every figure of
+its report equals the runs above but the RTL simulation's run time.
+``make handoff``, ``make workload-reports`` and ``make chip-top`` ran once
+the sign-off's targets had run, beside its own checks; ``make
+handoff-model``, which rewrites a record in the checkout, and ``make
+abstract-compare`` ran after it. A first start of ``make handoff`` and
+``make chip-top`` as soon as the layout stood raced with the sign-off's own
+extraction of the hand-off parasitics: both makes wrote the same SPEF files,
+the hand-off read one while it was being written and stopped, and the chip
+top stopped at once for want of the hand-off's GDS. The sign-off's clock
+skew target read those files after both writes had ended, and the two
+steps were run again as above. The sign-off's routing check took 5,530 s
+here.
+
 Run 15, from a clean checkout of fb75be6
 ----------------------------------------
 
