@@ -180,7 +180,7 @@ bench-poppy:
 # corner the constraints. A fresh session reads them all back against the netlist, and the
 # pin tables of the DEF must equal the integration notes' copy, so a moved pin stops it
 HANDOFF_DIR = $(abspath $(FLOW_DIR)/../handoff)
-HANDOFF_SOURCE = $(FLOW_DIR)/eco
+HANDOFF_SOURCE = $(RELEASE_LAYOUT)
 HANDOFF_INPUT = $(HANDOFF_DIR)/input
 HANDOFF_CORNERS = slow typ fast
 HANDOFF_MODES = func shift mbist
