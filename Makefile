@@ -2,28 +2,36 @@ SHELL = /bin/bash
 
 include flow/config.mk
 
-# the routed layout and its GDS, which later includes read in their rules
+# run 17's routed layout and its GDS, which later includes read in their rules
 FINAL_DEF = $(FLOW_DIR)/eco/eco.def
 STREAMED_GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME)_streamed.gds
 GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME).gds
 
+# release 1.2 is the memory hold ECO on run 17's routed layout: the targets, the hand-off views
+# and the sign-off read its folder
+include eco/eco.mk
+RELEASE_LAYOUT = $(MEMHOLD_LAYOUT)
+
 include tools/tools.mk
+include tools/memhold.mk
 include model/cases.mk
 include tb/bench.mk
 include scripts/targets.mk
 include scripts/workload_reports.mk
 include tests/chip_top/chip_top.mk
 
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+RELEASE11_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
 SIGNOFF_OUT = $(FLOW_DIR)/../signoff
 
-.PHONY: ci function early early-global check-floorplan check-floorplan-global check-floorplan-case check-final gds \
+.PHONY: ci function function-eco early early-global check-floorplan check-floorplan-global check-floorplan-case check-final \
+        check-final-eco gds \
         pictures signoff
 
 # the landing check: model, bench, coverage and mutants, then the flow through placement.
 # Keep-outs are held on the legalized placement, since global placement may leave cells
 # in a macro halo that legalization then moves out
-ci: model-test cases-check function ci-flow
+ci: model-test cases-check function function-eco ci-flow
 	$(MAKE) eqcheck-placed STAGE=global
 	$(MAKE) early-global
 	$(MAKE) check-floorplan
@@ -31,14 +39,18 @@ ci: model-test cases-check function ci-flow
 	$(MAKE) fill-check-case
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(RELEASE11_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# the ECO's patches must apply and its bench pass on every landing
+function-eco: $(MEMHOLD_SOURCES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_eco
 
 # constraints and taps of a placed design in every mode
 early: $(DETAIL_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/detail.def --out $(SIGNOFF_OUT)/early
+	signoff run $(RELEASE11_CONFIG) --early $(FLOW_DIR)/place/detail.def --out $(SIGNOFF_OUT)/early
 
 early-global: $(GLOBAL_DB)
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/global.def --out $(SIGNOFF_OUT)/early_global
+	signoff run $(RELEASE11_CONFIG) --early $(FLOW_DIR)/place/global.def --out $(SIGNOFF_OUT)/early_global
 
 check-floorplan: $(DETAIL_DB)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/detail.def --settings flow/config.mk
@@ -46,6 +58,10 @@ check-floorplan: $(DETAIL_DB)
 # the routed layout holds the same floorplan, and no cell that drives nothing
 check-final: $(ECO_DB)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/config.mk --routed
+
+# and so does the ECO's
+check-final-eco: $(MEMHOLD_DB)
+	python3 scripts/check_floorplan.py --def $(MEMHOLD_DEF) --settings flow/config.mk --routed
 
 check-floorplan-global: $(GLOBAL_DB)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/global.def --settings flow/config.mk
@@ -79,23 +95,26 @@ abstract-compare-case:
 	    > $(FLOW_DIR)/abstract_compare_case.log 2>&1; test $$? -eq 1
 	grep -q "pin clk shapes" $(FLOW_DIR)/abstract_compare_case.log
 
-# GDS: the final DEF merged with the cells' and the memory's layouts, then filled; the
+# GDS: a routed DEF merged with the cells' and the memory's layouts, then filled; the
 # technology file's LEF paths count from the DEF's folder
-KLAYOUT_TECH = $(FLOW_DIR)/eco/klayout.lyt
 GDS_FILES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_sram/gds/$(SRAM_CELL).gds
-gds: $(GDS)
-$(STREAMED_GDS): $(ECO_DB)
+define stream_gds
+$(1)/$(DESIGN_NAME)_streamed.gds: $(2)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
-	    --output $(KLAYOUT_TECH) --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
-	    --reference-dir $(dir $(FINAL_DEF)) --map-files $(PLATFORM_DIR)/sg13g2.map
-	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FINAL_DEF) \
-	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) \
-	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_DIR)/eco/gds.log
-	test -s $@ && ! grep -q "ERROR" $(FLOW_DIR)/eco/gds.log
+	    --output $(1)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) \
+	    --reference-dir $(1)/ --map-files $(PLATFORM_DIR)/sg13g2.map
+	GDS_ALLOW_EMPTY='RM_IHPSG13_2P_BITKIT_.*' klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(1)/eco.def \
+	    -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$$@ -rd tech_file=$(1)/klayout.lyt \
+	    -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(1)/gds.log
+	test -s $$@ && ! grep -q "ERROR" $(1)/gds.log
+endef
+gds: $(GDS)
+$(eval $(call stream_gds,$(FLOW_DIR)/eco,$(ECO_DB)))
+$(eval $(call stream_gds,$(MEMHOLD_LAYOUT),$(MEMHOLD_DB)))
 
-FILL_INPUT = $(STREAMED_GDS)
-FILLED_GDS = $(GDS)
 include flow/fill.mk
+$(eval $(call metal_fill,$(STREAMED_GDS),$(GDS)))
+$(eval $(call metal_fill,$(MEMHOLD_STREAMED),$(MEMHOLD_GDS)))
 
 # pictures of the final layout, all committed: the floorplan with its data flow for the README,
 # drawn from the DEF without the wiring, the viewer's routed view, and the global router's use
@@ -115,6 +134,6 @@ pictures: $(ECO_DB)
 # prerequisite, and later builds join SIGNOFF_INPUTS. It holds the release bars, under which
 # nothing may be open; SIGNOFF_BARS= runs the plain sign-off
 SIGNOFF_BARS ?= --release
-SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final targets
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final $(MEMHOLD_SYNTH) $(MEMHOLD_GDS) check-final-eco targets
 signoff: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/full

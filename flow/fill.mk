@@ -1,26 +1,22 @@
-# metal fill of the streamed GDS; FILL_INPUT or GDS must be set before this file is included
-FILL_INPUT ?= $(GDS)
-FILLED_GDS ?= $(basename $(FILL_INPUT))_filled.gds
-FILL_LOG = $(basename $(FILLED_GDS)).log
-FILL_PART = $(basename $(FILLED_GDS)).part.gds
+# metal fill of a streamed GDS: metal_fill STREAMED FILLED makes the rule
 FILL_THREADS = 4
 FILL_METALS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 FILL_CASE_DIR ?= $(FLOW_DIR)/../fill_case
 FILL_FAULTS = topmetal2 macro short wiring
 
-.PHONY: fill fill-check-case
-
-fill: $(FILLED_GDS)
+.PHONY: fill-check-case
 
 # the filled GDS is kept only once its own check and the metal densities pass
-$(FILLED_GDS): $(FILL_INPUT) scripts/metal_fill.py scripts/check_fill.py scripts/fill_density.py
-	set -o pipefail; python3 scripts/metal_fill.py --input $(FILL_INPUT) --output $(FILL_PART) --top $(DESIGN_NAME) \
-	    --threads $(FILL_THREADS) | tee $(FILL_LOG)
-	set -o pipefail; python3 scripts/check_fill.py --input $(FILL_INPUT) --output $(FILL_PART) --top $(DESIGN_NAME) \
-	    --threads $(FILL_THREADS) | tee -a $(FILL_LOG)
-	set -o pipefail; python3 scripts/fill_density.py --gds $(FILL_PART) --top $(DESIGN_NAME) --threads $(FILL_THREADS) \
-	    --layers $(FILL_METALS) | tee -a $(FILL_LOG)
-	mv $(FILL_PART) $@
+define metal_fill
+$(2): $(1) scripts/metal_fill.py scripts/check_fill.py scripts/fill_density.py
+	set -o pipefail; python3 scripts/metal_fill.py --input $(1) --output $(basename $(2)).part.gds --top $(DESIGN_NAME) \
+	    --threads $(FILL_THREADS) | tee $(basename $(2)).log
+	set -o pipefail; python3 scripts/check_fill.py --input $(1) --output $(basename $(2)).part.gds --top $(DESIGN_NAME) \
+	    --threads $(FILL_THREADS) | tee -a $(basename $(2)).log
+	set -o pipefail; python3 scripts/fill_density.py --gds $(basename $(2)).part.gds --top $(DESIGN_NAME) \
+	    --threads $(FILL_THREADS) --layers $(FILL_METALS) | tee -a $(basename $(2)).log
+	mv $(basename $(2)).part.gds $$@
+endef
 
 # the check must pass a clean fill of a small block and refuse each planted fault
 fill-check-case:
