@@ -134,6 +134,7 @@ pictures: $(ECO_DB)
 # prerequisite, and later builds join SIGNOFF_INPUTS. It holds the release bars, under which
 # nothing may be open; SIGNOFF_BARS= runs the plain sign-off
 SIGNOFF_BARS ?= --release
-SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final $(MEMHOLD_SYNTH) $(MEMHOLD_GDS) check-final-eco targets
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final $(MEMHOLD_SYNTH) $(MEMHOLD_GDS) check-final-eco targets \
+    targets-scan-memory-case
 signoff: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/full

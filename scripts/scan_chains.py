@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Scan chains of a gate-level netlist, traced from scan_out back to scan_in, as an include for the shift bench."""
+"""Scan chains of a gate-level netlist, traced from scan_out back to scan_in, and its number of memory macros,
+as an include for the shift bench."""
 
 import argparse
 import re
@@ -48,6 +49,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--include", required=True)
+    parser.add_argument("--memory", required=True, help="master of the memory macros")
     arguments = parser.parse_args()
     try:
         directions, _ = read_lef_pins(arguments.lef)
@@ -63,6 +65,8 @@ def main():
     for chain, (flops, inverted) in enumerate(chains):
         print(f"scan_chains: chain {chain}: {len(flops)} flops{', inverting' if inverted else ''}")
     print(f"scan_chains: {stitched} of {scan_flops} scan flops on {CHAINS} chains")
+    memories = sum(1 for master, _ in netlist.instances.values() if master == arguments.memory)
+    print(f"scan_chains: {memories} instances of {arguments.memory}")
     if stitched != scan_flops:
         print(f"scan_chains: cannot trace: {scan_flops - stitched} scan flops are on no chain")
         return 2
@@ -77,6 +81,7 @@ def main():
         handle.write(f"localparam int CHAIN_LENGTH [{CHAINS}] = '{{{lengths}}};\n")
         handle.write(f"localparam logic [{CHAINS - 1}:0] CHAIN_INVERTED = {CHAINS}'b{inversions};\n")
         handle.write(f"`define SCAN_CUT_NET dut.{escaped(cut_net)}\n")
+        handle.write(f"localparam int NETLIST_MEMORIES = {memories};\n")
     print(f"scan_chains: chain 3 can be cut at {middle}/SCD")
     return 0
 

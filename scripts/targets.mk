@@ -1,8 +1,8 @@
 # target figures of the placed and the final design
 TARGETS_DIR = $(abspath $(FLOW_DIR)/../targets)
 PLACED_DEF = $(FLOW_DIR)/place/detail.def
-FINAL_LAYOUT = $(FLOW_DIR)/eco/eco.def
-FINAL_NETLIST = $(FLOW_DIR)/eco/eco.v
+FINAL_LAYOUT = $(RELEASE_LAYOUT)/eco.def
+FINAL_NETLIST = $(RELEASE_LAYOUT)/eco.v
 TARGET_LEFS = $(SC_LEF) $(ADDITIONAL_LEFS)
 
 # each target can be pointed at an earlier stage
@@ -15,7 +15,7 @@ NETLIST_STAGE = $(notdir $(basename $(TARGET_NETLIST)))
 TARGET_NAMES = utilization clock-gating hold-buffers clock-skew power clock-power ir-drop scan-shift reset-x
 RUN_TARGET = mkdir -p $(TARGETS_DIR); set -o pipefail;
 
-.PHONY: targets targets-cases targets-scan-shift-case $(TARGET_NAMES:%=targets-%)
+.PHONY: targets targets-cases targets-scan-shift-case targets-scan-memory-case $(TARGET_NAMES:%=targets-%)
 
 # every target on the final design after the ECO stage; a miss passes only while
 # signoff/pending lists it
@@ -196,29 +196,46 @@ targets-ir-drop:
 	-$(MAKE) -k $(POWER_LOGS)
 	$(RUN_TARGET) python3 scripts/ir_drop.py $(POWER_DIR) | tee $(TARGETS_DIR)/ir-drop.log
 
-# scan shift through every chain of the netlist, each checked bit by bit at scan_out
+# scan shift through every chain of the netlist, each checked bit by bit at scan_out, with
+# every memory clock edge counted that has an enable high in shift or capture
 SCAN_DIR = $(TARGETS_DIR)/scan/$(NETLIST_STAGE)
 SCAN_BENCH = $(SCAN_DIR)/obj/bench
+SCAN_SOURCES = tests/gate/scan_memories.sv tests/gate/scan_shift_tb.sv
+SCAN_RUN = +verilator+seed+1 +verilator+rand+reset+2
 $(SCAN_DIR)/scan_chains.svh: $(TARGET_NETLIST) scripts/scan_chains.py
 	mkdir -p $(dir $@)
-	python3 scripts/scan_chains.py --netlist $< --lef $(TARGET_LEFS) --include $@ > $(SCAN_DIR)/chains.log
+	python3 scripts/scan_chains.py --netlist $< --lef $(TARGET_LEFS) --memory $(SRAM_CELL) --include $@ \
+	    > $(SCAN_DIR)/chains.log
 
-$(SCAN_BENCH): $(SCAN_DIR)/scan_chains.svh $(GATE_NETLIST) $(CELL_MODELS) tests/gate/scan_shift_tb.sv
+$(SCAN_BENCH): $(SCAN_DIR)/scan_chains.svh $(GATE_NETLIST) $(CELL_MODELS) $(SCAN_SOURCES)
 	mkdir -p $(dir $@)
 	verilator --binary --timing -Wno-fatal -DFUNCTIONAL -j $(SIM_THREADS) --Mdir $(dir $@) -o bench \
-	    -I$(SCAN_DIR) --top-module scan_shift_tb tests/gate/scan_shift_tb.sv $(GATE_NETLIST) \
+	    -I$(SCAN_DIR) --top-module scan_shift_tb $(SCAN_SOURCES) $(GATE_NETLIST) \
 	    $(SIM_LIBRARIES) > $(SCAN_DIR)/build.log 2>&1
 
 targets-scan-shift:
 	rm -f $(SCAN_DIR)/scan_chains.svh
 	-$(MAKE) $(SCAN_BENCH)
 	$(RUN_TARGET) { cat $(SCAN_DIR)/chains.log; python3 scripts/run_bench.py --name scan_shift \
-	    --pass-line "SCAN SHIFT PASS" -- $(SCAN_BENCH) +verilator+seed+1 +verilator+rand+reset+2; } \
+	    --pass-line "SCAN SHIFT PASS" -- $(SCAN_BENCH) $(SCAN_RUN); } \
 	    | tee $(TARGETS_DIR)/scan-shift.log
 
 # the shift must fail with chain 3 cut at its middle flop
 targets-scan-shift-case:
 	$(MAKE) $(SCAN_BENCH)
-	$(SCAN_BENCH) +verilator+seed+1 +verilator+rand+reset+2 +cut_chain > $(SCAN_DIR)/cut.log 2>&1
+	$(SCAN_BENCH) $(SCAN_RUN) +cut_chain > $(SCAN_DIR)/cut.log 2>&1
 	grep -q "^SCAN SHIFT FAIL" $(SCAN_DIR)/cut.log
 	grep -q "scan shift: chain 3, edge" $(SCAN_DIR)/cut.log
+
+# the shift must see memory accesses on a netlist whose memory enables are not gated by
+# test_mode, which release 1.1's routed netlist is; its bench is built apart from the target's
+UNGATED_NETLIST ?= $(FLOW_DIR)/eco/eco.v
+UNGATED_SCAN_DIR = $(TARGETS_DIR)/scan/ungated
+targets-scan-memory-case:
+	rm -f $(UNGATED_SCAN_DIR)/scan_chains.svh
+	$(MAKE) TARGET_NETLIST=$(UNGATED_NETLIST) NETLIST_STAGE=ungated $(UNGATED_SCAN_DIR)/obj/bench
+	$(UNGATED_SCAN_DIR)/obj/bench $(SCAN_RUN) > $(UNGATED_SCAN_DIR)/run.log 2>&1
+	grep -q "^SCAN SHIFT FAIL" $(UNGATED_SCAN_DIR)/run.log
+	grep -q "^scan shift: memory access in test mode at " $(UNGATED_SCAN_DIR)/run.log
+	grep "^scan shift: memory accesses, all 14 memories: " $(UNGATED_SCAN_DIR)/run.log \
+	    | grep -o ", [0-9]* in the whole run" | awk '{count = $$2} END {exit !(NR == 1 && count > 0)}'
