@@ -135,6 +135,6 @@ pictures: $(ECO_DB)
 # nothing may be open; SIGNOFF_BARS= runs the plain sign-off
 SIGNOFF_BARS ?= --release
 SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final $(MEMHOLD_SYNTH) $(MEMHOLD_GDS) check-final-eco targets \
-    targets-scan-memory-case
+    targets-scan-memory-case targets-reset-x-memory-case
 signoff: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/full

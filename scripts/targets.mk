@@ -15,7 +15,8 @@ NETLIST_STAGE = $(notdir $(basename $(TARGET_NETLIST)))
 TARGET_NAMES = utilization clock-gating hold-buffers clock-skew power clock-power ir-drop scan-shift reset-x
 RUN_TARGET = mkdir -p $(TARGETS_DIR); set -o pipefail;
 
-.PHONY: targets targets-cases targets-scan-shift-case targets-scan-memory-case $(TARGET_NAMES:%=targets-%)
+.PHONY: targets targets-cases targets-scan-shift-case targets-scan-memory-case targets-reset-x-memory-case \
+        $(TARGET_NAMES:%=targets-%)
 
 # every target on the final design after the ECO stage; a miss passes only while
 # signoff/pending lists it
@@ -239,3 +240,15 @@ targets-scan-memory-case:
 	grep -q "^scan shift: memory access in test mode at " $(UNGATED_SCAN_DIR)/run.log
 	grep "^scan shift: memory accesses, all 14 memories: " $(UNGATED_SCAN_DIR)/run.log \
 	    | grep -o ", [0-9]* in the whole run" | awk '{count = $$2} END {exit !(NR == 1 && count > 0)}'
+
+# the exit from test mode must see unknown memory enables before the reset on release 1.1's
+# netlist, while its reset check from X still passes
+UNGATED_GATE_NETLIST = $(TARGETS_DIR)/gate/ungated/netlist.v
+RESET_X_MEMORY_LOG = $(TARGETS_DIR)/reset-x-memory-case.log
+targets-reset-x-memory-case: GATE_NETLIST = $(UNGATED_GATE_NETLIST)
+targets-reset-x-memory-case:
+	$(MAKE) TARGET_NETLIST=$(UNGATED_NETLIST) NETLIST_STAGE=ungated $(UNGATED_GATE_NETLIST)
+	-$(RESET_X_RUN) > $(RESET_X_MEMORY_LOG) 2>&1
+	grep -q "^RESET X FAIL" $(RESET_X_MEMORY_LOG)
+	grep -q "^reset x: memory enable not 0 in test mode before the reset at " $(RESET_X_MEMORY_LOG)
+	grep -q "^reset x: 0 of [0-9]* cycles with an unknown control output" $(RESET_X_MEMORY_LOG)
