@@ -1,9 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice from the requirements and the plan alone, the
-first time before design work, and its clocking section once more when the
-clock tree was designed again for power. Each finding below comes with a failing case. The specification has been
+The plan was reviewed from the requirements and the plan alone before design
+work, its clocking section once more when the clock tree was designed again
+for power, and the changed plan of release 1.2 for the memories in scan
+test. Each finding below comes with a failing case. The specification has been
 corrected for every finding except R11, which records why it stands. The last
 column names the test or run that covers the finding; the status of each is
 given in the README's table of open items.
@@ -192,8 +193,8 @@ reviewer's findings follow, with what was done about each.
    * - C4
      - The macro gates are opened by ``scan_en`` in shift, so every macro is clocked while its enables, addresses and ``BIST_EN`` shift through arbitrary values, without the cycle of enables held low that the datasheet asks before ``BIST_EN`` changes.
      - moderate
-     - None in this release: the RTL is frozen. The memories' contents are not kept across scan, and the chip's scan flow must not rely on them. Listed as open.
-     - Not covered.
+     - Release 1.2's memory hold ECO gates the four enables of each memory with ``test_mode``, so no memory is accessed while it is high (specification, section Test).
+     - Scan shift check, which fails on release 1.1's netlist with 30,398 memory accesses over one run, 14,649 of them in one chain load of 818 edges, and must pass on the ECO's netlist; the four-state reset simulation's exit check; the sign-off of the ECO's configuration.
    * - C5
      - The history gate is placed in two ways: at the west strip's tap (the mean place of the strip's sinks, pulled south by the configuration and BIST units) and between its memories' clock pins.
      - minor
@@ -225,3 +226,103 @@ memories at the fast corner, an upper bound on the lead, idle power, the gate
 levels by flop count, the branch delays that the history chain needs, and the
 slews on the feeds. Each is measured on the layout: routed timing at both
 corners, the power and clock-gating targets, and the clock tree stage log.
+
+Memories in scan test
+---------------------
+
+Release 1.2 changes the plan for the memory hold ECO. The changed plan was
+reviewed from the requirements and the changed plan alone, by working
+concrete cases through it: functional mode, memory BIST from the TAP, scan
+shift and capture, each mode change, a reset in each mode, and the new paths
+at the slow and fast corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - T1
+     - The exit steps never lower ``scan_en``. The last unload ends with both test pins high, and once the resets are released every ``clk`` edge shifts the chains with the gates passing scan data to the enables, as in release 1.1. The same happens if ``scan_en`` rises before ``test_mode`` at entry, and the mode table has no row for ``test_mode`` 0 with ``scan_en`` 1.
+     - serious
+     - ``scan_en`` must be low whenever ``test_mode`` is low, and the exit starts by lowering it after the last unload. The row is added as not allowed, with its outcome. ``scan_en`` is not gated inside the block, because that would change the scan enable of every scan flop, which the ECO does not do.
+     - None; a rule for the chip's test flow.
+   * - T2
+     - The entry rules require the block idle, yet say that the edge before ``test_mode`` rises may still read or write. An enable raised for that edge sees ``MEN`` fall at an untimed moment, inside the memory's setup and hold window (about 0.46 and 0.38 ns at the slow corner), so the access is undefined.
+     - moderate
+     - Every statement that the last edge may access is removed. ``test_mode`` rises only after the block has been idle for at least one ``clk`` edge, with idle defined by what the chip observes: every ``STATE`` reads 0, no packet or response is in flight and busy reads 0.
+     - None; a rule for the chip's test flow. The bench's resets run enters test mode with the block idle.
+   * - T3
+     - The separations are counted in edges or given as "before", but the ``test_mode`` tree is untimed. If a synchronizer select has not yet seen ``test_mode`` fall when ``rst_n`` rises, the core is released directly at 133 MHz and its flops can leave reset on different edges.
+     - moderate
+     - The interface gives a minimum separation in nanoseconds between each change of ``test_mode`` and the changes of ``scan_en`` and the resets around it. The plan gives the tree's measured delay, and the two synchronizer selects stay on the pin's own net, beside the root buffer's input.
+     - ``scripts/enable_paths.tcl`` on the ECO's database (the tree's delay). The separation itself: none; a rule for the chip's test flow.
+   * - T4
+     - ``rst_n`` during a BIST run drops ``BIST_EN`` and ``BIST_MEN`` together, against the one-cycle guard. In functional mode ``rst_n`` in mid-pass cuts ``MEN`` or ``WEN`` near a memory edge, while the interface promises that a resume uses the words as they stand.
+     - moderate
+     - Stated as an exception of release 1.1 that release 1.2 keeps. The word accessed at the cut edge is undefined, and in a BIST run ``BIST_EN`` falls without the guard. The chip asserts ``rst_n`` with the block idle where it needs the contents.
+     - None; a rule for the chip's use of ``rst_n``.
+   * - T5
+     - The macro's Liberty has no arc on ``BIST_EN``, so sign-off never checks that ``BIST_EN`` launched at register edge ``e`` reaches every memory before that memory's edge ``e + 1``, about 6 ns for a broadcast of some 2.4 mm. The guard is stated in cycles without saying whose edges.
+     - moderate
+     - The guard is stated at the memory's own clock edges. The latest ``BIST_EN`` arrival at each of the 28 pins is reported against the next edge of that memory's clock at the slow corner, and the plan gives the least margin of both releases. The constraints are not changed.
+     - ``scripts/enable_paths.tcl`` on run 17's and the ECO's databases; assertion ``bist_enable_quiet`` on every memory, at register edges.
+   * - T6
+     - The memory outputs in test mode are said both to hold the last read word and to hold no value that can be relied on. The datasheet gives no output for No Operation, and the flops that capture the outputs, up to 896 bits, are not named.
+     - moderate
+     - Stated once: the kit's model holds each output at its port's last read word and the bench checks it, but scan test cannot rely on it. ATPG treats both outputs of every memory as X in capture and masks the lane read-data registers, the history read registers and the collars' fail flags. Logic whose only loads are memory inputs cannot be observed by scan.
+     - Bench run ``resets``, test-mode phase (each lane returns the word it read last before entry). The masking: none; a rule for the chip's test flow.
+   * - T7
+     - The exit rests on "every register of both domains is reset", but the input registers run free and some datapath registers have no reset, so after a scan load they hold arbitrary values. "The first edges have no access" gives no count.
+     - moderate
+     - The plan states the narrower property: under ``rst_n`` and ``trst_n`` every source of ``MEN``, ``BIST_MEN``, ``BIST_EN`` and the memory clock-gate enables is 0 whatever the registers without reset hold.
+     - Four-state reset simulation, exit from test mode with every register without reset at X and every memory's enables and BIST enables required to be 0 from the reset on; bench run ``resets``, test-mode phase (every word written before entry unchanged after the exit).
+   * - T8
+     - The interface says that the ports behave in test mode as in release 1.1, which neither document describes, for example whether the two dropped cycles after ``rst_n`` still apply when reset is direct.
+     - moderate
+     - The interface states what each port does in test mode: direct resets with no synchronizer cycles, which outputs are meaningful, and that the echo canceller and BIST cannot be used.
+     - Bench run ``resets``, test-mode phase (configuration reads and writes, two BIST runs and an activation in test mode).
+   * - T9
+     - The plan gives no figures for the gate's delay, which is estimated at about 0.3 ns rising and 0.2 ns falling on each enable path at the slow corner. The setup check is set by the memory's own lead (about 0.98 to 1.15 ns), not by the "at least 0.9 ns" given, and no slack is given for these 56 paths before or after the change.
+     - minor
+     - The plan gives the worst setup and hold slack at the 56 enable pins at both corners in both releases, and the least memory lead after the ECO. No gate needed the larger size.
+     - ``scripts/enable_paths.tcl`` on run 17's and the ECO's databases; the ECO configuration's sign-off.
+   * - T10
+     - One input buffer drives seven leaves over about 4.7 mm of wire, some 0.7 to 0.95 pF, and with the two synchronizer selects moved onto it would drive 9 loads, above the fanout limit of 8.
+     - minor
+     - A root ``sg13g2_buf_4`` at the pin drives the trunk to seven leaf ``sg13g2_buf_2``, one for each facing pair of memories, each driving the eight gates of its pair. The plan gives the trunk's capacitance. The selects stay on the pin's net.
+     - ECO stage log (seven leaves of eight gates); ``scripts/enable_paths.tcl`` (no slew, capacitance or fanout violation on the routed tree); the ECO configuration's sign-off.
+   * - T11
+     - No capture clock rate, nothing on at-speed capture and no constraint mode for capture, while ``rst_n`` and ``trst_n`` act directly in test mode and can change next to a clock edge.
+     - minor
+     - Capture runs at the shift rate. The block has no at-speed capture and no constraint mode for capture. In test mode each reset changes only while its clock is stopped or midway between two edges.
+     - None; a rule for the chip's test flow.
+   * - T12
+     - No reason is given for asserting ``trst_n`` at the exit, although the test data register is on no chain.
+     - minor
+     - ``trst_n`` clears the ``tck``-side registers of the BIST handshake and the test data register, whose ``clk``-side partners were loaded with scan data, so no BIST request or stale result survives the test.
+     - Bench run ``resets``, test-mode phase (the test data register reads idle after the exit).
+   * - T13
+     - "No BIST run may be in progress" misses a start that is pending, and the plan names one ``BIST_EN`` where the macro has ``A_BIST_EN`` and ``B_BIST_EN``.
+     - minor
+     - The rule reads "busy reads 0", and the plan says that both ``BIST_EN`` pins are driven together.
+     - None; wording.
+
+The cases found correct were these:
+
+* Functional mode and memory BIST, where each gate's output equals its enable.
+* Shift, where the four enables are 0 and the operation tables give No
+  Operation, so any ``BIST_EN`` change meets the guard.
+* Capture, including memory clock pulses where the scan load opens a gate.
+* The memory contents through shift and capture.
+* Exit step 1, where ``BIST_EN`` changes at the reset with ``test_mode`` still
+  high and so is guarded.
+* Exit step 2, where a gate whose enable is 0 holds its output at 0 without a
+  glitch whatever ``test_mode`` does.
+* Entry while in reset, and ``rst_n`` or ``trst_n`` during shift or capture.
+* ``trst_n`` alone during a BIST run.
+* Hold on the enable paths at the fast corner.
+* The counts of 56 gates and seven leaves of eight loads.

@@ -9,6 +9,41 @@ clock ``tck`` at 20 MHz. The block is placed in the chip floorplan as it is
 delivered: its outline, pins and supply pins must not be moved, mirrored or
 re-pinned, because its pin order was written for its three neighbours.
 
+Release 1.2 against release 1.1
+-------------------------------
+
+Release 1.2 is an ECO on release 1.1's routed layout for the memories in
+scan test. Every memory enable at the macro is now gated with ``test_mode``,
+so while ``test_mode`` is high no memory reads, writes or writes through at
+any clock edge, in shift or in capture, and the memories keep their
+contents. Functional operation and memory BIST, with ``test_mode`` low, are
+unchanged. What changes for the chip:
+
+* ``scan_en`` must be low whenever ``test_mode`` is low. With ``scan_en``
+  high and ``test_mode`` low the chains would shift with the memories
+  enabled, which is the fault that this release corrects.
+* The chip's test flow raises ``test_mode`` only after the block has been
+  idle for at least one ``clk`` edge (every port down, no packet in flight
+  and the test data register reading busy 0), or with both resets asserted.
+* It leaves test mode under reset. ``scan_en`` falls after the last unload,
+  ``rst_n`` and ``trst_n`` are asserted, ``test_mode`` falls while both are
+  held, and then both are released. Lowering ``test_mode`` without this
+  reset is not allowed, because the scan load would then reach the memories.
+* The test pins and the resets keep a minimum separation in time around
+  every change of ``test_mode``, and in test mode the resets, which then act
+  directly, change only away from the clock edges.
+* Capture runs at the shift rate, and ATPG must treat the memories' outputs
+  as unknown (X) in capture and mask the flops that capture them.
+* Memory BIST from the TAP must run with ``test_mode`` low.
+
+The interface specification, section Test mode, gives these rules with their
+times, and the specification, section Test, lists the flops that ATPG must
+mask. Every view of section Hand-off files is built again from the ECO's
+layout. The outline, the pins and the pin order did not change, so the
+block's place in the chip floorplan and the three pin order files stay as
+they are. The power and timing figures in this document are still release
+1.1's.
+
 Release 1.1 against release 1.0
 -------------------------------
 
@@ -368,12 +403,21 @@ Test pins
      - 1
      - 40 ns
      - scan shift through 8 chains on ``clk``, ``scan_in[i]`` to ``scan_out[i]``
+   * - capture (none)
+     - 0
+     - 1
+     - 40 ns
+     - scan capture, with every memory held idle
 
 The scan chains are stitched by location and each ends on an ordinary
 register. The test data register is reached only through the ``tdr_*`` pins
 from the chip's TAP, which retimes ``tdr_tdo`` on the falling edge of
 ``tck``. It is not on a scan chain. Capture has no constraint file of its
-own. A chip that ties off scan must hold ``scan_en`` and ``test_mode`` low.
+own, and the block has no at-speed capture. With ``test_mode`` high the
+memories take no access, so neither the echo canceller nor memory BIST
+works, and a chip that ties off scan must hold ``scan_en`` and ``test_mode``
+low. The interface specification, section Test
+mode, gives how test mode is entered and left.
 
 Hand-off files
 --------------

@@ -171,7 +171,7 @@ exactly until the edge that transfers it.
      - 1 each
      - 
      - 
-     - scan shift enable, test mode
+     - ``scan_en`` enables scan shift. ``test_mode`` bypasses the reset synchronizers and holds every memory idle (section Test mode).
    * - south
      - ``scan_in`` / ``scan_out``
      - in / out
@@ -415,6 +415,13 @@ the port's passes; a written word is seen by a later read and by a later
 resume. Both wait for cycle 0 of the next slot, and both get error 4 during a
 BIST run.
 
+Words are kept across ``rst_n`` only if it is asserted with the block idle
+(section Test mode defines idle). An ``rst_n`` asserted while a memory is
+accessed cuts the access, so the word accessed at that edge is undefined, and
+a later read or resume uses that word as it then stands. During a BIST run
+the reset also lets ``BIST_EN`` fall without the datasheet's guard cycles.
+This is release 1.1's behaviour, which release 1.2 does not change.
+
 Memory BIST test data register
 ------------------------------
 
@@ -497,6 +504,105 @@ never as busy or passed. ``trst_n`` resets the test data register and its
 status, and leaves a run in progress to finish; a later start is accepted as
 usual once the run has ended.
 
+Test mode
+---------
+
+The block is in test mode while ``test_mode`` is high, and ``scan_en`` then
+selects shift or capture. Shift and capture run ``clk`` at 25 MHz (40 ns),
+and the block has no at-speed capture. While ``test_mode`` is high every
+memory is held idle, so no memory is read or written at any edge, and the
+contents that the memories held when test mode began are still there after
+it is left as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - ``scan_en``
+     - mode
+     - what is seen
+   * - 0
+     - 0
+     - functional, memory BIST
+     - as given in the sections above
+   * - 1
+     - 1
+     - scan shift
+     - each of the 8 chains shifts one place at each ``clk`` edge, from ``scan_in[i]`` to ``scan_out[i]``, with the clock gates held open by ``scan_en``
+   * - 1
+     - 0
+     - capture
+     - the flops take their functional inputs at the ``clk`` edges that their clock gates pass
+   * - 0
+     - 1
+     - not allowed
+     - the chains shift with the memories enabled. Every memory is clocked at each edge with its enables, addresses and ``BIST_EN`` taken from scan data, so it reads and writes at the shift rate, ``BIST_EN`` changes without the datasheet's guard cycles, and the contents are lost.
+
+In test mode the ports act as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - in test mode
+   * - ``rst_n``
+     - resets the ``clk`` domain directly, without the synchronizer. Its registers are reset while the pin is low and released at once when it rises, so no samples or symbols are dropped after the release.
+   * - ``trst_n``
+     - resets the test data register directly in the same way, against ``tck``
+   * - ``scan_in``, ``scan_out``
+     - ``scan_out[i]`` is the last flop of chain ``i``, and the chains shift while ``scan_en`` is high
+   * - ``cfg_*``
+     - in capture, requests are served as in functional mode, except that a coefficient read returns an undefined word and a coefficient write changes no word
+   * - ``fe_*``, ``eq_freeze``, ``eq_res_*``
+     - in capture, a sample still leaves as its residual 4 cycles later. Only the residuals of ports that are down (equal to their samples) are meaningful, because estimates come from undefined words.
+   * - ``tdr_*``
+     - the test data register works on ``tck``, and a BIST start is handled as in functional mode, but the march reads no memory, so the passed bit and the fail map are undefined
+
+In shift every functional output follows the scan data in its register. The
+echo canceller and memory BIST cannot be used in test mode.
+
+Entry and exit
+~~~~~~~~~~~~~~
+
+The block is idle when every port's ``STATE`` reads 0 (down), no packet or
+response is in flight on ``cfg_in`` or ``cfg_out`` (every request has been
+answered in full), and the test data register reads busy 0, which also
+covers a start that is pending. The chip's test flow must follow these rules:
+
+1. ``test_mode`` rises only after the block has been idle for at least one
+   ``clk`` edge, or while ``rst_n`` and ``trst_n`` are asserted.
+2. ``scan_en`` is low whenever ``test_mode`` is low. It rises only after
+   ``test_mode`` has risen and falls before ``test_mode`` falls.
+3. Test mode is left in four steps. ``scan_en`` falls after the last unload
+   (step 0). ``rst_n`` and ``trst_n`` are asserted (step 1). ``test_mode``
+   falls while both are held low (step 2). Both are released (step 3).
+4. At least 100 ns separate every change of ``test_mode`` from each change of
+   ``scan_en``, ``rst_n`` or ``trst_n`` before or after it, at entry and at
+   exit.
+5. While ``test_mode`` is high, ``rst_n`` changes only while ``clk`` is
+   stopped or midway between two ``clk`` edges, and ``trst_n`` only while
+   ``tck`` is stopped or midway between two ``tck`` edges.
+
+After step 3 the core leaves reset two ``clk`` edges after ``rst_n`` rises,
+and the test data register two ``tck`` edges after ``trst_n`` rises, as
+after any reset. From the reset on no memory is enabled and ``BIST_EN`` stays
+low until a request, a pass or a BIST start after the release calls for an
+access.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - outcome
+   * - ``scan_en`` high while ``test_mode`` is low, including ``scan_en`` raised before ``test_mode`` or left high at the exit
+     - not allowed. The chains shift with the memories enabled, as in the mode table above.
+   * - ``test_mode`` lowered without ``rst_n`` and ``trst_n`` asserted
+     - not allowed. The registers hold the last scan load, so the first functional edges can access the memories while ``BIST_EN`` changes.
+   * - ``test_mode`` raised while the block is not idle (a port not down, a packet in flight, or busy reading 1)
+     - not allowed. The access at the edge nearest the change is undefined, and so is the result of a BIST run.
+   * - memory BIST started from the TAP while ``test_mode`` is high
+     - not supported. The memories do not respond, so the march result is undefined.
+
 Where requests meet
 -------------------
 
@@ -520,7 +626,7 @@ Where requests meet
    * - BIST start while a port is not down or a request is being executed
      - refused; reported in the status
    * - ``rst_n`` during a BIST run
-     - the run stops; the status reads done and aborted
+     - the run stops; the status reads done and aborted; ``BIST_EN`` falls without the guard cycles and the word accessed at that edge is undefined
    * - ``trst_n`` during a BIST run
      - the run completes; its result is not reported; the status reads idle
    * - ``rst_n`` in mid-packet on ``cfg_in`` or ``cfg_out``

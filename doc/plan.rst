@@ -324,11 +324,29 @@ address and the data-background select. A collar next to each macro forms the
 data, compares the read data one cycle after each read and keeps a sticky
 fail flag, so the BIST bus to the lane array is narrow.
 
-A run holds every functional and BIST memory enable low for one cycle before
-and one cycle after each change of BIST_EN, as the macro datasheet requires.
+The controller's one BIST enable drives both ``A_BIST_EN`` and ``B_BIST_EN``
+of every macro. A run holds every functional and BIST enable low in the cycle
+before and the cycle after each change of ``BIST_EN``, and the datasheet's
+guard is met at the memory's own clock edges. ``BIST_EN`` is launched at
+register edge ``e`` with the enables launched at edges ``e - 1`` and ``e``
+both 0. The memory's edge ``e``, which comes early by its clock lead, still
+sees the old ``BIST_EN``, and its edge ``e + 1`` must see the new one, so
+both edges around the change have every enable at 0. The macro's Liberty
+model has no timing arc on ``BIST_EN``, and sign-off timing does not check
+this path. It is reported from the router's extraction at the slow corner
+instead, as the latest arrival at each of the 28 ``BIST_EN`` pins against
+the next edge of that memory's clock (``scripts/enable_paths.tcl``). The
+least margin is 2.198 ns in release 1.1 (run 17) and 2.175 ns in release
+1.2, and the constraints are not changed for it.
+
 A run starts only when every port is down and the configuration handler is
 idle; otherwise it is refused. While it runs, state commands and coefficient
 accesses are refused, so no functional access can reach a macro.
+
+Memory BIST is run from the TAP with ``test_mode`` low. While ``test_mode``
+is high the memories take no access (section Test), so a march started then
+reads stale words and its result is undefined. BIST with ``test_mode`` high
+is not supported.
 
 The algorithms are listed in the interface specification. March C- is
 ``{any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}`` over
@@ -347,7 +365,16 @@ resets are asserted asynchronously and released through two-stage
 synchronizers. While ``rst_n`` is asserted and for the cycles its synchronizer
 needs, ``cfg_in_ready`` is low and samples and symbols are dropped. In
 ``test_mode`` the synchronizers are bypassed so the tester controls reset
-directly.
+directly. Section Test gives a reset during test mode and the exit from test
+mode, which is made under both resets.
+
+A reset asserted while a memory is accessed cuts that access. The word
+accessed at that edge is undefined, and during a BIST run ``BIST_EN`` falls
+with the reset, without the guard cycles of section Memory BIST. This is
+release 1.1's behaviour, which release 1.2 does not change. Where the chip
+needs the memory contents across a reset, it asserts ``rst_n`` only with
+the block idle, as defined in the interface specification, section Test
+mode.
 
 Floorplan
 ---------
@@ -470,6 +497,30 @@ The channel formula above replaces the plan's earlier
 ``(H - 6 x 136.97 - 40) / 3``, which counted the two back-to-back gaps as 20 um
 each.
 
+Release 1.2 is an ECO on release 1.1's routed layout. It adds the 56 enable
+gates of the memories in test mode (section Test) and the eight buffers that
+carry ``test_mode`` to them. Every cell of the start layout stays where it
+stands, and the outline, pins and pin order do not change. On every memory
+the four enable pins lie near the middle of the pin edge, 336 to 367 um from
+the macro's west end, and each port's two enable pins lie within about 1 um
+of that port's clock pin. Each gate is placed in free sites beside the
+enable pin that it drives, next to the pin edge's halo, where the memory's
+two clock gates also stand.
+
+In release 1.1 the ``test_mode`` pin drives only the select inputs of the two
+reset synchronizers. In release 1.2 a root ``sg13g2_buf_4`` beside the pin
+drives a trunk of 0.92 pF, 0.90 pF of it wire, to seven leaf
+``sg13g2_buf_2``. Each leaf serves one pair of memories whose pin rows face
+each other across a channel (the six lane pairs and the history pair),
+stands at the middle of the pair's eight gates and drives them. The two
+synchronizer selects stay on the pin's own net, with its antenna diode,
+beside the root buffer's input, so the root drives seven loads and each leaf
+eight, within the kit's fanout limit of 8. Every mode holds ``test_mode``
+constant, so the tree is not timed. On the ECO's layout the router's
+extraction puts the last of the 56 gates 2.43 ns after the pin at the slow
+corner, and the routed tree has no slew, capacitance or fanout violation
+(``scripts/enable_paths.tcl``).
+
 Clocking
 --------
 
@@ -495,7 +546,9 @@ at its strip's tap, so that no gated branch crosses the lane array. The
 history unit's gate is the exception: it stands midway between its memories'
 clock pins, fed ungated from the west strip's tap. Each macro clock pin has
 its own gate, enabled only in cycles with an access on that port, and that
-gate stands at its memory's clock pins.
+gate stands at its memory's clock pins. ``scan_en`` opens the macro gates in
+shift too, so the memory clocks run at every shift edge. The memories take
+no access then, because ``test_mode`` holds their enables low (section Test).
 
 The macros must see the edge at least 0.9 ns before their lane's registers
 at the slow corner. The macros' input hold times are 0.85 ns (address) to
@@ -532,6 +585,47 @@ history unit takes a short chain of ``sg13g2_buf_2`` between its gate and its
 register tree, added one stage at a time until the lead meets the aim. Every
 other branch of the tree is balanced against the latest one, so the memory
 branches are kept short rather than the register branches long.
+
+From release 1.2 each memory enable passes through its test-mode gate on the
+way to the macro pin. In functional and BIST modes the constraints hold
+``test_mode`` at 0 by case analysis, so the enable runs from the gate's
+``B_N`` input to its output and gains one gate delay. These paths end at the
+memory clock, so their setup margin is already short by that memory's lead,
+and the gate delay comes off the same margin. Their hold margin grows. The
+router's extraction of run 17's layout and of the ECO's gives these worst
+slacks over the 56 enable pins (``scripts/enable_paths.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check, corner
+     - release 1.1, run 17 (ns)
+     - release 1.2 (ns)
+   * - setup, slow
+     - 2.205
+     - 2.049
+   * - hold, slow
+     - 1.250
+     - 1.321
+   * - setup, fast
+     - 5.136
+     - 5.075
+   * - hold, fast
+     - 0.484
+     - 0.515
+
+The worst setup slack fell by 0.16 ns, so every gate stays the smallest
+size and none needed ``sg13g2_nor2b_2``. The least memory clock lead after
+the ECO is 1.024 ns at the slow corner, from the ECO stage's report of every
+memory's lead. The sign-off's figures are given in the ECO's run record.
+
+In shift the constraints hold ``test_mode`` at 1, the gated enables are
+constant 0 and their paths are not timed. A change of ``test_mode`` is not
+timed to the macro pins in any mode. The test flow changes it only while
+every enable is low, and the separations that the interface specification
+requires around it (section Test mode) are far longer than the tree's
+delay. A gate whose ``B_N`` input is low holds its output at 0 whatever
+``test_mode`` does.
 
 Port budgets count from the mean clock arrival at the registers, so a longer
 register branch does not eat into them. The port registers of each edge must
@@ -577,3 +671,151 @@ Scan flops are swapped in after the floorplan and stitched by location after
 global placement into 8 chains on ``clk``, each ending on an ordinary
 register. The test data register is tested through its own access and is not
 on a chain. ``scan_out`` is tied low until the chains are stitched.
+
+Scan shift runs with ``scan_en`` and ``test_mode`` high, and capture with
+``test_mode`` high and ``scan_en`` low. Both run ``clk`` at the shift rate
+of section Clocking, the period of the shift constraints. The block has no
+at-speed capture and no constraint mode for capture. Functional mode and
+memory BIST run with both pins low. ``scan_en`` must be low whenever
+``test_mode`` is low, because with ``scan_en`` high and ``test_mode`` low
+the chains shift with the memories enabled, which is the fault that release
+1.2 corrects. The block does not gate ``scan_en`` with ``test_mode``
+internally, since that would change the scan enable of every scan flop, and
+the ECO leaves them as they are.
+
+Memories in test mode
+~~~~~~~~~~~~~~~~~~~~~
+
+In shift every macro clock gate is open, and the enables, addresses and
+``BIST_EN`` of each memory come from scan flops and take any value. The
+memory datasheet (RM_IHPSG13_2P_256x32_c2_bm_bist, section Operation Tables)
+allows no read, write or write-through in the cycle before and the cycle
+after a change of ``BIST_EN``, with ``MEN`` and ``BIST_MEN`` at 0. In
+release 1.1 scan test therefore drove every memory outside its datasheet, and
+the memories read and wrote at the shift rate (Design review, section Clock
+tree for power, finding C4). From release 1.2 the memory wrapper ``ec_sram``
+gates each of the four enables that reach the macro with ``test_mode``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro pin
+     - driven by
+   * - ``A_MEN``
+     - ``a_enable & ~test_mode``
+   * - ``B_MEN``
+     - ``b_enable & ~test_mode``
+   * - ``A_BIST_MEN``
+     - ``a_bist_access & ~test_mode``
+   * - ``B_BIST_MEN``
+     - ``b_bist_access & ~test_mode``
+
+``REN``, ``WEN``, the addresses, data, masks, ``A_BIST_EN`` and
+``B_BIST_EN`` (driven together) and the clock gates are as in release 1.1.
+The datasheet's operation tables give No Operation for ``MEN`` at 0 with
+``BIST_EN`` at 0, and for ``BIST_MEN`` at 0 with ``BIST_EN`` at 1, whatever
+``REN`` and ``WEN`` are. While ``test_mode`` is high no memory performs a
+read, write or write-through at any clock edge, in shift or in capture.
+``BIST_EN`` may then change at any edge, because the cycles on both sides of
+the change have ``MEN`` and ``BIST_MEN`` at 0 as the datasheet asks. The
+memory clocks still toggle at every shift edge, and in capture wherever the
+scan load opens a gate, which the datasheet allows with both enables low.
+With ``test_mode`` low each gate passes its enable unchanged, so functional
+mode and memory BIST from the TAP behave exactly as in release 1.1.
+
+In the layout each gate is one ``sg13g2_nor2b_1`` (``Y = !A & B_N``), with
+``test_mode`` on ``A`` and the enable on ``B_N``, four for each memory and 56
+in all. Section Floorplan gives their places and the ``test_mode`` tree, and
+section Clocking their timing.
+
+The memory contents are kept through test mode, because no access is under
+way when ``test_mode`` rises and nothing writes them while it is high. After
+power-up they are unknown, as before.
+
+The datasheet gives no output behaviour for No Operation. The memory's
+behavioural model in the kit holds each output at the word of that port's
+last read, and the testbench's resets run checks that hold in its test-mode
+phase, where it reads coefficients through the configuration interface in
+test mode and expects each lane to return the word it read last before
+entry. The chip's scan test cannot rely on it. ATPG must treat both outputs
+of every memory as X in capture and mask the flops that capture them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - flops
+     - capture
+   * - lane read-data registers (``read_word`` of each lane, 12 x 32 bits)
+     - ``B_DOUT`` of the lane memory
+   * - history read registers (``a_words[0]`` and ``b_words[0]``, 60 bits each)
+     - ``A_DOUT`` and ``B_DOUT`` of both history memories, the 60 bits in use
+   * - BIST collar fail flags (``fail``, one for each memory)
+     - the collar's compare of both outputs with the expected pattern
+
+A lane memory's ``A_DOUT`` reaches only its collar. Logic whose only loads are
+memory inputs cannot be observed by scan.
+
+Entering and leaving test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface specification, section Test mode, gives the rules for the
+chip's test flow, with the separations in time between the test pins. The
+test flow raises ``test_mode`` only after the block has been idle for at
+least one ``clk`` edge, or with both resets asserted. Every enable is then
+already 0 when ``test_mode`` reaches the gates. ``test_mode`` is
+asynchronous to ``clk`` and its tree is not timed, so an enable raised for an
+access at the edge nearest the change would see ``MEN`` fall within the
+memory's setup and hold window, and the operation at that edge would be
+undefined.
+
+A reset during test mode (``rst_n`` or ``trst_n`` low while ``test_mode`` is
+high) acts directly, because the synchronizers are bypassed. Every register
+of that domain with a reset is reset at once and released at once when the
+pin rises, and the memories stay idle either way.
+
+Test mode is left under both resets, in four steps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - pins
+     - block
+   * - 0
+     - ``scan_en`` falls after the last unload, ``test_mode`` is still 1
+     - the chains stop shifting and the block is in capture. The memories stay held.
+   * - 1
+     - ``rst_n`` and ``trst_n`` are asserted
+     - the registers of both domains that have a reset are reset directly, which sets every source of the memory enables, the BIST enables and the macro clock-gate enables to 0
+   * - 2
+     - ``test_mode`` falls while both resets are held
+     - each gate passes its enable, which is 0. The reset selects switch to the synchronizers, which are reset as well and keep both domains in reset.
+   * - 3
+     - ``rst_n`` and ``trst_n`` are released
+     - the core leaves reset two ``clk`` edges after ``rst_n`` rises, and the test data register two ``tck`` edges after ``trst_n`` rises, as in functional mode. No memory is enabled and ``BIST_EN`` stays low until a request, a pass or a BIST start after the release calls for an access.
+
+The exit does not rest on every register being reset. The input registers
+run free, and some datapath registers have no reset and keep the last scan
+load. What it needs is narrower: under ``rst_n`` and ``trst_n`` every source
+of ``MEN``, ``BIST_MEN``, ``BIST_EN`` and the memory clock-gate enables is
+0, whatever the registers without reset hold. The four-state reset
+simulation (``tests/gate/reset_x_tb.sv``) checks this property. It starts
+every register without reset at X, runs the exit from test mode and requires
+every memory's enables and BIST enables to be 0, neither 1 nor X, from the
+reset on. The testbench's resets run also goes through a test-mode phase:
+entry with the block idle, configuration reads and writes, two BIST runs and
+a port activation in test mode, a scan load of 1000 shift cycles and the
+exit under both resets. The 24 coefficient words that it wrote before entry,
+two in each lane, must then read unchanged.
+
+Both resets are needed at the exit. ``rst_n`` clears the ``clk`` domain,
+which holds scan data. The test data register and the ``tck`` side of the
+BIST handshake are on no chain, but their ``clk``-side partners were loaded
+with scan data, so ``trst_n`` clears the ``tck`` side too, and no BIST request
+or stale result survives the test.
+
+If the test flow lowered ``test_mode`` without the resets, the registers
+would hold the last scan load, and the first functional edges could access
+the memories while ``BIST_EN`` changes. If ``scan_en`` stayed high after
+``test_mode`` fell, the chains would shift with the memories enabled. Neither
+is allowed.
