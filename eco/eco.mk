@@ -37,5 +37,8 @@ memhold-sources: $(MEMHOLD_SOURCES)
 # the ECO's gates, four a memory, and the buffers of their test_mode tree
 export MEMHOLD_GATE = sg13g2_nor2b_1
 export MEMHOLD_LEAF = sg13g2_buf_2
-export MEMHOLD_ROOT = sg13g2_buf_4
+export MEMHOLD_BRANCH = sg13g2_buf_4
+export MEMHOLD_ROOT = sg13g2_buf_8
 export MEMHOLD_MEMORIES = 14
+# the test_mode trunk crosses the die, and its repair splits any wire longer than this, in um
+export MEMHOLD_WIRE_LENGTH = 1000

@@ -16,6 +16,7 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set gate_master [[ord::get_db] findMaster $::env(MEMHOLD_GATE)]
 set leaf_master [[ord::get_db] findMaster $::env(MEMHOLD_LEAF)]
 set root_master [[ord::get_db] findMaster $::env(MEMHOLD_ROOT)]
+set branch_master [[ord::get_db] findMaster $::env(MEMHOLD_BRANCH)]
 
 # start cells
 # every cell of run 17 is held in place through the legalization and keeps its status; the
@@ -165,7 +166,10 @@ if {$gates != 4 * $::env(MEMHOLD_MEMORIES)} {
 
 # test_mode tree
 # memories whose pin rows face one another across a channel share a leaf buffer at the
-# middle of their eight gates; a root buffer at the pin feeds the leaves
+# middle of their eight gates; the leaves of one memory column share a branch buffer at
+# their middle, and a root buffer at the pin feeds the branches and any leaf alone in its
+# column. A single trunk from the pin to all seven leaves, 4.7 mm of wire, left the far
+# leaves 9% over the slew limit at sign-off's slow corner
 set groups {}
 foreach {inst sites} $memories {
     set x [lindex $sites 0 0]
@@ -191,6 +195,7 @@ set root [new_cell $root_master test_mode_hold_root $pin_x $pin_y]
 [$root findITerm A] connect $port_net
 [$root findITerm X] connect $trunk
 set leaves 0
+set columns {}
 foreach group $groups {
     set sum_x 0
     set sum_y 0
@@ -202,22 +207,59 @@ foreach group $groups {
     set y [expr {$sum_y / [llength $group]}]
     set leaf_net [odb::dbNet_create $block test_mode_hold_$leaves]
     set leaf [new_cell $leaf_master test_mode_hold_leaf_$leaves $x $y]
-    [$leaf findITerm A] connect $trunk
     [$leaf findITerm X] connect $leaf_net
     foreach site $group {
         [[lindex $site 2] findITerm A] connect $leaf_net
     }
     puts [format "memory hold: leaf %d at (%.1f, %.1f) um drives %d gates" $leaves \
               [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $group]]
+    set placed 0
+    for {set index 0} {$index < [llength $columns]} {incr index} {
+        if {abs([lindex $columns $index 0 1] - $x) < 100 * $dbu} {
+            lset columns $index [concat [lindex $columns $index] [list [list $leaf $x $y]]]
+            set placed 1
+            break
+        }
+    }
+    if {!$placed} { lappend columns [list [list $leaf $x $y]] }
     incr leaves
 }
-puts "memory hold: $leaves leaf buffers"
+set branches 0
+foreach column $columns {
+    if {[llength $column] == 1} {
+        [[lindex $column 0 0] findITerm A] connect $trunk
+        continue
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $column {
+        set sum_x [expr {$sum_x + [lindex $leaf 1]}]
+        set sum_y [expr {$sum_y + [lindex $leaf 2]}]
+    }
+    set x [expr {$sum_x / [llength $column]}]
+    set y [expr {$sum_y / [llength $column]}]
+    set branch_net [odb::dbNet_create $block test_mode_hold_column_$branches]
+    set branch [new_cell $branch_master test_mode_hold_branch_$branches $x $y]
+    [$branch findITerm A] connect $trunk
+    [$branch findITerm X] connect $branch_net
+    foreach leaf $column {
+        [[lindex $leaf 0] findITerm A] connect $branch_net
+    }
+    puts [format "memory hold: branch %d at (%.1f, %.1f) um drives %d leaves" $branches \
+              [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $column]]
+    incr branches
+}
+puts "memory hold: $leaves leaf buffers, $branches branch buffers"
 
 # the tree's own repair, with every start cell and net untouchable
+# sign-off reads the slow corner with 12% more capacitance than the router's rules, and the
+# trunk, 4.7 mm across the die, missed the slew limit at the far leaves by 9% there with no
+# margin, so the repair keeps the flow's electrical margin in hand
 foreach inst $untouched { $inst setDoNotTouch 1 }
 foreach net $start_nets { $net setDoNotTouch 1 }
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(ECO_ELECTRICAL_MARGIN) -cap_margin $::env(ECO_ELECTRICAL_MARGIN) \
+    -max_wire_length $::env(MEMHOLD_WIRE_LENGTH)
 foreach inst $untouched { $inst setDoNotTouch 0 }
 foreach net $start_nets { $net setDoNotTouch 0 }
 
@@ -237,7 +279,31 @@ filler_placement $fill_masters
 check_placement -verbose
 
 # routes of the touched nets
-global_route -end_incremental
+# the router writes its report only where it overflows, and any overflow stops the stage.
+# Run 17's database still holds the marker of one track over that the flow's ECO stage left
+# on two clock nets, which its detailed route cleared; it is taken off, so that the report
+# holds this route's markers alone
+set markers [$block findMarkerCategory "Global route"]
+if {$markers ne "NULL"} {
+    puts "memory hold: [$markers getMarkerCount] congestion markers of an earlier global route taken off"
+    odb::dbMarkerCategory_destroy $markers
+}
+file delete -force $out/congestion.rpt
+global_route -end_incremental -congestion_report_file $out/congestion.rpt -verbose
+set overflow 0
+if {[file exists $out/congestion.rpt]} {
+    set report [open $out/congestion.rpt]
+    set text [read $report]
+    close $report
+    foreach {match tracks} [regexp -all -inline {congestion:(\d+)} $text] { incr overflow $tracks }
+    if {[string trim $text] ne "" && !$overflow} {
+        error "memory hold: $out/congestion.rpt holds no overflow that can be read"
+    }
+}
+puts "memory hold: global route $overflow tracks over capacity"
+if {$overflow > 0} {
+    error "memory hold: $overflow tracks over capacity, see $out/congestion.rpt"
+}
 global_connect
 detailed_route -output_drc $out/route_drc.rpt -verbose 1
 check_antennas -report_file $out/antenna.rpt
