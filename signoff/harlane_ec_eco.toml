@@ -15,15 +15,17 @@ gds = "build/memhold/eco/harlane_ec.gds"
 start = "build/flow/eco/eco.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 
-# what the patch needs: a gate on each of the four enables of the 14 memories, one leaf buffer
-# for each of the seven pairs of memories that face each other across a channel, and a root
-# buffer at the test_mode pin. It makes 64 nets (the 56 gated enables, the trunk and the seven
-# leaf nets) and connects 47 more anew (the enable nets, of which some serve two memories, and
-# the test_mode pin's net); the detailed route then moves the wires of about 20 nets that
-# crossed the new cells' pins, and sign-off counts 130 rerouted nets in all
+# what the patch needs: a gate on each of the four enables of the 14 memories, a leaf buffer
+# for each of the seven pairs of memories that face each other across a channel, a branch
+# buffer for each of the two lane columns, a root buffer at the test_mode pin, and the one
+# buffer by which the repair splits the trunk where it passes the west column: 67 cells. It
+# makes 67 nets (the 56 gated enables, the trunk, two branch and seven leaf nets, and the
+# repair's) and connects 47 more anew (the enable nets, of which some serve two memories, and
+# the test_mode pin's net); the detailed route then moves the wires of 21 nets that crossed
+# the new cells' pins, and sign-off counts 134 rerouted nets in all
 [[goal]]
 figure = "cells_added"
-max = 64
+max = 67
 
 [[goal]]
 figure = "cells_removed"
@@ -39,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 130
+max = 134
 
 # scan flops and chains come in after synthesis; the RTL has the scan ports with scan_out tied low
 [[inserted]]
@@ -169,16 +171,13 @@ reason = "trst_n is released into the tck domain through its two-stage synchroni
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
 
-# coverage: branches that no input at the ports reaches at 12 lanes
+# coverage: branches that no input at the ports reaches at 12 lanes. The resets run's test-mode
+# phase reaches the reset synchronizers' bypass and, with scan_en high, the coefficient access
+# clocked while idle, which release 1.1's configuration leaves out
 [[coverage.exclude]]
 module = "ec_bist_collar"
 text = ["else if (mismatch)"]
 reason = "a mismatch needs a macro that returns other data than the march wrote; the bench's macro model is ideal and a run refuses every functional access, so no input reaches it in the bench; the fault tests/faults/stuck_macro_bit.patch plants such a macro, and the mbist run fails on it"
-
-[[coverage.exclude]]
-module = "ec_coef_access"
-text = ["if (accept) begin"]
-reason = "the unit's clock is gated by busy, which is coef_valid while the state is IDLE, so every edge in IDLE has accept high; only scan shift, with scan_en opening the gate, clocks the unit while idle"
 
 [[coverage.exclude]]
 module = "ec_history"
@@ -194,11 +193,6 @@ reason = "at 12 lanes the port A window is one word (A_DEPTH = 1), read only wit
 module = "ec_history"
 text = ["align_offset <= offset_carry ?"]
 reason = "at 12 lanes a group spans exactly one history word (STEP = 0), so the offset stays at the pass's start offset of 0 to 11 and never carries; it carries at 13 and 14 lanes"
-
-[[coverage.exclude]]
-module = "ec_reset_sync"
-text = ["assign rst_n_out = test_mode ? async_rst_n : stage2;"]
-reason = "test_mode is low in functional and BIST operation (the func and mbist constraints tie it to 0, and the bench holds it low); the bypass serves scan alone, which the shift mode times with test_mode at 1, and the bench raises test_mode only for the first 2 ns of power-up, before any clock edge, to give the resets an edge"
 
 # a macro output stuck high, as the BIST collars see it, must fail the march
 [[fault]]
