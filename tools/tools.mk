@@ -20,11 +20,13 @@ FLOORPLAN_SCRIPTS = flow/open.tcl flow/floorplan.tcl flow/scan.tcl flow/grid.tcl
 # the stamp keeps its time while neither changes, so a touched file reruns nothing
 STAMPS = $(FLOW_DIR)/stamps
 $(shell mkdir -p $(STAMPS))
+# each make writes its own draft of a stamp, since the hand-off steps may run beside each other
+STAMP_DRAFT := new.$(shell echo $$PPID)
 define stage_stamp
 $(STAMPS)/$(1).sha: $(2) FORCE
-	$$(file >$$@.new,$$(foreach setting,$(3),$$(setting)=$$($$(setting))))
-	@sha256sum $(2) >> $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	$$(file >$$@.$(STAMP_DRAFT),$$(foreach setting,$(3),$$(setting)=$$($$(setting))))
+	@sha256sum $(2) >> $$@.$(STAMP_DRAFT)
+	@if cmp -s $$@.$(STAMP_DRAFT) $$@; then rm $$@.$(STAMP_DRAFT); else mv $$@.$(STAMP_DRAFT) $$@; fi
 endef
 
 KIT_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF SRAM_CELL ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES SETRC_FILE \
