@@ -90,6 +90,7 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 17   a40ccf4   global route   +0.192      +2.201      -0.070     -0.044     0         --
 17   a40ccf4   ECO            +0.588      +2.257      +0.293     +0.101     0         0
 17   a40ccf4   sign-off       +0.473      +2.286      +0.243     +0.085     0         0
+18   patched   memory hold    +0.588      +2.314      +0.293     +0.097     0         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -169,3 +170,14 @@ a clean checkout of
 1e78d17, ``make signoff`` rebuilt its DEF byte for byte, and its whole
 sign-off passed with the figures recorded; its sign-off row comes from
 that run.
+
+Run 18 is release 1.2: run 17's routed database after the memory hold ECO
+(``make memhold``), which gates each memory's four enables with
+``test_mode`` as ``eco/memory_hold.patch`` does in a copy of the RTL of
+a40ccf4 (RTL column: patched). It adds 67 cells in the fill of run 17's
+rows and moves no start cell; its incremental global route ends with no
+overflow and allows none, and its detailed route with no violation. The
+record Memory hold ECO gives the cells, nets and paths, and the first
+layout of the ECO, whose single ``test_mode`` trunk failed the sign-off's
+slew limit.
+

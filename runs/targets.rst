@@ -1,6 +1,49 @@
 Target figures
 ==============
 
+Run 18
+------
+
+Run 18 is the release 1.2 layout: run 17 after the memory hold ECO,
+``build/memhold/eco/eco.def`` of sha256 ``ea3c92d4d3498085``. ``make targets``
+in the working build at 6e9de8f ran every target on it; the summary ended
+``targets: PASS``, and ``make check-final-eco`` passed.
+
+=============  ==================================================  =======================  ===============
+Target         Figure                                              Limit                    Verdict
+=============  ==================================================  =======================  ===============
+utilization    53.45% at detailed placement (run 17's placement)   53% +/- 2, 1.6:1 +/- 1%  PASS
+clock gating   92.55% of 6590 flops behind two gate levels         at least 90%             PASS
+hold buffers   2046 buffers, 15,219 um2, 1.70% of cell area        under 10%                PASS
+clock skew     macro lead 1.062 ns (history) to 1.642 ns, slow     at least 0.9 ns slow     PASS
+power          idle cells 6.8%, two-port cells 33.5%               15%, 40% of full load    PASS
+power          two-port SRAM 25.1%                                 30% of full load         PASS
+clock power    clock group 9.438 mW, 76.6% of run 12's             at most 75%              FAIL, listed
+clock power    cells 60.234 mW, 94.1% of run 12's                  at most 97%              PASS
+IR drop        idle 0.15% (VSS), two-port 0.21% (VDD, VSS)         1.6%                     PASS
+scan shift     6542 flops on 8 chains, no bit wrong; no memory     every bit, no access     PASS
+               clock edge with an enable high in 1708 shift and
+               2 capture edges
+reset from X   0 of 2000 cycles with an unknown control output;    none                     PASS
+               memory enables at 0 through the test-mode exit
+port flops     at most 116 um from their pins (west)               200 um                   PASS
+=============  ==================================================  =======================  ===============
+
+Full load is 155.8 mW at the typical corner (60.2 mW of cells and 95.6 mW of
+memories counted at their pins). Against run 17 the clock group rose by
+0.008 mW and the cells by 0.020 mW. The frozen check finds the clock tree
+unchanged; the extraction of the ECO's layout gives 346 clock nets a little
+more or less capacitance where the gated enables and the moved wires now
+run beside them (the gate net of one memory clock, ``_000961_``, from 3.95
+to 4.25 fF), and the cells' 0.020 mW are the 67 new cells and the enable
+nets that they load.
+
+The cases run beside it: ``make targets-scan-memory-case`` requires the
+scan shift check to fail on run 17's netlist (30,398 memory clock edges
+with an enable high, 14,649 in one chain load of 818 edges), and ``make
+targets-reset-x-memory-case`` requires the reset check to fail there on the
+enables that are unknown in test mode before the reset.
+
 Run 17
 ------
 
