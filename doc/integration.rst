@@ -41,8 +41,11 @@ times, and the specification, section Test, lists the flops that ATPG must
 mask. Every view of section Hand-off files is built again from the ECO's
 layout. The outline, the pins and the pin order did not change, so the
 block's place in the chip floorplan and the three pin order files stay as
-they are. The power and timing figures in this document are still release
-1.1's.
+they are. The clock reference arrivals of section Timing budgets are release
+1.2's; at full load the standard cells draw 60.23 mW and their clock tree
+9.44 mW, 0.02 and 0.01 mW more than in release 1.1, so the block's 155.8 mW
+at the typical corner is unchanged at that precision (target scripts on
+run 18). The other power figures of this document are release 1.1's.
 
 Release 1.1 against release 1.0
 -------------------------------
@@ -260,8 +263,9 @@ reference arrival, not to the latest sink. A slower edge at ``clk`` delays it
 by about as much as it delays the sinks of the timing models. The earliest
 ``clk`` sinks are the memories' clock pins, which are tapped ahead of the
 register tree by design. The hand-off writes these figures for each corner
-into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For release 1.1
-(run 17) they are, beside release 1.0's reference arrival:
+into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For release 1.2
+(run 18, ``make handoff`` on the ECO's layout) they are, beside release
+1.1's reference arrival:
 
 .. list-table::
    :header-rows: 1
@@ -271,50 +275,54 @@ into ``harlane_ec.clocks.CORNER.txt``, one row a clock. For release 1.1
      - earliest sink (ns)
      - reference arrival (ns)
      - latest sink (ns)
-     - release 1.0 reference (ns)
+     - release 1.1 reference (ns)
    * - ``clk``
      - slow (1.08 V, 125 C)
-     - 0.99
-     - 2.38
-     - 2.81
-     - 2.22
+     - 1.002
+     - 2.395
+     - 2.811
+     - 2.382
    * - ``clk``
      - typical (1.20 V, 25 C)
-     - 0.63
-     - 1.51
-     - 1.77
-     - 1.41
+     - 0.635
+     - 1.515
+     - 1.780
+     - 1.506
    * - ``clk``
      - fast (1.32 V, -40 C)
-     - 0.42
-     - 1.01
-     - 1.21
-     - 0.95
+     - 0.423
+     - 1.013
+     - 1.216
+     - 1.006
    * - ``tck``
      - slow
-     - 0.39
-     - 0.43
-     - 0.46
-     - 0.50
+     - 0.390
+     - 0.432
+     - 0.458
+     - 0.432
    * - ``tck``
      - typical
-     - 0.25
-     - 0.28
-     - 0.29
-     - 0.32
+     - 0.245
+     - 0.278
+     - 0.293
+     - 0.278
    * - ``tck``
      - fast
-     - 0.16
-     - 0.19
-     - 0.20
-     - 0.22
+     - 0.163
+     - 0.192
+     - 0.202
+     - 0.192
 
-Release 1.1 rebuilt the clock tree for power, so the reference arrival of
-``clk`` is 0.16 ns later at the slow corner, 0.10 ns at the typical one and
-0.06 ns at the fast one, and that of ``tck`` 0.07, 0.04 and 0.03 ns
-earlier. A chip that balanced its tree to release 1.0's
-clock files must balance it again to these, and read the new timing models,
-whose clock-to-output and input figures move with the reference.
+The ECO does not change the clock tree, but the extraction of its layout
+gives some clock nets a little more capacitance where the new wires run
+beside them, so the reference arrival of ``clk`` is 13 ps later at the slow
+corner, 9 ps at the typical one and 7 ps at the fast one; that of ``tck`` is
+unchanged. The chip must balance its tree to these and read the new timing
+models. Release 1.1 had rebuilt the
+clock tree for power, which moved the reference arrival of ``clk`` 0.16 ns
+later at the slow corner, 0.10 ns at the typical one and 0.06 ns at the fast
+one against release 1.0 (2.22, 1.41 and 0.95 ns), and that of ``tck`` 0.07,
+0.04 and 0.03 ns earlier (0.50, 0.32 and 0.22 ns).
 
 The clock files, the timing models and the delivered constraints are all
 written without a driving cell on the clock ports, and every port delay of
