@@ -194,13 +194,16 @@ module = "ec_history"
 text = ["align_offset <= offset_carry ?"]
 reason = "at 12 lanes a group spans exactly one history word (STEP = 0), so the offset stays at the pass's start offset of 0 to 11 and never carries; it carries at 13 and 14 lanes"
 
+# the faults patch the frozen RTL, and the copy's patched sources are made again from it
 # a macro output stuck high, as the BIST collars see it, must fail the march
 [[fault]]
 patch = "tests/faults/stuck_macro_bit.patch"
+build = "make memhold-sources"
 fails = "bench:run/test=mbist"
 
 # a port's stopping state cut to one cycle lets a coefficient write land before its
 # pass writes back
 [[fault]]
 patch = "tests/faults/stopping_one_cycle.patch"
+build = "make memhold-sources"
 fails = "bench:run/test=registers"
