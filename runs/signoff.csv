@@ -18,3 +18,22 @@ harlane_ec,setup_slack_ns,0.473389
 harlane_ec,synth_cells,46139
 harlane_ec,timed_endpoints,65638
 harlane_ec,wire_length_um,4.47577e+06
+harlane_ec-eco,bench_cycles,136004
+harlane_ec-eco,bench_latency_cycles,4
+harlane_ec-eco,bench_latency_spread_cycles,0
+harlane_ec-eco,bench_port_kbaud,775.19
+harlane_ec-eco,bench_power_from_ns,945296
+harlane_ec-eco,bench_power_to_ns,1.00503e+06
+harlane_ec-eco,cell_area_um2,897163
+harlane_ec-eco,core_area_um2,4.13089e+06
+harlane_ec-eco,die_area_um2,4.2009e+06
+harlane_ec-eco,excepted_endpoints,13324
+harlane_ec-eco,exceptions,30
+harlane_ec-eco,hold_slack_ns,0.081901
+harlane_ec-eco,max_delays_ns,72.5
+harlane_ec-eco,period_ns,7.5
+harlane_ec-eco,power_mw,141.675
+harlane_ec-eco,setup_slack_ns,0.473363
+harlane_ec-eco,synth_cells,46266
+harlane_ec-eco,timed_endpoints,63648
+harlane_ec-eco,wire_length_um,4.48664e+06
