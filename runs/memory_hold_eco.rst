@@ -141,3 +141,66 @@ buffer in each lane column and a ``sg13g2_buf_8`` at the root, and the
 electrical check passed in every mode and corner; the worst slew at the
 slow corner is now 0.318 ns, at a memory's BIST address pin that the ECO
 did not touch.
+
+Sign-off against run 17
+-----------------------
+
+The ECO configuration's whole sign-off ran in the working build at 6e9de8f
+with ``--record``. Every check passed but the faults check: its copies
+of the project patch the frozen RTL, which the ECO's bench does not read,
+so neither planted fault reached the bench. The faults now make the patched
+sources again in their copy (d959ea1), and the check then passed alone
+(``stuck_macro_bit`` caught by the ``mbist`` run, ``stopping_one_cycle`` by
+an assertion in the ``registers`` run). Run 17's figures come from its
+release run at 58eda72.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 18
+     - run 17
+   * - setup slack, func, slow / fast corner
+     - +0.473 / +2.284 ns
+     - +0.473 / +2.286 ns
+   * - hold slack, func, slow / fast corner
+     - +0.233 / +0.082 ns
+     - +0.243 / +0.085 ns
+   * - placed cells; cell area
+     - 59,425; 897,163 um2
+     - 59,358; 896,530 um2
+   * - wire length
+     - 4.487 m
+     - 4.476 m
+   * - power on the workload run; static drop
+     - 141.675 mW; 0.72% (8.67 mV)
+     - 141.654 mW; 0.72% (8.66 mV)
+   * - port registers' clock skew, slow corner
+     - 0.427 ns
+     - 0.426 ns
+   * - DRC, LVS, antennas, router violations
+     - 0, 0, 0, 0
+     - 0, 0, 0, 0
+   * - mutants caught (all, control)
+     - 28 of 30, 17 of 20
+     - 27 of 30, 17 of 20
+   * - lines and branches covered
+     - 100%, 100% (two exclusions fewer)
+     - 100%, 100%
+   * - clock tree and cells at full load (clock-power script)
+     - 9.438 and 60.234 mW
+     - 9.430 and 60.214 mW
+
+The worst setup and hold paths are run 17's own. Hold lost 10 ps at the slow
+corner and 3 ps at the fast one on the same scan paths of the residual
+queue, far from the new cells; the clock nets' extracted capacitance, which
+the new wires beside them change, moved the clock reference arrival by 7 to
+13 ps (integration notes, section Timing budgets). The mutants drew one
+change of the new logic (the gate of a lane memory's ``A_BIST_MEN`` stuck
+open), which the resets run's test-mode phase caught.
+
+Not checked: the order of the exit from test mode that the specification
+gives (the bench lowers ``scan_en`` after the resets); the gating of the two
+history memories through the ports, which no run can see; and the timing
+of ``test_mode`` itself, which the constraints hold constant in every mode,
+so the separations around its changes rest on the tree's measured 2.56 ns.
