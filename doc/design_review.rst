@@ -293,7 +293,7 @@ at the slow and fast corners.
    * - T10
      - One input buffer drives seven leaves over about 4.7 mm of wire, some 0.7 to 0.95 pF, and with the two synchronizer selects moved onto it would drive 9 loads, above the fanout limit of 8.
      - minor
-     - A root ``sg13g2_buf_4`` at the pin drives the trunk to seven leaf ``sg13g2_buf_2``, one for each facing pair of memories, each driving the eight gates of its pair. The plan gives the trunk's capacitance. The selects stay on the pin's net.
+     - A root ``sg13g2_buf_8`` at the pin drives a branch ``sg13g2_buf_4`` in each lane column and the history memories' leaf; the branches drive the other six leaf ``sg13g2_buf_2``, one for each facing pair of memories, each driving the eight gates of its pair. The plan gives the nets' capacitance. The selects stay on the pin's net. A first tree with one trunk to all seven leaves failed the sign-off's slew limit at the far leaves.
      - ECO stage log (seven leaves of eight gates); ``scripts/enable_paths.tcl`` (no slew, capacitance or fanout violation on the routed tree); the ECO configuration's sign-off.
    * - T11
      - No capture clock rate, nothing on at-speed capture and no constraint mode for capture, while ``rst_n`` and ``trst_n`` act directly in test mode and can change next to a clock edge.

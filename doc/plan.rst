@@ -336,7 +336,7 @@ model has no timing arc on ``BIST_EN``, and sign-off timing does not check
 this path. It is reported from the router's extraction at the slow corner
 instead, as the latest arrival at each of the 28 ``BIST_EN`` pins against
 the next edge of that memory's clock (``scripts/enable_paths.tcl``). The
-least margin is 2.198 ns in release 1.1 (run 17) and 2.175 ns in release
+least margin is 2.198 ns in release 1.1 (run 17) and 2.191 ns in release
 1.2, and the constraints are not changed for it.
 
 A run starts only when every port is down and the configuration handler is
@@ -508,17 +508,24 @@ enable pin that it drives, next to the pin edge's halo, where the memory's
 two clock gates also stand.
 
 In release 1.1 the ``test_mode`` pin drives only the select inputs of the two
-reset synchronizers. In release 1.2 a root ``sg13g2_buf_4`` beside the pin
-drives a trunk of 0.92 pF, 0.90 pF of it wire, to seven leaf
-``sg13g2_buf_2``. Each leaf serves one pair of memories whose pin rows face
-each other across a channel (the six lane pairs and the history pair),
-stands at the middle of the pair's eight gates and drives them. The two
-synchronizer selects stay on the pin's own net, with its antenna diode,
-beside the root buffer's input, so the root drives seven loads and each leaf
-eight, within the kit's fanout limit of 8. Every mode holds ``test_mode``
-constant, so the tree is not timed. On the ECO's layout the router's
-extraction puts the last of the 56 gates 2.43 ns after the pin at the slow
-corner, and the routed tree has no slew, capacitance or fanout violation
+reset synchronizers. In release 1.2 a root ``sg13g2_buf_8`` beside the pin
+drives a trunk to two branch ``sg13g2_buf_4``, one at the middle of each lane
+column, and to the leaf of the history memories; each branch drives its
+column's three leaves. The seven leaves are ``sg13g2_buf_2``: each serves one
+pair of memories whose pin rows face each other across a channel (the six
+lane pairs and the history pair), stands at the middle of the pair's eight
+gates and drives them. The tree's repair, with the flow's 15% electrical
+margin and wires split beyond 1000 um, adds one ``sg13g2_buf_2`` where the
+trunk passes the west column. The two synchronizer selects stay on the pin's
+own net, with its antenna diode, beside the root buffer's input, and no
+buffer drives more than eight loads, the kit's fanout limit. A single trunk
+from a ``sg13g2_buf_4`` root to all seven leaves, 4.7 mm and 0.92 pF, missed
+the sign-off's slew limit at the far leaves by 9% at the slow corner, hence
+the branches. Every mode holds ``test_mode`` constant, so the tree is not
+timed. On the ECO's layout the trunk carries 0.34 pF and the column nets
+0.40 and 0.30 pF, the router's extraction puts the last of the 56 gates
+2.56 ns after the pin at the slow corner, and the sign-off finds no slew,
+capacitance or fanout violation on the tree
 (``scripts/enable_paths.tcl``).
 
 Clocking
@@ -603,13 +610,13 @@ slacks over the 56 enable pins (``scripts/enable_paths.tcl``):
      - release 1.2 (ns)
    * - setup, slow
      - 2.205
-     - 2.049
+     - 2.052
    * - hold, slow
      - 1.250
      - 1.321
    * - setup, fast
      - 5.136
-     - 5.075
+     - 5.076
    * - hold, fast
      - 0.484
      - 0.515
