@@ -433,6 +433,38 @@ carry the path to the synchronizer (record Hand-off views, Release 1.0):
 
 against 5.133 and 6.415 ns with the models of run 12 before that fix.
 
+Release 1.2 (run 18)
+--------------------
+
+``make chip-top`` ran in the release run from a clean checkout of 10644e2,
+on views written there from run 18's layout, beside the sign-off under the
+release bars, and passed in 14.1 minutes: every feed point joined with 55
+TopVia2 cuts, and every judged interface met at both corners. The
+neighbours are clocked at release 1.2's reference arrivals, clk 2.395 ns
+and tck 0.432 ns at the slow corner, 1.013 and 0.192 ns at the fast one.
+Against release 1.1 no worst slack moved by more than 14 ps (the slow
+resets, 2.943 against 2.957 ns); ``test_mode`` and ``scan_en`` are held by
+case analysis and not timed. Worst slack in ns:
+
+::
+
+   chip top timing: slow front_end            input   27 pins   setup    2.636   hold    0.699
+   chip top timing: slow equalizer            input    8 pins   setup    3.018   hold    0.660
+   chip top timing: slow equalizer            output  20 pins   setup    3.069   hold    0.998
+   chip top timing: slow controller           input   10 pins   setup    1.151   hold    0.610
+   chip top timing: slow controller           output  10 pins   setup    1.770   hold    0.824
+   chip top timing: slow test_data_register   input    5 pins   setup   22.813   hold    0.441
+   chip top timing: slow test_data_register   output   1 pins   setup   24.058   hold    0.635
+   chip top timing: slow resets               input    2 pins   setup    2.943   hold     none
+   chip top timing: fast front_end            input   27 pins   setup    3.433   hold    0.190
+   chip top timing: fast equalizer            input    8 pins   setup    3.793   hold    0.240
+   chip top timing: fast equalizer            output  20 pins   setup    3.851   hold    0.324
+   chip top timing: fast controller           input   10 pins   setup    2.366   hold    0.208
+   chip top timing: fast controller           output  10 pins   setup    2.604   hold    0.296
+   chip top timing: fast test_data_register   input    5 pins   setup   24.000   hold    0.157
+   chip top timing: fast test_data_register   output   1 pins   setup   24.516   hold    0.198
+   chip top timing: fast resets               input    2 pins   setup    5.492   hold     none
+
 Release 1.1 (run 17)
 --------------------
 

@@ -382,6 +382,31 @@ does not. Timed flat by the writer's own timer the netlist gives -0.2323 ns,
 the model's figure. The model asks for 29 ps more hold, so it is the more
 cautious of the two. The same effect moves the hold of ``tdr_sel`` by 3 ps.
 
+Release 1.2 (run 18)
+--------------------
+
+Run 18 is run 17 after the memory hold ECO. ``make handoff`` wrote every
+view from its layout (``build/memhold/eco/eco.def`` of sha256
+``ea3c92d4d3498085``) in the release run from a clean checkout of 10644e2
+(record make signoff from a clean checkout) and passed its read-back. Its
+reference arrivals are clk 2.395, 1.515 and 1.013 ns and tck 0.432, 0.278
+and 0.192 ns at the slow, typical and fast corners: clk 13, 9 and 7 ps
+later than run 17's, since the clock nets beside the ECO's new wires
+extract with a little more capacitance, though the frozen check finds the
+tree unchanged. The three pin order files are equal byte for byte to those
+of run 17's release run at 58eda72, and the pin table equals the
+integration notes'.
+
+``make handoff-model`` missed the same four figures as on run 17, each on
+the safe side, within 0.1 ps of run 17's (``runs/model_vs_flat.rst``,
+rewritten by that run), and ``make abstract-compare`` held the new
+abstract to release 1.1's, built from 58eda72:
+
+.. code-block:: text
+
+   compare_abstract: outline 2590.56 x 1621.62 um, 105 pins against 105 in the reference
+   compare_abstract: outline, class and every pin's direction, use and shapes are equal: PASS
+
 Release 1.1 (run 17)
 --------------------
 

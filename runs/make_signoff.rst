@@ -1,6 +1,47 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.2 (run 18), from a clean checkout of 10644e2
+------------------------------------------------------
+
+Release 1.2 is run 17 after the memory hold ECO. Its release run began in a
+fresh clone of 10644e2 with an empty build folder, at 8 threads, with ``make
+signoff`` under the release bars; the ECO configuration's record row had
+been written by its whole sign-off in the working build and committed in
+1e71124. Once the sign-off command had started, the hand-off steps ran in
+the same checkout beside it, in two chains (``make handoff``, ``make
+handoff-model``, ``make chip-top`` and ``make abstract-compare`` against
+release 1.1's abstract, built from 58eda72; and ``make workload-reports``):
+
+=========================  ===============  =========  ========================================================================
+Command                    Verdict          Wall time  Result
+=========================  ===============  =========  ========================================================================
+``make signoff``           SIGNOFF PASS     132 min    run 17 byte for byte, the ECO, every target and case, every check passed
+``make handoff``           passed           2.2 min    every view written from run 18 and read back
+``make handoff-model``     error, 4 misses  2.9 min    the listed hold misses of ``tdr_capture``, ``tdr_sel``, ``tdr_update``
+``make chip-top``          passed           14.1 min   every interface met at the slow and fast corners
+``make workload-reports``  passed           31.0 min   power and drop reports of the three workload runs
+``make abstract-compare``  passed           4 s        outline, class and pins equal release 1.1's abstract
+=========================  ===============  =========  ========================================================================
+
+``make signoff`` rebuilt run 17's DEF byte for byte (sha256
+``4ac62444fdca79b2``), synthesized the patched RTL (46,266 cells), and ran
+the memory hold stage, whose DEF equals the working build's (sha256
+``ea3c92d4d3498085``): 67 cells added, its global route 0 tracks over, its
+detailed route with no violation. Both final floorplan checks and every
+target script passed on run 18; the clock-power script printed the listed
+clock-tree miss (9.438 mW, 76.6%) and passed on the cells (60.234 mW,
+94.1%). The scan shift check found no memory access on run 18, and its case
+failed on run 17's netlist as required (30,398 accesses); the reset case
+failed on run 17's unknown enables as required. The sign-off passed every
+check, the record 21 of 21, with nothing pending; lock, rebuilt and levels
+had nothing to judge (the clone has no locked files beside it; ``signoff
+lock`` at the working checkout gave LOCK PASS). Slow setup slack +0.473 ns,
+slow hold +0.233 ns, fast hold +0.082 ns, 59,425 placed cells, wire 4.49 m,
+141.7 mW by the sign-off's power check, drop 0.72% (8.7 mV). Its routing
+check took 4,392 s and its DRC 2,263 s. ``make handoff-model`` rewrote
+``runs/model_vs_flat.rst`` in that checkout, which was copied back.
+
 Release 1.1 (run 17), from a clean checkout of 1e78d17
 ------------------------------------------------------
 

@@ -219,6 +219,30 @@ full load (1.08% times 1.25 is 1.35%). The analysis's own memory power, which
 the grid solver does not place on the grid, gives 8.23 mV at full load, as
 the drop target does.
 
+Release 1.2 (run 18)
+--------------------
+
+``make workload-reports`` ran in the release run from a clean checkout of
+10644e2 with an empty build folder, beside that checkout's sign-off, on run
+18's layout (``eco.def``, SHA-256 ea3c92d4), and its check passed in 31
+minutes. Figures in mW and mV at the typical corner (1.2 V), with run 17's
+below each:
+
+===========  ==========  ==========  ==========  ================  ================
+Run          Cells mW    Memory mW   Total mW    VDD worst         VSS worst
+===========  ==========  ==========  ==========  ================  ================
+workload     60.235      95.609      155.844     13.331 (1.11%)    13.363 (1.11%)
+  run 17     60.214      95.609      155.823     13.326 (1.11%)    13.359 (1.11%)
+idle         4.066       0.002       4.068       1.718 (0.14%)     1.754 (0.15%)
+  run 17     4.063       0.002       4.065       1.718 (0.14%)     1.754 (0.15%)
+two_ports    20.202      23.997      44.199      3.417 (0.28%)     3.262 (0.27%)
+  run 17     20.192      23.997      44.189      3.415 (0.28%)     3.259 (0.27%)
+===========  ==========  ==========  ==========  ================  ================
+
+The ECO's 67 cells and their nets add 0.021 mW at full load and at most
+5 uV of drop. ``runs/ir_drop_workload.png`` is now run 18's full-load VDD
+map, copied from ``build/handoff/power/workload_VDD.png`` of that checkout.
+
 Release 1.1 (run 17)
 --------------------
 
@@ -250,8 +274,8 @@ configuration handler's region, by the west strip's clock buffer. Every drop
 stays under the 1.6% held for the requirements' 2% at 1.25 times full load
 (1.11% times 1.25 is 1.39%). The analysis's own memory power, which the
 grid solver does not place on the grid, gives 8.62 mV (0.72%) at full load,
-as the drop target does. ``runs/ir_drop_workload.png`` is now run 17's
-full-load VDD map, copied from ``build/handoff/power/workload_VDD.png`` of
+as the drop target does. ``runs/ir_drop_workload.png`` then became run
+17's full-load VDD map, copied from ``build/handoff/power/workload_VDD.png`` of
 that clean checkout.
 
 Run 15 (signed off at fb75be6)
