@@ -30,8 +30,8 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 KIT_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF SRAM_CELL ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES SETRC_FILE \
-               DONT_USE_CELLS NUM_CORES
-$(eval $(call stage_stamp,synth,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(KIT_SETTINGS) LANES RTL_FILES \
+               DONT_USE_CELLS NUM_CORES CLK_PERIOD
+$(eval $(call stage_stamp,synth,$(SYNTH_RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(KIT_SETTINGS) LANES SYNTH_RTL_FILES \
     SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL))
 $(eval $(call stage_stamp,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILE),$(KIT_SETTINGS) LANES \
     CORE_UTILIZATION CORE_ASPECT PLACE_GROWTH CORE_MARGIN MACRO_HALO COLUMN_GAP BACK_TO_BACK CORRIDOR_MIN \
@@ -49,14 +49,14 @@ $(eval $(call stage_stamp,groute,$(CTS_DB) flow/open.tcl flow/global_route.tcl $
     HOLD_SLACK_MARGIN FILL_CELLS))
 $(eval $(call stage_stamp,route,$(GROUTE_DB) flow/open.tcl flow/route.tcl $(SDC_FILE),$(KIT_SETTINGS) \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
-$(eval $(call stage_stamp,eco,$(ROUTE_DB) flow/open.tcl flow/eco.tcl $(SDC_FILE),$(KIT_SETTINGS) \
+$(eval $(call stage_stamp,eco,$(ROUTE_DB) flow/open.tcl flow/eco.tcl scripts/scale_spef.py $(SDC_FILE),$(KIT_SETTINGS) \
     ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-    CLOCK_PIN_SLEW))
+    CLOCK_PIN_SLEW ECO_CORNER_CAP))
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	mkdir -p $(SYNTH_DIR)
-	RTL_FILES="$(RTL_FILES)" $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
+	RTL_FILES="$(SYNTH_RTL_FILES)" $(SYNTHESIS) tools/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log; test $${PIPESTATUS[0]} -eq 0
 
 floorplan: $(FLOORPLAN_DB)
 $(FLOORPLAN_DB): $(STAMPS)/floorplan.sha
