@@ -1,4 +1,8 @@
-set clk_period 7.5
+# the clk period comes from the mode, 7.5 ns at 133.33 MHz and 6.666 ns at 150 MHz
+if {![info exists ::env(CLK_PERIOD)]} {
+    error "constraints: CLK_PERIOD does not give the clk period"
+}
+set clk_period $::env(CLK_PERIOD)
 set tck_period 50.0
 
 # clocks

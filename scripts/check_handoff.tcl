@@ -192,7 +192,7 @@ foreach sdc $::env(CHECK_SDCS) {
     set mode [file rootname [file tail $sdc]]
     read_sdc -mode $mode $sdc
     set_mode $mode
-    set clk_period [expr {[string match *.shift.* $sdc] ? 40.0 : 7.5}]
+    set clk_period [expr {[string match *.shift.* $sdc] ? 40.0 : $::env(CLK_PERIOD)}]
     foreach {clock period} [list clk $clk_period tck 50.0] {
         set found [get_clocks -quiet $clock]
         if {![llength $found]} {

@@ -137,14 +137,14 @@ POWER_DIR = $(TARGETS_DIR)/power/$(NETLIST_STAGE)
 SIM_START = +verilator+seed+1 +verilator+rand+reset+0
 $(POWER_DIR)/%/window.txt: $(RTL_BENCH)
 	mkdir -p $(dir $@)
-	$(RTL_BENCH) $(SIM_START) +test=$* +period_ns=7.5 > $(dir $@)rtl.log 2>&1
+	$(RTL_BENCH) $(SIM_START) +test=$* +period_ns=$(CLK_PERIOD) > $(dir $@)rtl.log 2>&1
 	grep -q "^BENCH PASS" $(dir $@)rtl.log
 	awk '$$1 == "FIGURE" && $$2 ~ /^power_(from|to)_ns$$/ {print $$2, $$3}' $(dir $@)rtl.log > $@
 	test $$(wc -l < $@) -eq 2
 
 $(POWER_DIR)/%/window.saif: $(POWER_DIR)/%/window.txt $(GATE_BENCH)
 	from=$$(awk '$$1 == "power_from_ns" {print $$2}' $<) && to=$$(awk '$$1 == "power_to_ns" {print $$2}' $<) && \
-	$(GATE_BENCH) $(SIM_START) +test=$* +period_ns=7.5 +power_from_ns=$$from +power_to_ns=$$to \
+	$(GATE_BENCH) $(SIM_START) +test=$* +period_ns=$(CLK_PERIOD) +power_from_ns=$$from +power_to_ns=$$to \
 	    +power_saif=$(dir $@)trace.saif > $(dir $@)gate.log 2>&1 && \
 	grep -q "^POWER WINDOW" $(dir $@)gate.log && ! grep -q "ERROR\|BENCH FAIL" $(dir $@)gate.log && \
 	python3 scripts/saif_window.py --scope harlane_ec_tb/dut --from-ns $$from --to-ns $$to \

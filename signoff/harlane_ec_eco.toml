@@ -73,6 +73,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { CLK_PERIOD = "7.5" }
 
 [[mode]]
 name = "shift"
@@ -81,6 +82,7 @@ sdc = ["constraints/shift.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/mbist.sdc"]
+vars = { CLK_PERIOD = "7.5" }
 
 # shift keeps the functional budgets, since the same pins are timed there
 [[timing.port]]
