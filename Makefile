@@ -7,10 +7,15 @@ FINAL_DEF = $(FLOW_DIR)/eco/eco.def
 STREAMED_GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME)_streamed.gds
 GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME).gds
 
-# release 1.2 is the memory hold ECO on run 17's routed layout: the targets, the hand-off views
-# and the sign-off read its folder
+# release 1.2 is the memory hold ECO on run 17's routed layout, and release 1.3 the flow's own
+# layout of the patched RTL at 150 MHz: the targets, the hand-off views and the sign-off read
+# the grade's release layout
 include eco/eco.mk
+ifeq ($(GRADE),150)
+RELEASE_LAYOUT = $(FLOW_DIR)/eco
+else
 RELEASE_LAYOUT = $(MEMHOLD_LAYOUT)
+endif
 
 include tools/tools.mk
 include tools/memhold.mk
@@ -21,17 +26,32 @@ include scripts/workload_reports.mk
 include tests/chip_top/chip_top.mk
 
 RELEASE11_CONFIG = signoff/$(DESIGN_NAME).toml
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
+RELEASE12_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
+GRADE_CONFIG = signoff/$(DESIGN_NAME)_150.toml
+SIGNOFF_CONFIG = $(if $(filter 150,$(GRADE)),$(GRADE_CONFIG),$(RELEASE12_CONFIG))
 SIGNOFF_OUT = $(FLOW_DIR)/../signoff
 
-.PHONY: ci function function-eco early early-global check-floorplan check-floorplan-global check-floorplan-case check-final \
+# the grade's pins, pin order and outline are held to release 1.2's routed layout, run 18,
+# which a make at 133.33 MHz builds from run 17; its run 17 netlist, whose memory enables are
+# not gated, serves the cases that must fail
+RELEASE12_LAYOUT = $(BUILD_DIR)/memhold/eco
+RELEASE12_UNGATED = $(BUILD_DIR)/flow/eco/eco.v
+.PHONY: release12
+release12:
+	$(MAKE) GRADE=133 memhold
+ifeq ($(GRADE),150)
+UNGATED_NETLIST = $(RELEASE12_UNGATED)
+$(RELEASE12_LAYOUT)/eco.def $(RELEASE12_UNGATED): release12 ;
+endif
+
+.PHONY: ci function function-eco function-150 early early-global check-floorplan check-floorplan-global check-floorplan-case check-final \
         check-final-eco gds \
         pictures signoff
 
 # the landing check: model, bench, coverage and mutants, then the flow through placement.
 # Keep-outs are held on the legalized placement, since global placement may leave cells
 # in a macro halo that legalization then moves out
-ci: model-test cases-check function function-eco ci-flow
+ci: model-test cases-check function function-eco function-150 ci-flow
 	$(MAKE) eqcheck-placed STAGE=global
 	$(MAKE) early-global
 	$(MAKE) check-floorplan
@@ -41,16 +61,41 @@ ci: model-test cases-check function function-eco ci-flow
 function:
 	signoff run $(RELEASE11_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# the ECO's patches must apply and its bench pass on every landing
-function-eco: $(MEMHOLD_SOURCES)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function_eco
+# the patches must apply and the bench pass on release 1.2's copy and on the grade's, at
+# each one's clock
+function-eco:
+	$(MAKE) GRADE=133 memhold-sources
+	signoff run $(RELEASE12_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_eco
+
+function-150:
+	$(MAKE) GRADE=150 memhold-sources
+	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/grade150/signoff/function_150
+
+# the grade's first look: release 1.2's routed layout timed at 150 MHz in every mode and corner
+# on the sign-off's extraction, its failing endpoints counted by class. The sign-off fails its
+# slack check here, so only its tables are required
+FIRST_LOOK = $(BUILD_DIR)/grade150/first_look
+FIRST_LOOK_TABLES = $(foreach mode,func mbist,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,\
+    $(mode)/$(firstword $(subst _, ,$(corner)))=$(FIRST_LOOK)/timing/$(mode)/$(corner)/sta.tsv))
+.PHONY: first-look first-look-case
+first-look: $(RELEASE12_LAYOUT)/eco.def
+	-signoff run $(GRADE_CONFIG) -D layout=$(RELEASE12_LAYOUT) --only slack \
+	    --out $(FIRST_LOOK)
+	python3 scripts/slack_classes.py --memories $(FIRST_LOOK_TABLES) | tee $(FIRST_LOOK)/setup_classes.txt
+	python3 scripts/slack_classes.py --check hold --paths 0 $(FIRST_LOOK_TABLES) | tee $(FIRST_LOOK)/hold_classes.txt
+
+# the count must refuse a table with a cut slack line
+first-look-case:
+	python3 scripts/slack_classes.py func/slow=tests/cases/first_look/cut_slack_line.tsv \
+	    > $(BUILD_DIR)/first_look_case.log 2>&1; test $$? -eq 2
+	grep -q "cut_slack_line.tsv:2: a slack line of 6 fields" $(BUILD_DIR)/first_look_case.log
 
 # constraints and taps of a placed design in every mode
 early: $(DETAIL_DB)
-	signoff run $(RELEASE11_CONFIG) --early $(FLOW_DIR)/place/detail.def --out $(SIGNOFF_OUT)/early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/detail.def --out $(SIGNOFF_OUT)/early
 
 early-global: $(GLOBAL_DB)
-	signoff run $(RELEASE11_CONFIG) --early $(FLOW_DIR)/place/global.def --out $(SIGNOFF_OUT)/early_global
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/place/global.def --out $(SIGNOFF_OUT)/early_global
 
 check-floorplan: $(DETAIL_DB)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/detail.def --settings flow/config.mk
@@ -136,7 +181,12 @@ pictures: $(MEMHOLD_DB)
 # prerequisite, and later builds join SIGNOFF_INPUTS. It holds the release bars, under which
 # nothing may be open; SIGNOFF_BARS= runs the plain sign-off
 SIGNOFF_BARS ?= --release
+ifeq ($(GRADE),150)
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final $(RELEASE12_LAYOUT)/eco.def targets \
+    targets-scan-memory-case targets-reset-x-memory-case
+else
 SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final $(MEMHOLD_SYNTH) $(MEMHOLD_GDS) check-final-eco targets \
     targets-scan-memory-case targets-reset-x-memory-case
+endif
 signoff: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/full

@@ -2,8 +2,22 @@ export DESIGN_NAME = harlane_ec
 export LANES ?= 12
 
 # build folder, resolved so that no path passes through the build link
-export FLOW_DIR := $(abspath $(realpath build))/flow
+BUILD_DIR := $(abspath $(realpath build))
 export NUM_CORES ?= 8
+
+# clk grade: 150 MHz (release 1.3) builds in build/grade150 from the RTL with the memory hold
+# patch; 133 (133.33 MHz) builds run 17 and its memory hold ECO (release 1.2) in build, whose
+# routed layout holds the grade's pins and outline
+export GRADE ?= 150
+ifeq ($(GRADE),150)
+export CLK_PERIOD = 6.666
+export FLOW_DIR := $(BUILD_DIR)/grade150/flow
+else ifeq ($(GRADE),133)
+export CLK_PERIOD = 7.5
+export FLOW_DIR := $(BUILD_DIR)/flow
+else
+$(error GRADE must be 150 or 133, not $(GRADE))
+endif
 
 # kit: the cells and technology as the sign-off flow reads them, the two-port memory from the kit itself
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -23,6 +37,8 @@ export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
 
 # sources
 RTL_FILES = rtl/ec_pkg.sv $(filter-out rtl/ec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# the grade synthesizes the patched copy that eco/eco.mk makes
+SYNTH_RTL_FILES = $(if $(filter 150,$(GRADE)),$(MEMHOLD_RTL_FILES),$(RTL_FILES))
 export SDC_FILE = constraints/func.sdc
 
 # synthesis
@@ -93,6 +109,8 @@ export ANTENNA_CELL = sg13g2_antennanp
 
 # ECO on the routed database
 export ECO_SETUP_MARGIN = 0.6
+# the grade's ECO times each corner on the sign-off's scaled capacitance; run 17's on the rules'
+export ECO_CORNER_CAP = $(if $(filter 150,$(GRADE)),1.12 0.88)
 export ECO_ELECTRICAL_MARGIN = 15
 export ANTENNA_MARGIN = 10
 

@@ -7,8 +7,24 @@ set reports $::env(FLOW_DIR)/eco
 file mkdir $reports
 
 # extracted wires at both corners, from the platform's rules
+# sign-off times the slow corner with the rules' capacitance 12% up and the fast corner 12%
+# down, and resolves the port budgets' reference register on the extracted wires. Where
+# ECO_CORNER_CAP gives the two factors, each extraction is scaled the same way and the
+# constraints are read again, so that repair sees the sign-off's timing (at 6.666 ns a scan
+# input read 0.26 ns worse at sign-off, its budget counted from a later register)
+proc extract_corners {folder} {
+    extract_parasitics -for_timing
+    if {$::env(ECO_CORNER_CAP) eq ""} return
+    write_spef $folder/nominal.spef
+    foreach scene {slow fast} scale $::env(ECO_CORNER_CAP) {
+        exec python3 scripts/scale_spef.py --scale $scale $folder/nominal.spef $folder/$scene.spef
+        read_spef -corner $scene $folder/$scene.spef
+    }
+    read_sdc $::env(SDC_FILE)
+}
+
 set_extraction_rules_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-extract_parasitics -for_timing
+extract_corners $reports
 report_corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
 
@@ -86,7 +102,7 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 # electrical repair on the rerouted wires
 # the first round saw global routes, and a rerouted wire can come out longer: a 1.4 mm
 # scan input wire of run 10 read 280 fF once routed, and 315 fF at sign-off, against 300
-extract_parasitics -for_timing
+extract_corners $reports
 global_route -start_incremental
 repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
 detailed_placement
@@ -99,7 +115,7 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_placement -verbose
 check_antennas -report_file $reports/antenna.rpt
 
-extract_parasitics -for_timing
+extract_corners $reports
 report_corners
 report_tns -max -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3
