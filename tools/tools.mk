@@ -96,6 +96,13 @@ $(ECO_DB): $(STAMPS)/eco.sha
 	mkdir -p $(dir $@)
 	$(LAYOUT) -exit flow/eco.tcl 2>&1 | tee $(dir $@)eco.log; test $${PIPESTATUS[0]} -eq 0
 
+# worst slack at every memory enable and BIST enable pin of the release layout, on the
+# router's extraction
+.PHONY: enable-paths
+enable-paths: $(RELEASE_LAYOUT)/eco.odb
+	PATHS_DB=$< $(LAYOUT) -exit scripts/enable_paths.tcl 2>&1 | tee $(FLOW_DIR)/../enable_paths.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
 # the CI flow ends at global placement; a constraint that matches nothing is only a
 # warning to synthesis (SDC-002) and to the router (STA-0366 and its kin), so it fails here
 ci-flow: $(GLOBAL_DB)
