@@ -163,15 +163,15 @@ $(eval $(call metal_fill,$(MEMHOLD_STREAMED),$(MEMHOLD_GDS)))
 
 # pictures of the final layout, all committed: the floorplan with its data flow for the README,
 # drawn from the DEF without the wiring, the viewer's routed view, and the global router's use
-# of the tracks. The first two show the released layout, run 18 (run 17 after the memory hold
-# ECO); the global route is run 17's, which the ECO only adds to. PICTURE_RUN is the run that
-# the build folder holds, for the title line
-PICTURE_RUN = 18
-pictures: $(MEMHOLD_DB)
-	python3 scripts/floorplan_picture.py --def $(MEMHOLD_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --run $(PICTURE_RUN) \
+# of the tracks, each of the grade's release layout. PICTURE_RUN is the run that the build
+# folder holds, for the title line
+PICTURE_RUN = $(if $(filter 150,$(GRADE)),21,18)
+PICTURE_DEF = $(RELEASE_LAYOUT)/eco.def
+pictures: $(RELEASE_LAYOUT)/eco.odb
+	python3 scripts/floorplan_picture.py --def $(PICTURE_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --run $(PICTURE_RUN) \
 	    --lane-pattern '$(LANE_PATTERN)' --history-pattern '$(HISTORY_PATTERN)' --channel-lanes $(CHANNEL_LANES) \
 	    --fill-cells $(FILL_CELLS) --feeds $(SIGNOFF_CONFIG) --out doc/layout.png
-	PICTURE_DEF=$(MEMHOLD_DEF) PICTURE_FILE=runs/layout_routed.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
+	PICTURE_DEF=$(PICTURE_DEF) PICTURE_FILE=runs/layout_routed.png PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen \
 	    openroad -exit -no_init flow/picture.tcl
 	python3 scripts/congestion_map.py --guides $(FLOW_DIR)/groute/route.guide \
 	    --report $(FLOW_DIR)/groute/congestion.rpt --def $(FLOW_DIR)/groute/groute.def \

@@ -107,6 +107,10 @@ def main():
     parser.add_argument("--macro", default="RM_IHPSG13_2P_256x32_c2_bm_bist")
     parser.add_argument("--release-clock", type=float, help="clock group of the release before, mW")
     parser.add_argument("--release-cells", type=float, help="standard cells of the release before, mW")
+    parser.add_argument("--beside", nargs=3, metavar=("NAME", "CLOCK_MW", "CELLS_MW"),
+                        help="a release whose figures are only shown beside these, with no goal")
+    parser.add_argument("--beside-scale", type=float, default=1.0,
+                        help="the release's figures also shown scaled by this, such as the ratio of the clocks")
     parser.add_argument("--listed-miss", action="append", default=[], choices=("clock-tree", "cells"),
                         help="a goal that the README lists as missed: its miss is printed, not counted, "
                              "and the script fails once the goal is met while still listed")
@@ -188,6 +192,17 @@ def main():
             deviation = (sum((value - mean) ** 2 for value in values) / len(values)) ** 0.5
             print(f"clock_power: insertion delay to {len(values)} {kind} at the slow corner: mean {mean:.3f} ns, "
                   f"{min(values):.3f} to {max(values):.3f} ns, standard deviation {deviation:.3f} ns")
+
+    # beside another release, which sets no goal for these figures
+    if arguments.beside:
+        release, clock_mw, cells_mw = arguments.beside[0], float(arguments.beside[1]), float(arguments.beside[2])
+        scale = arguments.beside_scale
+        print(f"clock_power: {'group':15s} {'here mW':>9s} {release + ' mW':>16s} {'scaled by ' + format(scale, '.4f'):>17s}")
+        for label, figure, before in (("clock tree", groups["Clock"][3], clock_mw), ("cells", total, cells_mw)):
+            print(f"clock_power: {label:15s} {figure:9.3f} {before:16.3f} {before * scale:17.3f}")
+        if arguments.release_clock is None and arguments.release_cells is None:
+            print(f"clock_power: figures beside {release}, against no goal: PASS")
+            return 0
 
     # against the release before: the clock tree at least 25% below, the cells at least 3% below
     # a goal listed as missed prints its FAIL and is not counted, and the listing fails once

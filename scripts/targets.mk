@@ -182,6 +182,14 @@ RELEASE_CELLS_MW = 64.009
 # clock tree spends 9.430 mW (76.6%) in run 17, whose placement keeps the corridor's east half
 # free for the global route; its miss is printed and the script fails once the goal is met
 CLOCK_POWER_LISTED_MISSES = clock-tree
+# the 150 MHz grade has no power goal: its figures stand beside release 1.2's (run 18) and
+# beside them scaled by 150/133.33
+ifeq ($(GRADE),150)
+CLOCK_POWER_GOALS = --beside "release 1.2" 9.438 60.234 --beside-scale 1.125
+else
+CLOCK_POWER_GOALS = --release-clock $(RELEASE_CLOCK_MW) --release-cells $(RELEASE_CELLS_MW) \
+    $(CLOCK_POWER_LISTED_MISSES:%=--listed-miss %)
+endif
 CLOCK_POWER_DIR = $(TARGETS_DIR)/clock_power/$(LAYOUT_STAGE)
 targets-clock-power: $(POWER_DIR)/workload/window.saif $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF))
 	mkdir -p $(CLOCK_POWER_DIR) && rm -f $(CLOCK_POWER_DIR)/*.tsv
@@ -190,8 +198,7 @@ targets-clock-power: $(POWER_DIR)/workload/window.saif $(filter $(TARGETS_DIR)/%
 	    openroad -exit -no_init -threads $(NUM_CORES) scripts/clock_power.tcl > $(CLOCK_POWER_DIR)/log 2>&1
 	$(RUN_TARGET) python3 scripts/clock_power.py $(CLOCK_POWER_DIR) --macro $(SRAM_CELL) \
 	    $(if $(wildcard $(SKEW_DIR)/slow.tsv),--arrivals $(SKEW_DIR)/slow.tsv) \
-	    --release-clock $(RELEASE_CLOCK_MW) --release-cells $(RELEASE_CELLS_MW) \
-	    $(CLOCK_POWER_LISTED_MISSES:%=--listed-miss %) | tee $(TARGETS_DIR)/clock-power.log
+	    $(CLOCK_POWER_GOALS) | tee $(TARGETS_DIR)/clock-power.log
 
 targets-ir-drop:
 	-$(MAKE) -k $(POWER_LOGS)
