@@ -4,7 +4,7 @@ FILL_METALS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 FILL_CASE_DIR ?= $(FLOW_DIR)/../fill_case
 FILL_FAULTS = topmetal2 macro short wiring
 
-.PHONY: fill-check-case
+.PHONY: fill-check-case fill-xor
 
 # the filled GDS is kept only once its own check and the metal densities pass
 define metal_fill
@@ -38,3 +38,7 @@ fill-check-case:
 	grep -q "^FAIL Metal3: .* touch the layer's shapes" $(FILL_CASE_DIR)/short.log
 	grep -q "^FAIL wiring: .*fill_case 10/0" $(FILL_CASE_DIR)/wiring.log
 	@echo "fill check: clean case passed, $(words $(FILL_FAULTS)) planted faults refused"
+
+# shape for shape comparison of two filled GDS: make fill-xor XOR_FIRST=A.gds XOR_SECOND=B.gds
+fill-xor:
+	python3 scripts/gds_xor.py $(XOR_FIRST) $(XOR_SECOND) --top $(DESIGN_NAME) --all --threads $(FILL_THREADS)

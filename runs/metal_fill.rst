@@ -258,3 +258,99 @@ fill script broke twice in four runs with four threads, inside the tiling
 processor (``vector::_M_range_insert``), while its Python receiver inserted
 into a region; 2e8a809 lets the processor write the region itself, and three
 runs since gave run 12's fill shape for shape.
+
+Free area on four threads
+-------------------------
+
+From a clean checkout with an empty build, ``make signoff`` stopped at the
+fill of run 17's streamed GDS, in the free area of Metal1 on four threads:
+
+.. code-block:: text
+
+   ERROR: Worker thread: vector::_M_range_insert
+
+The same command then passed twice, with four threads and with one, so
+2e8a809 had not removed the break.
+
+The tiling processor hands every worker the region of a variable in place,
+not a copy. An expression that inserted into a variable's region changed the
+caller's region, and crashed on four threads. The free area added the macro
+keep-out, a variable, to each tile's keep-out (``... + nofiller + macros``),
+and that addition is not thread-safe when the region is shared. Outputs are
+delivered on the main thread (a Python receiver saw no other thread), so
+neither the Python receiver nor the region output of 2e8a809 was the cause.
+A stand-alone case with the free-area expression of the fill on a synthetic
+layout of 1,250 tiles of 20 um gave these results:
+
+=================================  =======  ======  =====
+Area and keep-out given as         Threads  Runs    Broke
+=================================  =======  ======  =====
+Variables (the fill of 2e8a809)    4        200     7
+Variables                          1        40      0
+Inputs (the fill now)              4        500     0
+=================================  =======  ======  =====
+
+Every break printed the message above, and the runs that passed gave the
+same free area as the first. On run 17's own data the break was not seen
+again: 20 Metal1 fills with the committed script on four threads all passed.
+
+The die area and the macro keep-out now go into the processor as inputs, so
+each tile gets its own copy of the shapes. The fill keeps
+``FILL_THREADS = 4``. The processors of ``check_fill.py`` and
+``fill_density.py`` hold no region variable (their variables are integers
+and a box, and the fill boxes are an input), and stand-alone cases of their
+expressions on four threads passed 150 and 100 runs, so both scripts keep
+their threads.
+
+The change costs no measurable time. The free area of the six layers of run
+17 was timed in one process, old and new script taking turns, four times
+each on four threads. The old script took 43.8 to 49.4 s (46.9 s mean) and
+the new one 45.5 to 49.0 s (47.4 s mean). One thread would have cost about
+107 s a fill (147.1 s against 40.2 s on four threads). The machine was
+shared with other jobs during these runs, which is also why the full fills
+below took 167 s and 177 s.
+
+The fill of the changed script was compared with the released fill of run
+17 (``build/flow/eco``, made by the script of 2e8a809) and of run 18, release
+1.2 (``build/memhold/eco``, built from a clean checkout of 10644e2), each
+filled from its own streamed GDS:
+
+.. code-block:: text
+
+   python3 scripts/metal_fill.py --input RUN/harlane_ec_streamed.gds --output RUN/new.gds \
+       --top harlane_ec --threads 4
+   python3 scripts/gds_xor.py RUN/new.gds RUN/harlane_ec.gds --top harlane_ec --all --threads 4
+
+``scripts/gds_xor.py`` reads both GDS with KLayout and counts the polygons of
+the deep XOR on every layer and datatype, fill first, and fails on any
+polygon of the XOR or any difference in the count of shapes. ``make
+fill-xor XOR_FIRST=A.gds XOR_SECOND=B.gds`` runs it, as it did for run 18.
+Shapes on datatype 22:
+
+==========  ============  ============  ===========
+Layer       Run 17        Run 18        XOR
+==========  ============  ============  ===========
+Metal1      27,085        27,052        0
+Metal2      156,291       156,152       0
+Metal3      125,339       125,188       0
+Metal4      130,017       129,935       0
+Metal5      67,272        67,130        0
+TopMetal1   15,004        15,004        0
+==========  ============  ============  ===========
+
+On all 40 layers and datatypes the XOR was empty for both layouts (41,829,616
+polygons in run 17, 41,833,315 in run 18, 192 s and 178 s). The fill layers
+alone take 31 s. On run 17 the own check and the densities of the new fill
+passed with the figures of the released log. The XOR failed, as it must, on
+a copy of run 17's released GDS with one Metal2 fill box removed and on one
+with that box moved by 0.1 um:
+
+.. code-block:: text
+
+   10/22 Metal2         156290     156291        1  differ
+   FAIL gds_xor: 6 layers, 521007 polygons, 1 differ: 10/22 Metal2, in 33 s
+   10/22 Metal2         156291     156291        2  differ
+
+Not checked: the XOR leaves texts out, since a region drops them (the own
+check's layout diff compares them with the input). The cause rests on the
+stand-alone case, because the break did not come back on run 17's data.

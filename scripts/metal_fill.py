@@ -76,17 +76,18 @@ def free_area(layout, top, layer, die, macros, macro_pattern, threads, tile):
     processor.input("trans", shapes(layout, top, *TRANS))
     processor.input("nofiller", shapes(layout, top, *NO_METAL_FILLER))
 
-    # the processor holds no reference to its variables, so they are kept here
+    # The die area and the macro keep-out go in as inputs, never as variables, because every
+    # worker reads a variable's region in place and adding it to another region is not
+    # thread-safe (vector::_M_range_insert now and then on four threads). The processor
+    # holds no reference to its inputs, so they are kept here.
     space = int(round(layer.metal_space / dbu))
     edge = int(round(layer.edge / dbu))
     inside = db.Region(die.enlarged(-edge, -edge))
     blocked = macros.sized(space) if layer.macro_keepout else db.Region()
-    processor.var("area", inside)
-    processor.var("macros", blocked)
+    processor.input("area", inside)
+    processor.input("macros", blocked)
     processor.var("space", space)
     processor.var("trans_space", int(round(layer.trans_space / dbu)))
-    # a region as the output, which the processor fills under its own lock; a Python
-    # receiver that inserted into a region broke now and then with four threads
     free = db.Region()
     processor.output("free", free)
     processor.queue(
