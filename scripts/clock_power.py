@@ -201,7 +201,8 @@ def main():
         for label, figure, before in (("clock tree", groups["Clock"][3], clock_mw), ("cells", total, cells_mw)):
             print(f"clock_power: {label:15s} {figure:9.3f} {before:16.3f} {before * scale:17.3f}")
         if arguments.release_clock is None and arguments.release_cells is None:
-            print(f"clock_power: figures beside {release}, against no goal: PASS")
+            print(f"clock_power: figures beside {release}, against no goal")
+            print("clock_power: PASS")
             return 0
 
     # against the release before: the clock tree at least 25% below, the cells at least 3% below
