@@ -126,10 +126,10 @@ eqcheck: $(SYNTH_NETLIST)
 # scan_out, which the RTL ties low; STAGE names the placement it comes from
 STAGE ?= detail
 EQ_PLACED_DIR = $(FLOW_DIR)/eqcheck_$(STAGE)
-eqcheck-placed: $(FLOW_DIR)/place/$(STAGE).odb
+eqcheck-placed: $(FLOW_DIR)/place/$(STAGE).odb $(SYNTH_RTL_FILES)
 	rm -rf $(EQ_PLACED_DIR) && mkdir -p $(EQ_PLACED_DIR)/inputs
 	$(SYNTHESIS) ref --top $(DESIGN_NAME) -G LANES=$(LANES) $(foreach lib,$(SLOW_LIB_FILES),--lib $(lib)) \
-	    --remove-port scan_out -o $(EQ_PLACED_DIR)/inputs/reference.v $(RTL_FILES)
+	    --remove-port scan_out -o $(EQ_PLACED_DIR)/inputs/reference.v $(SYNTH_RTL_FILES)
 	python3 scripts/drop_port.py $(FLOW_DIR)/place/$(STAGE).v $(EQ_PLACED_DIR)/inputs/$(DESIGN_NAME).v scan_out
 	cp -r $(SYNTH_DIR)/hints $(EQ_PLACED_DIR)/inputs/
 	sed -e 's|@TOP@|$(DESIGN_NAME)|g' -e "s|@LIBS@|$(EQ_LIBS)|" -e 's|@THREADS@|$(NUM_CORES)|' \
