@@ -91,6 +91,14 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 17   a40ccf4   ECO            +0.588      +2.257      +0.293     +0.101     0         0
 17   a40ccf4   sign-off       +0.473      +2.286      +0.243     +0.085     0         0
 18   patched   memory hold    +0.588      +2.314      +0.293     +0.097     0         0
+19   grade     clock tree     +0.063      +1.259      +0.187     +0.100     --        --
+19   grade     global route   -0.003      +1.589      -0.142     -0.018     0         --
+19   grade     ECO            +0.225      +1.438      +0.282     +0.101     0         0
+19   grade     sign-off       -0.060      +1.394      +0.225     +0.093     0         0
+20   grade     ECO            +0.087      +1.424      +0.212     +0.101     0         0
+20   grade     sign-off       -0.177      +1.346      +0.194     +0.091     0         0
+21   grade     ECO            +0.125      +1.592      +0.213     +0.101     0         0
+21   grade     sign-off       +0.174      +1.578      +0.194     +0.093     0         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -181,3 +189,15 @@ record Memory hold ECO gives the cells, nets and paths, and the first
 layout of the ECO, whose single ``test_mode`` trunk failed the sign-off's
 slew limit.
 
+
+Runs 19 to 21 are the 150 MHz grade: the RTL with the memory hold patch
+(RTL column: grade) synthesized at 6.666 ns and laid out by release 1.1's
+flow in the same outline, pins and floorplan (``GRADE=150``). Run 19 is
+that flow unchanged; its sign-off's timing checks missed by 0.060 ns at one
+scan input, which the ECO stage had timed better. Runs 20 and 21 keep run
+19's route and change only the ECO stage: run 20 scales each corner's
+capacitance as the sign-off does, run 21 also reads the constraints again on
+the extracted wires, so that every port budget counts from the sign-off's
+reference register. Run 21 is release 1.3. Its sign-off rows are the timing
+checks alone; the record The 150 MHz grade gives the first look at run 18
+timed at 6.666 ns, the failing paths and the fixes.

@@ -1,6 +1,43 @@
 Target figures
 ==============
 
+Run 21
+------
+
+Run 21 is the 150 MHz grade's layout, ``build/grade150/flow/eco/eco.def`` of
+sha256 ``bda7a6ca5ea47565``. ``make targets`` in the working build ran every
+target on it, with the workload, idle and two-port runs at 6.666 ns (all
+eight ports at 872 kBd in the workload run); the summary ended ``targets:
+PASS`` once the clock-power script's verdict line was mended (``make
+targets-clock-power`` again), and ``make check-final`` passed.
+
+=============  ==================================================  =======================  ===============
+Target         Figure                                              Limit                    Verdict
+=============  ==================================================  =======================  ===============
+utilization    53.80% at detailed placement                        53% +/- 2, 1.6:1 +/- 1%  PASS
+clock gating   92.55% of 6590 flops behind two gate levels         at least 90%             PASS
+hold buffers   1760 buffers, 13,131 um2, 1.45% of cell area        under 10%                PASS
+clock skew     macro lead 1.098 ns (history) to 1.411 ns, slow     at least 0.9 ns slow     PASS
+power          idle cells 6.6%, two-port cells 33.4%               15%, 40% of full load    PASS
+power          two-port SRAM 25.1%                                 30% of full load         PASS
+clock power    clock group 11.166 mW, cells 68.500 mW, beside      no goal at this grade    PASS
+               release 1.2's 9.438 and 60.234 mW (10.618 and
+               67.763 mW scaled by 150/133.33)
+IR drop        idle 0.21% (VDD), two-port 0.25% (VDD)              1.6%                     PASS
+scan shift     6542 flops on 8 chains, no bit wrong; no memory     every bit, no access     PASS
+               clock edge with an enable high in 1708 shift and
+               2 capture edges
+reset from X   0 of 2000 cycles with an unknown control output;    none                     PASS
+               memory enables at 0 through the test-mode exit
+port flops     at most 116 um from their pins (east)               200 um                   PASS
+=============  ==================================================  =======================  ===============
+
+Full load is 176.1 mW at the typical corner: 68.5 mW of cells and 107.6 mW
+of memories counted at their pins (724 A reads, 87,432 A writes and 102,210
+B reads in the window), against release 1.2's 155.8 mW at 775 kBd. The
+full-load drop by the power analysis's macro power is 0.78% (VDD) and 0.79%
+(VSS); the sign-off judges it.
+
 Run 18
 ------
 
