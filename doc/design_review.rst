@@ -326,3 +326,111 @@ The cases found correct were these:
 * ``trst_n`` alone during a BIST run.
 * Hold on the enable paths at the fast corner.
 * The counts of 56 gates and seven leaves of eight loads.
+
+Speed grade of 150 MHz
+----------------------
+
+Release 1.3 adds the 150 MHz grade. The plan's review of the grade before
+any layout found G1 to G5. The changed plan, with the grade's timing plan
+derived from the first look and the grade's layout, was then reviewed from
+the requirements and the changed plan alone, by working concrete cases
+through it: each mode at both corners, the port paths, the memory paths and
+lead windows, the crossings, the residual path, scan shift and power.
+Findings S1 to S10 are that review's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The budget named no limiting path. Release 1.2's worst setup path (+0.473 ns) is at -0.361 ns at 6.666 ns, and the lead window of a memory could be empty where its input side is as tight as the BIST broadcast of run 9.
+     - serious
+     - The first look times run 18 at 6.666 ns in func and mbist at both corners and tables every failing endpoint by class, and the grade's plan is built from it. Each memory's lead window is given on the sign-off's extraction of the grade's layout, and none is empty.
+     - ``make first-look``; the grade's sign-off; the record The 150 MHz grade.
+   * - G2
+     - The read budget is spent by the collar compare in the cycle of ``DOUT``, not by wire: about -0.08 ns at a lead of 1.0 ns.
+     - moderate
+     - The read budget is clock-to-output plus compare, and each memory's least lead for the read is its lead less its read slack on the sign-off's extraction (0.84 to 1.23 ns in the grade). No compare is moved.
+     - The grade's sign-off (14 collar compares at +0.185 ns or more); the clock-skew target.
+   * - G3
+     - "About 4 ns less the lead" overstated the memories' input setup; the worst enable pin leaves 1.218 ns at 6.666 ns.
+     - minor
+     - The plan quotes 1.218 ns and 1.357 ns for release 1.2's layout, names the BIST read enable (0.104 ns) as the real cap there, and gives the grade's input caps over every input pin.
+     - ``make enable-paths`` on the grade's layout; the grade's sign-off.
+   * - G4
+     - ``func.sdc`` and ``mbist.sdc`` set 7.5 ns as a literal, so the grade's sign-off would time ``clk`` at 7.5 ns.
+     - minor
+     - The constraints take the period from the mode's ``CLK_PERIOD`` and fail without it; the ``rst_n`` and ``clk``/``tck`` bounds follow it.
+     - The grade's sign-off (sdc and timing checks at 6.666 ns); releases 1.1 and 1.2 give 7.5 ns and run 17 and run 18 rebuild byte for byte.
+   * - G5
+     - Release 1.1's power goals cannot hold at 150 MHz.
+     - minor
+     - They do not apply to the grade; its power is given beside release 1.2's and scaled by 150/133.33.
+     - The clock-power target of the grade.
+   * - S1
+     - The requirements define full load at 775 kBd, while the grade's runs are at 872 kBd. A full load at 872 kBd lowers the idle and two-port ratios if the other runs stayed at 775 kBd, and scaling by 150/133.33 overstates leakage and the memories' power at a fixed rate.
+     - serious
+     - Every workload of the grade, full load, idle and two ports, runs on the 172-cycle grid at 6.666 ns, so each ratio compares runs of equal activity per cycle. The plan adds a bound for a 775 kBd full load at 150 MHz from release 1.2's figures, and the scaled figures are marked as a scale of the whole, not a model.
+     - The power, clock-power and drop targets of the grade; the plan's section Power and drop.
+   * - S2
+     - No drop margin is shown with the grid and feed points frozen, and the drop limit is shared with the chip.
+     - moderate
+     - The plan gives release 1.2's and the grade's drop per rail at full load with the memories' counted power, against the 1.6% that the block holds of the 2%.
+     - The workload reports and the ir-drop target of the grade; the sign-off's ir check.
+   * - S3
+     - The rule "the read side keeps about L - 1.0 ns" does not hold: in run 18 at 6.666 ns 12 of 14 compares failed at a least lead of 1.024 ns, and the rule leaves out the derate on the unshared clock branches.
+     - moderate
+     - The rule is withdrawn. Each memory's least lead for the read is taken from the sign-off's timing of the layout itself, and the guard is the sign-off's setup check of the collar compares and read registers.
+     - The grade's sign-off; the clock-skew target.
+   * - S4
+     - The window's sign was stated the wrong way round (a later memory clock was said to help the read), its cap named only the enable pins and the ``BIST_EN`` guard, and hold was left out.
+     - moderate
+     - A larger lead helps the read and costs every input's setup; the cap is the least setup slack over every input pin, and the least hold slack at any memory input (0.146 ns at the fast corner) bounds a fall of the lead.
+     - The grade's sign-off, setup and hold at every memory input pin.
+   * - S5
+     - The grade's own timing by class was not given, nor shift and mbist.
+     - moderate
+     - The plan gives the worst slacks by class of the grade's layout in func at both corners, with mbist and shift.
+     - The grade's sign-off; ``scripts/slack_classes.py`` on its tables.
+   * - S6
+     - The memories' minimum cycle and pulse widths at 6.666 ns are not shown.
+     - moderate
+     - The sign-off's pulse-width and minimum-period checks cover the 28 memory clock pins in every mode and corner, and pass.
+     - The grade's sign-off (slack check).
+   * - S7
+     - The grade's flow does not place the 56 test-mode gates by their pins or build release 1.2's ``test_mode`` tree, and gives no slew, capacitance or fanout figures for it.
+     - moderate
+     - The gates come from synthesis of the patched RTL and the flow's repair buffers the net; the sign-off's electrical checks cover them, and the enable paths are reported.
+     - The grade's sign-off (electrical); ``make enable-paths``; the four-state reset simulation and the scan shift target on the grade's netlist.
+   * - S8
+     - The first look's classes summed to 9,794 of 15,269 endpoints.
+     - minor
+     - The table lists the remaining class, the channel pipeline, port control, history window and scheduler (5,475 endpoints, +0.047 ns). The script puts every endpoint in one class.
+     - ``make first-look``.
+   * - S9
+     - Figures given in kBd and ns change at the grade: the overrun rate, the residual's delay in ns, and the chip's clock.
+     - minor
+     - The plan, the interface specification and the integration notes give both grades' figures (overrun above 872 kBd, residual 26.7 ns, ``clk`` at 150 MHz for this grade).
+     - None; wording.
+   * - S10
+     - The synchronizers lose 0.834 ns of resolution time with no MTBF given, "every path loses 0.834 ns" is not true of ``tck`` and shift, and the gating and hold-buffer targets were not re-measured.
+     - minor
+     - The plan says what the synchronizers keep and that no MTBF is given for either grade, since the kit gives no resolution data, and limits the loss to ``clk`` paths of func and mbist. The two targets are measured on the grade's netlist.
+     - The clock-gating and hold-buffer targets of the grade. The MTBF stays open.
+
+The cases found correct were these:
+
+* The period and uncertainty, and the unchanged shift and ``tck`` periods.
+* Every port budget inside the block (3.266, 3.666 and 2.566 ns) and the
+  worst port path and port hold.
+* The symbol rate of 872 kBd, eight passes of 21 cycles in 172, and the
+  residual's four cycles (26.7 ns).
+* The clock-to-output with its derate, and the window table's sums.
+* The failing counts of the first look and the read classes (504 and 14).
+* The ``clk``/``tck`` crossings and ``trst_n``.
+* The clock-gating share of 92.55%.

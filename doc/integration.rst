@@ -9,6 +9,86 @@ clock ``tck`` at 20 MHz. The block is placed in the chip floorplan as it is
 delivered: its outline, pins and supply pins must not be moved, mirrored or
 re-pinned, because its pin order was written for its three neighbours.
 
+The 150 MHz grade (release 1.3)
+-------------------------------
+
+Release 1.3 is a second grade of the block, for a chip whose core clock is
+150 MHz: ``clk`` at 6.666 ns in functional operation and memory BIST, with
+release 1.2's function cycle for cycle. Its outline, pins, pin order, supply
+pins and feed points did not change: its abstract equals release 1.2's in
+size, class and every pin's direction, use and shapes (``make
+abstract-compare`` against the abstract built from 10644e2), and the three
+pin order files are equal to the byte. Either grade therefore drops into the
+same place in the chip floorplan. Release 1.2 stays the block for a chip
+clocked at 133.33 MHz. What changes for the chip with the 150 MHz grade:
+
+* Every view of section Hand-off files is the grade's own, built from its
+  layout: GDS, abstract, netlist, timing models and parasitics at each
+  corner, and the constraint files of every mode and corner with ``clk`` at
+  6.666 ns in func and mbist. Shift keeps 40 ns and ``tck`` 50 ns.
+* The port budgets in ns are unchanged, so each neighbour keeps its own
+  timing and runs on the same 150 MHz clock. The reset bounds of section
+  Timing budgets become one ``clk`` period, 6.666 ns, less the value that
+  the grade's models give.
+* The clock reference arrivals (``make handoff`` on the grade's layout, run
+  21), beside release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest sink (ns)
+     - reference arrival (ns)
+     - latest sink (ns)
+     - release 1.2 reference (ns)
+   * - ``clk``
+     - slow
+     - 1.000
+     - 2.349
+     - 2.746
+     - 2.395
+   * - ``clk``
+     - typical
+     - 0.659
+     - 1.496
+     - 1.760
+     - 1.515
+   * - ``clk``
+     - fast
+     - 0.456
+     - 1.006
+     - 1.201
+     - 1.013
+   * - ``tck``
+     - slow
+     - 0.759
+     - 0.802
+     - 0.861
+     - 0.432
+   * - ``tck``
+     - typical
+     - 0.457
+     - 0.493
+     - 0.531
+     - 0.278
+   * - ``tck``
+     - fast
+     - 0.284
+     - 0.308
+     - 0.340
+     - 0.192
+
+* The grade's clock tree and placement are its own, so the reference of
+  ``tck`` sits 0.37 ns later at the slow corner than in release 1.2. The
+  chip balances its trees to these figures and reads the grade's models.
+* Power at full load, all eight ports tracking at 872 kBd, at the typical
+  corner (target scripts on run 21): 68.5 mW of standard cells, of which
+  11.2 mW is their clock tree, and 107.6 mW of memories, 176.1 mW in all,
+  against release 1.2's 155.8 mW at 775 kBd. With the memories' counted power
+  on their instances the block's own drop at full load is 1.22% on VDD and
+  1.24% on VSS (``make workload-reports``), against 1.11% in release 1.2.
+
 Release 1.2 against release 1.1
 -------------------------------
 

@@ -185,7 +185,7 @@ exactly until the edge that transfers it.
      - 1
      - 
      - 
-     - 133.33 MHz, in the gap between the lane columns
+     - 133.33 MHz, or 150 MHz in the 150 MHz grade, in the gap between the lane columns
    * - south
      - ``rst_n``
      - in
@@ -193,6 +193,9 @@ exactly until the edge that transfers it.
      - 
      - 
      - reset of the ``clk`` domain, active low, asynchronous
+
+The 150 MHz grade has the same pins, budgets in ns and behaviour cycle for
+cycle, so every figure in cycles here holds for both grades.
 
 Budgets count from the mean clock arrival at the block's registers. Drivers
 are ``sg13g2_buf_2``. Loads are 20 fF, and 50 fF on ``cfg_*`` because the
@@ -203,7 +206,7 @@ Samples and symbols
 -------------------
 
 Each port delivers one transmit symbol and one received sample per symbol
-period of at least 172 cycles (775 kBd at 133.33 MHz). Ports are independent
+period of at least 172 cycles (775 kBd at 133.33 MHz, 872 kBd at 150 MHz). Ports are independent
 in rate and phase, so all eight samples can arrive in one 8-cycle burst. At
 most one sample and one symbol arrive per cycle. Symbol ``x[n]`` of a port
 arrives no later than sample ``r[n]`` (in the same cycle or earlier) and after

@@ -10,6 +10,8 @@ the far end is silent, and are then tracked by block LMS.
 
 The block is one flat level, ``harlane_ec``, in IHP SG13G2. It runs on one
 clock, ``clk``, at 133.33 MHz (7.5 ns) at the slow corner (1.08 V, 125 C).
+A second grade of the same block runs ``clk`` at 150 MHz (section Speed
+grade of 150 MHz).
 A test data register on ``tck`` reaches the memory BIST. What is seen at the
 ports, the packets and the test data register is given in the interface
 specification; this document gives the algorithm, the schedule and the
@@ -826,3 +828,304 @@ would hold the last scan load, and the first functional edges could access
 the memories while ``BIST_EN`` changes. If ``scan_en`` stayed high after
 ``test_mode`` fell, the chains would shift with the memories enabled. Neither
 is allowed.
+
+Speed grade of 150 MHz
+----------------------
+
+The 150 MHz grade is release 1.2's function, the RTL with the memory hold
+patch, synthesized, placed and routed with ``clk`` at 6.666 ns in the func
+and mbist modes. Outline, pins, pin order, macro places, the power grid and
+the six feed points of each rail are release 1.2's, so either grade drops
+into the same place in the chip. Scan shift (40 ns), ``tck`` (50 ns), the
+uncertainties, the 5% derates and the port budgets in ns do not change. The
+symbol grid of 172 cycles then carries up to 872 kBd a port, and a port
+overruns only above that rate. No RTL change
+beyond the memory hold patch is needed, so every port behaves cycle for
+cycle as in release 1.2 and a BIST run takes the same number of cycles.
+
+Paths at 6.666 ns
+~~~~~~~~~~~~~~~~~
+
+Every ``clk`` path of func and mbist loses 0.834 ns against 7.5 ns. Release 1.2's routed layout (run
+18), timed at 6.666 ns by the sign-off with its own extraction (``make
+first-look``), misses setup at 427 of 15,269 endpoints at the slow corner,
+by -0.361 ns at worst, in func and mbist alike. The fast corner and hold pass
+in every mode. The endpoints fall into these classes, each endpoint counted
+once by its worst path (``scripts/slack_classes.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class, slow corner
+     - endpoints
+     - failing
+     - worst slack (ns)
+   * - lane products and updates
+     - 3,383
+     - 402
+     - -0.361
+   * - adder tree and residual
+     - 1,759
+     - 12
+     - -0.306
+   * - memory read and collar compare
+     - 14
+     - 12
+     - -0.269
+   * - configuration
+     - 1,212
+     - 1
+     - -0.057
+   * - memory read into the datapath
+     - 504
+     - 0
+     - +0.605
+   * - memory inputs and BIST broadcast
+     - 1,990
+     - 0
+     - +0.104
+   * - BIST controller and collars
+     - 816
+     - 0
+     - +0.738
+   * - ports
+     - 116
+     - 0
+     - +0.100
+   * - channel pipeline, port control, history window and scheduler
+     - 5,475
+     - 0
+     - +0.047
+
+The lane's coefficient update limits the grade: ``word_read`` to
+``word_updated`` (148 endpoints, -0.332 ns), ``update_step_size`` to
+``word_write`` (106, -0.331 ns) and the error products into
+``update_product`` (-0.361 ns). These are logic paths of 30 to 35 gates,
+synthesized for 7.5 ns, so the grade is synthesized at its own clock.
+The tightest memory input in that layout was the BIST read enable, 0.104 ns
+from ``u_mbist.bist_enable`` to ``A_BIST_REN`` of four lane memories, and the
+tightest port path 0.100 ns.
+
+The grade's layout runs the flow of release 1.1 from synthesis at 6.666 ns.
+Its ECO stage times each corner as the sign-off does, with the rules'
+capacitance 12% up at the slow corner and 12% down at the fast one, and reads
+the constraints again once the wires are extracted, so that each port budget
+counts from the register that the sign-off picks. Without the second step
+the stage saw a scan input path 0.26 ns better than the sign-off did, and
+left it at -0.177 ns. The records of runs 19 to 21 give the attempts. In
+the grade's layout, run 21, the sign-off gives these worst slacks by class in
+func; mbist gives the same, and shift keeps 21.358 ns of setup and 0.093 ns
+of hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - setup, slow (ns)
+     - setup, fast (ns)
+     - hold, slow (ns)
+     - hold, fast (ns)
+   * - lane products and updates
+     - +0.185
+     - +3.933
+     - +0.386
+     - +0.111
+   * - adder tree and residual
+     - +0.254
+     - +3.920
+     - +0.194
+     - +0.093
+   * - memory read and collar compare
+     - +0.185
+     - +4.167
+     - --
+     - --
+   * - memory read into the datapath
+     - +0.349
+     - +4.292
+     - +3.472
+     - +1.229
+   * - memory inputs and BIST broadcast
+     - +0.935
+     - +4.375
+     - +0.584
+     - +0.146
+   * - BIST controller and collars
+     - +0.251
+     - +4.220
+     - +0.435
+     - +0.153
+   * - configuration
+     - +0.174
+     - +3.919
+     - +0.350
+     - +0.120
+   * - ports
+     - +0.287
+     - +1.578
+     - +0.541
+     - +0.137
+   * - channel pipeline, port control, history window and scheduler
+     - +0.404
+     - +4.185
+     - +0.350
+     - +0.108
+
+Memory read
+~~~~~~~~~~~
+
+A memory read is checked by its collar in the cycle in which ``DOUT``
+arrives, so the read budget is the clock-to-output (5.25 to 5.57 ns at the
+slow corner, 5.51 to 5.85 ns with the 5% derate) plus the compare, not wire
+alone. The compare's depth follows synthesis, so the lead that a memory's
+read side needs is taken from the sign-off's timing of the layout itself:
+the memory's lead less its read slack. A memory's lead is how far its clock
+pins lead the mean arrival at its unit's registers. In release 1.2's layout
+timed at 6.666 ns the least lead (1.024 ns from the ECO stage) fell short at
+12 of the 14 memories, by up to 0.269 ns, because the compares were built
+for 7.5 ns. In the grade's layout, synthesized at 6.666 ns, every read
+passes.
+
+Memory inputs and the lead window
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A larger lead, an earlier memory clock, gives the read side what it takes
+from the setup of every memory input, and adds to their hold. Each memory
+therefore has a window of usable lead: at least its lead less its read
+slack, at most its lead plus the least setup slack of its input pins
+(address, data, mask, enables and the BIST inputs), and at least 0.9 ns for
+hold at the slow corner (section Clocking). Release 1.2's worst enable pin
+keeps 2.052 ns at 7.5 ns and its ``BIST_EN`` guard 2.191 ns, so at 6.666 ns
+these two alone would leave 1.218 ns and 1.357 ns. The tightest input in
+that layout was the BIST read enable, 0.104 ns from ``u_mbist.bist_enable``
+to ``A_BIST_REN`` of four lane memories, so that was the real cap there.
+
+On the sign-off's extraction of the grade's layout the windows are these
+(leads from the clock-skew target, slacks from the sign-off's slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory, slow corner
+     - lead (ns)
+     - least lead for the read (ns)
+     - most lead for the inputs (ns)
+   * - channel 0, lanes 0 to 3
+     - 1.321, 1.336, 1.340, 1.335
+     - 0.937, 0.970, 0.841, 1.016
+     - 2.606, 2.626, 2.440, 2.450
+   * - channel 1, lanes 0 to 3
+     - 1.382, 1.395, 1.411, 1.390
+     - 1.181, 1.122, 1.226, 1.082
+     - 3.294, 3.498, 2.622, 2.540
+   * - channel 2, lanes 0 to 3
+     - 1.344, 1.323, 1.323, 1.317
+     - 0.924, 1.055, 1.053, 1.048
+     - 2.569, 2.541, 2.262, 2.252
+   * - history, high and low
+     - 1.098, 1.098
+     - 0.909, 0.840
+     - 2.353, 2.341
+
+The lead that the read side needs is 0.84 to 1.23 ns, and every memory's
+lead sits 0.185 ns or more above it and 0.935 ns or more below its input
+cap, so no memory needs another lead than the one that the flow builds. The
+flow's aim stays at 0.95 ns on placement estimates, because the lane
+memories' leads come out near 1.3 ns from their register trees' depth and
+the history memories' at 1.1 ns. The grade's guard on the lead is the
+sign-off's setup check of the 14 collar compares and the 504 read registers,
+not the aim. The least hold slack at any memory input is 0.146 ns at the
+fast corner, so no lead could fall by more than that. In the grade's layout
+(router's extraction, ``make enable-paths``) the worst enable pin keeps
+1.533 ns of setup and 1.302 ns of hold at the slow corner and 0.506 ns of
+hold at the fast one, and the least ``BIST_EN`` margin is 1.513 ns.
+
+The history memories' lead cannot be raised by delaying their registers,
+because the history collar's ``expected`` register is on a port path. The
+memory clocks pass the sign-off's pulse-width and minimum-period checks at
+6.666 ns in every mode.
+
+The 56 test-mode gates of the memory hold patch come from synthesis in the
+grade and are placed with the rest of the logic, and the flow's repair
+buffers the ``test_mode`` net. Its paths are not timed, since the
+constraints hold ``test_mode`` constant, but the sign-off's slew,
+capacitance and fanout checks cover them.
+
+Ports, residual and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The external delays stay, so inside the block the front-end inputs keep
+3.266 ns, the equalizer inputs and outputs 3.666 ns, and the configuration
+and scan pins 2.566 ns in func and mbist. The test data register keeps half
+a ``tck`` period each way. The worst port path of the grade keeps 0.287 ns at
+the slow corner and 0.137 ns of hold at the fast one.
+
+The residual leaves the block four cycles after its sample, 26.7 ns at
+150 MHz. Each of the four stages is a one-cycle path, and the worst of the
+adder tree and residual class keeps 0.254 ns.
+
+The ``rst_n`` bound and both ``clk``/``tck`` bounds are one ``clk`` period,
+6.666 ns. The held words of the BIST handshake need only arrive before the
+synchronized strobe, which comes at least one period of the receiving clock
+after the two synchronizer stages, so one ``clk`` period stays within that
+in both directions. ``trst_n`` keeps half a ``tck`` period. A
+synchronizer's first stage has one period of its own clock, less the wire
+and the setup of the second, to resolve, 0.834 ns less than at 7.5 ns on
+the ``clk`` side. No MTBF figure is given for either grade, because the kit
+gives no resolution data for its flops. Scan shift and the test data
+register keep their periods, so these paths lose nothing, and scan shift is
+timed at 40 ns as before.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Full load at this grade is all eight ports tracking at 872 kBd, the workload
+run at 6.666 ns. Release 1.1's power goals (cells at most 62.1 mW, clock tree
+at most 75% of release 1.0's) are 133.33 MHz goals and do not apply to the
+grade. Its power is given beside release 1.2's and beside release 1.2's
+scaled by 150/133.33:
+
+.. list-table::
+   :header-rows: 1
+
+   * - at full load, typical corner
+     - grade, run 21 (872 kBd)
+     - release 1.2, run 18 (775 kBd)
+     - release 1.2 times 150/133.33
+   * - standard cells
+     - 68.500 mW
+     - 60.234 mW
+     - 67.763 mW
+   * - of these, the clock tree
+     - 11.166 mW
+     - 9.438 mW
+     - 10.618 mW
+   * - memories, counted at their pins
+     - 107.571 mW
+     - 95.609 mW
+     - 107.560 mW
+   * - block
+     - 176.071 mW
+     - 155.844 mW
+     - 175.323 mW
+
+The scaled column scales the whole of each figure, leakage too, so it is a
+reference and not a model. The idle and two-port runs of the grade run on
+the same 172-cycle grid at 6.666 ns as its full load, so each ratio compares
+runs of equal activity per cycle: idle 6.6% of full load, two ports 33.4% of
+the cells and 25.1% of the memories. The requirements define full load at
+775 kBd. At 150 MHz with ports at 775 kBd every event of release 1.2's full
+load happens at least as often, so its cells draw at least 60.234 mW, while
+the grade's idle run (4.527 mW) does not depend on the rate and its two-port
+run at 872 kBd (22.889 mW) bounds one at 775 kBd. The ratios then stay under
+7.6% and 38.0%, and the memories' two-port share is 25.1% at any rate, since
+their energy goes by accesses a symbol.
+
+The grid and its feed points are release 1.2's, so the drop grows with the
+current. With each memory's counted power placed on its instance, the
+full-load drop of the grade is 14.6 mV (1.22%) on VDD and 14.9 mV (1.24%) on
+VSS at 176.1 mW, against release 1.2's 1.11% on both rails at 155.8 mW
+(``make workload-reports``). The block holds 1.6% of the requirements' 2%
+at full load and leaves the rest to the chip, so at 1.25 times full load the
+grade's own drop is about 1.55%, under the 2% with 0.45 points for the
+chip's grid above it. Idle and two ports drop 0.21% and 0.29% at most.

@@ -219,6 +219,31 @@ full load (1.08% times 1.25 is 1.35%). The analysis's own memory power, which
 the grid solver does not place on the grid, gives 8.23 mV at full load, as
 the drop target does.
 
+The 150 MHz grade (run 21)
+--------------------------
+
+``make workload-reports`` ran in the working build on run 21's layout
+(``eco.def``, SHA-256 bda7a6ca), with the three workload runs at 6.666 ns,
+so that every tracking port runs at 872 kBd, and its check passed. Figures
+in mW and mV at the typical corner (1.2 V), with release 1.2's (run 18, 775
+kBd) below each:
+
+===========  ==========  ==========  ==========  ================  ================
+Run          Cells mW    Memory mW   Total mW    VDD worst         VSS worst
+===========  ==========  ==========  ==========  ================  ================
+workload     68.500      107.571     176.071     14.611 (1.22%)    14.914 (1.24%)
+  run 18     60.235      95.609      155.844     13.331 (1.11%)    13.363 (1.11%)
+idle         4.527       0.002       4.529       2.481 (0.21%)     1.844 (0.15%)
+  run 18     4.066       0.002       4.068       1.718 (0.14%)     1.754 (0.15%)
+two_ports    22.889      26.999      49.888      3.469 (0.29%)     3.324 (0.28%)
+  run 18     20.202      23.997      44.199      3.417 (0.28%)     3.262 (0.27%)
+===========  ==========  ==========  ==========  ================  ================
+
+The memories draw 12.5% more, exactly the ratio of the symbol rates, since
+their energy goes by accesses a symbol. The cells draw 13.7% more and the
+idle run 11.3% more, close to the ratio of the clocks. The release run's
+figures are given in the record make signoff from a clean checkout.
+
 Release 1.2 (run 18)
 --------------------
 
