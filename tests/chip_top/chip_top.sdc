@@ -1,11 +1,11 @@
-# clocks as the chip's tree delivers them to the block's pins
-create_clock -name clk -period 7.5 [get_pins u_harlane_ec/clk]
+# clocks as the chip's tree delivers them to the block's pins, clk at the grade's period
+create_clock -name clk -period $::env(CLK_PERIOD) [get_pins u_harlane_ec/clk]
 create_clock -name tck -period 50.0 [get_pins u_harlane_ec/tck]
 set_propagated_clock [get_clocks {clk tck}]
 
 # the neighbours' registers, which the chip's tree balances to the block's clock reference,
 # read from the hand-off's clock file of the corner
-create_clock -name clk_neighbours -period 7.5
+create_clock -name clk_neighbours -period $::env(CLK_PERIOD)
 create_clock -name tck_neighbours -period 50.0
 set_clock_latency $clk_reference [get_clocks clk_neighbours]
 set_clock_latency $tck_reference [get_clocks tck_neighbours]
