@@ -433,6 +433,43 @@ carry the path to the synchronizer (record Hand-off views, Release 1.0):
 
 against 5.133 and 6.415 ns with the models of run 12 before that fix.
 
+Release 1.3 (run 21, 150 MHz)
+-----------------------------
+
+``make chip-top`` ran in the release run from a clean checkout of 756a31c,
+on views written there from run 21's layout, and passed in 9 minutes, but
+that commit's top still clocked ``clk`` at 7.5 ns. d2efdb3 gives the top's
+``clk`` and the neighbours' clock the grade's period, and in the same
+checkout, moved to d2efdb3, ``make chip-top`` ran its timing again and
+passed: every judged interface met at both corners at 6.666 ns. The
+neighbours are clocked at the grade's reference arrivals, clk 2.349 ns and
+tck 0.802 ns at the slow corner, 1.006 and 0.308 ns at the fast one. The
+tightest interfaces are the controller inputs (0.686 ns at the slow corner)
+and the scan inputs (0.530 ns, reported and not judged). Worst slack in ns:
+
+::
+
+   chip top timing: slow front_end            input   27 pins   setup    1.772   hold    0.754
+   chip top timing: slow equalizer            input    8 pins   setup    2.213   hold    0.638
+   chip top timing: slow equalizer            output  20 pins   setup    2.275   hold    0.930
+   chip top timing: slow controller           input   10 pins   setup    0.686   hold    0.672
+   chip top timing: slow controller           output  10 pins   setup    1.419   hold    0.702
+   chip top timing: slow test_data_register   input    5 pins   setup   21.465   hold    0.526
+   chip top timing: slow test_data_register   output   1 pins   setup   23.734   hold    0.906
+   chip top timing: slow resets               input    2 pins   setup    3.594   hold     none
+   chip top timing: slow scan                 input    8 pins   setup    0.530   hold    0.721
+   chip top timing: slow scan                 output   8 pins   setup    0.860   hold    0.825
+   chip top timing: fast front_end            input   27 pins   setup    2.575   hold    0.226
+   chip top timing: fast equalizer            input    8 pins   setup    2.967   hold    0.234
+   chip top timing: fast equalizer            output  20 pins   setup    3.030   hold    0.301
+   chip top timing: fast controller           input   10 pins   setup    1.673   hold    0.246
+   chip top timing: fast controller           output  10 pins   setup    1.989   hold    0.240
+   chip top timing: fast test_data_register   input    5 pins   setup   23.585   hold    0.135
+   chip top timing: fast test_data_register   output   1 pins   setup   24.395   hold    0.302
+   chip top timing: fast resets               input    2 pins   setup    5.236   hold     none
+   chip top timing: fast scan                 input    8 pins   setup    1.668   hold    0.244
+   chip top timing: fast scan                 output   8 pins   setup    1.857   hold    0.304
+
 Release 1.2 (run 18)
 --------------------
 

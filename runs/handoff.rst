@@ -382,6 +382,30 @@ does not. Timed flat by the writer's own timer the netlist gives -0.2323 ns,
 the model's figure. The model asks for 29 ps more hold, so it is the more
 cautious of the two. The same effect moves the hold of ``tdr_sel`` by 3 ps.
 
+Release 1.3 (run 21, 150 MHz)
+-----------------------------
+
+``make handoff`` wrote every view of the grade from run 21's layout
+(``build/grade150/flow/eco/eco.def`` of sha256 ``bda7a6ca5ea47565``) in the
+release run from a clean checkout of 756a31c and passed its read-back; the
+constraint files of func and mbist give ``clk`` 6.666 ns, those of shift
+40 ns. Its reference arrivals are clk 2.349, 1.496 and 1.006 ns and tck
+0.802, 0.493 and 0.308 ns at the slow, typical and fast corners. The three
+pin order files are equal byte for byte to those of release 1.2, built from
+10644e2, and the pin table equals the integration notes'.
+
+``make handoff-model`` missed two figures, each on the safe side at the slow
+corner: the hold of ``tdr_sel`` and of ``tdr_update`` (28.7 and 28.8 ps
+against 20 ps, both flat paths ending at ``u_tdr.algorithm[1]``), the two of
+releases 1.0 to 1.2; ``tdr_capture`` now meets the tolerance
+(``runs/model_vs_flat.rst``). ``make abstract-compare`` held the new abstract
+to release 1.2's, built from 10644e2:
+
+.. code-block:: text
+
+   compare_abstract: outline 2590.56 x 1621.62 um, 105 pins against 105 in the reference
+   compare_abstract: outline, class and every pin's direction, use and shapes are equal: PASS
+
 Release 1.2 (run 18)
 --------------------
 

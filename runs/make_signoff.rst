@@ -1,6 +1,66 @@
 make signoff from a clean checkout
 ==================================
 
+Release 1.3 (run 21), from a clean checkout of 756a31c
+------------------------------------------------------
+
+Release 1.3 is the 150 MHz grade, run 21. Its release run began in a fresh
+clone of 756a31c with an empty build folder, at 8 threads, with ``make
+signoff`` under the release bars; the grade's record row had been written
+by its whole sign-off in the working build (``--record``, SIGNOFF PASS) and
+committed in 756a31c. Once the target scripts had run, the hand-off steps ran
+in the same checkout beside the sign-off command, one after another, with
+``make abstract-compare`` against release 1.2's abstract, built from a clean
+checkout of 10644e2:
+
+=========================  ===============  =========  ========================================================================
+Command                    Verdict          Wall time  Result
+=========================  ===============  =========  ========================================================================
+``make signoff``           SIGNOFF PASS     96 min     run 17, run 18 and run 21 byte for byte, every target and case, every check passed
+``make handoff``           passed           1 min      every view written from run 21 and read back
+``make handoff-model``     error, 2 misses  1 min      the listed hold misses of ``tdr_sel`` and ``tdr_update``, slow corner
+``make workload-reports``  passed           23 min     power and drop reports of the three workload runs at 6.666 ns
+``make chip-top``          passed           9 min      every interface met at both corners, but with ``clk`` at 7.5 ns
+``make chip-top`` again    passed           1 s        at d2efdb3, the timing alone with ``clk`` at 6.666 ns: every interface met
+``make abstract-compare``  passed           0 min      outline, class and pins equal release 1.2's abstract
+=========================  ===============  =========  ========================================================================
+
+``make signoff`` rebuilt run 17's DEF (sha256 ``4ac62444fdca79b2``) and run
+18's (``ea3c92d4d3498085``) at 133.33 MHz as the frozen start, synthesized the
+patched RTL at 6.666 ns (47,334 cells by the sign-off's count) and laid out
+the grade: its DEF equals the working build's, sha256 ``bda7a6ca5ea47565``.
+The ECO stage ended at +0.125 ns of setup and +0.213 ns of hold at the slow
+corner on the sign-off's scaled capacitance, its routes with no violation.
+The final floorplan check and every target script passed, with the scan
+memory case and the reset case failing on run 17's netlist as required. The
+sign-off's checks:
+
+.. code-block:: text
+
+   PASS  slack        60 of 60 items passed, 185 s
+   PASS  frozen       4 of 4 items passed, 479 s
+   PASS  gatesim      24 of 24 items passed, 673 s
+   PASS  lvs          10 of 10 items passed, 1275 s
+   PASS  drc          3 of 3 items passed, 1542 s
+   PASS  routing      6 of 6 items passed, 2952 s
+   PASS  record       21 of 21 items passed, 0 s
+   figures: bench_port_kbaud=872.18 ... bench_latency_cycles=4 bench_latency_spread_cycles=0
+     synth_cells=47334 ... wire_length_um=4.5752e+06 power_mw=160.26 period_ns=6.666
+     setup_slack_ns=0.17406 hold_slack_ns=0.093003 ...
+   SIGNOFF PASS harlane_ec-150: 31 passed; not applicable: lock, rebuilt, levels
+
+Nothing was pending. Lock, rebuilt and levels had nothing to judge (the
+clone has no locked files beside it; ``signoff lock`` at the working
+checkout gave LOCK PASS). Every figure equals the record's.
+
+The chip top of 756a31c still timed ``clk`` at 7.5 ns, which d2efdb3
+corrected; the checkout was moved to d2efdb3, which changes that constraint
+file and documents only, and ``make chip-top`` then ran its timing alone
+again. At 6.666 ns the controller inputs keep 0.686 ns of setup at the slow
+corner (1.520 ns at 7.5 ns) and the scan inputs 0.530 ns (1.364 ns); every
+interface passed at both corners. ``make handoff-model`` rewrote
+``runs/model_vs_flat.rst`` in that checkout, which was copied back.
+
 Release 1.2 (run 18), from a clean checkout of 10644e2
 ------------------------------------------------------
 
