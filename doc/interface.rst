@@ -220,6 +220,9 @@ delay is exactly 4 for every sample of every port in every state, including
 samples of a port that is down (whose residual equals the sample) and samples
 during a BIST run. Samples and symbols taken while ``rst_n`` is asserted, or
 in the two cycles after its release, are dropped and give no residual.
+While ``rst_n`` is asserted, ``eq_res_valid``, ``cfg_out_valid`` and
+``cfg_in_ready`` are low. A sample taken at edge ``k`` gives no residual if
+``rst_n`` is asserted before edge ``k + 4``.
 
 ``eq_freeze[p]`` as taken at edge ``k`` applies to the pass of the sample of
 port ``p`` taken at edge ``k``. Its value at other edges has no effect.
@@ -239,8 +242,8 @@ bytes carry 7 bits each, least significant group first.
 A header that arrives before the payload of the previous packet is complete
 starts a new packet, and the incomplete one is dropped without a response.
 Payload bytes with no packet open are dropped. After ``rst_n`` the block
-therefore discards input bytes until a header, and the first packet that it
-sends is a reset-done event. A reset of the controller in mid-packet recovers
+therefore discards input bytes until a header, and it sends a reset-done
+event unprompted, ahead of every other packet. A reset of the controller in mid-packet recovers
 in the same way, because its next header starts a new packet.
 
 Requests
@@ -309,7 +312,7 @@ Responses and events
    * - 2
      - register address unknown, value out of range, or tap 240 or above
    * - 3
-     - the port is not down (coefficient write, activate, resume, or a change of bulk delay, block length or activation length)
+     - the port is not down (coefficient write, activate, resume, or a write of bulk delay, block length or activation length)
    * - 4
      - a BIST run is in progress (state command or coefficient access)
 
@@ -329,15 +332,16 @@ an error changes nothing.
      - overrun: the port's sticky overrun flag was set from clear
      - the port
    * - 3
-     - reset done: the first packet after ``rst_n``
+     - reset done: sent unprompted when ``rst_n`` has been released, ahead of every other packet
      - 0
 
 Requests are executed one at a time in arrival order, and responses leave in
-the same order, one for each complete request. Events leave between packets,
-never inside one. The order of an event relative to the responses is free,
-except that reset done comes first. An event that cannot leave yet is kept
-and sent later. Repeats of one event of one port that occur before it has
-left are merged into one.
+the same order, one for each complete request. A response carries the port of
+its request, and error 1 the port of the unknown header. Events leave between
+packets, never inside one. The order of an event relative to the responses is
+free, except that reset done comes first. An event that cannot leave yet is
+kept and sent later. Repeats of one event of one port that occur before its
+last byte has been taken are merged into one.
 
 ``cfg_in_ready`` may be low for any number of cycles, for example while a
 coefficient access waits for its slot or while responses are blocked by
@@ -382,7 +386,7 @@ Each port has its own set, selected by the header's port field.
      - 2:0
      - 4
      - read / write
-     - ``S``, step size code, 0 to 7; used at each block end
+     - ``S``, step size code, 0 to 7; used at each block end. A write takes effect between its last byte and its acknowledge; a block end that meets it uses the old or the new value for all of its taps
    * - 3
      - ``BLOCK_LENGTH``
      - 6:0
@@ -400,9 +404,10 @@ Each port has its own set, selected by the header's port field.
      - 1:0
      - 0
      - read / write 1 to clear
-     - bit 0 overrun (sticky), bit 1 activation done (sticky)
+     - bit 0 overrun (sticky), bit 1 activation done (sticky); values above 3: error 2
 
-A down command to a port that is down is acknowledged and changes nothing.
+A down command to a port that is down or stopping is acknowledged and changes
+nothing.
 An activate or resume command to a port that is not down gets error 3. Any
 state command during a BIST run gets error 4.
 
@@ -446,7 +451,7 @@ retimes it on the falling edge. The register is 24 bits long at 12 lanes
      - captured
      - taken at update
    * - 0
-     - busy: a start is pending or a run is in progress
+     - busy: a start is pending, a run is in progress, or the last answer's handshake has not closed (the first ``tck`` edge after done rises)
      - start: 1 starts a run
    * - 1
      - passed: done, neither aborted nor refused, no fail
@@ -475,36 +480,43 @@ retimes it on the falling edge. The register is 24 bits long at 12 lanes
 
    * - algorithm
      - run
-     - cycles (about)
+     - ``clk`` cycles to the answer
    * - 0
      - March C-, solid and checkerboard backgrounds, writes on port A, reads on both ports
-     - 5,200
+     - 5,130
    * - 1
      - March C-, solid and checkerboard backgrounds, writes on port B, reads on both ports
-     - 5,200
+     - 5,130
    * - 2
      - MATS+, solid background, writes on port A, reads on both ports
-     - 1,300
+     - 1,290
    * - 3
      - none: the start is refused
-     - 
+     - 6
 
 An update with start set and no start pending takes the algorithm field and
-raises a request to the ``clk`` domain; an update while a start is pending is
-ignored, so the algorithm is held stable across the handshake. The ``clk``
-side answers the request once it is decided: at once if refused, at the end
-of the run otherwise. It refuses a start unless every port is down, the
-configuration handler is idle and the algorithm is 0 to 2. The result fields
+raises a request to the ``clk`` domain; an update while busy is 1 is ignored,
+so the algorithm is held stable across the handshake. The ``clk`` side
+answers the request once it is decided: at once if refused, at the end of the
+run otherwise. The answer comes the number of ``clk`` cycles in the table
+after the request reaches its synchronizer, within one cycle (a refused start
+takes 6, whatever its algorithm), and the status shows it two ``tck`` edges
+later. It refuses a start unless every port is down, the configuration
+handler is idle (no packet partly received, and every request's response
+offered in full on ``cfg_out``) and the algorithm is 0 to 2. The result fields
 (done, aborted, refused, fail map) are taken into the ``tck`` domain when the
 answer arrives, and hold until the next start. The fail map is cleared when a
-run starts.
+run starts, and is defined only for a run that ended neither aborted nor
+refused.
 
 After ``rst_n`` the ``clk`` side never acts on a request raised before the
 reset. It answers such a request as aborted, whether the run was in progress
 or only pending, and whether ``tck`` was running during the reset or not. A
-run cut by ``rst_n`` therefore reads as done and aborted once ``tck`` runs,
-never as busy or passed. ``trst_n`` resets the test data register and its
-status, and leaves a run in progress to finish; a later start is accepted as
+start raised while ``rst_n`` is asserted, or in the two ``clk`` cycles after
+its release, is answered as aborted. A run cut by ``rst_n`` therefore reads
+as done and aborted once ``tck`` runs, never as busy or passed. ``trst_n``
+resets the test data register and its status, and clears the shift register
+to 0; it leaves a run in progress to finish, and a later start is accepted as
 usual once the run has ended.
 
 Test mode
@@ -626,7 +638,7 @@ Where requests meet
      - the oldest waiting port that did not run in the previous slot takes it
    * - state command or coefficient access during a BIST run
      - refused (error 4); register reads and writes of down ports are served
-   * - BIST start while a port is not down or a request is being executed
+   * - BIST start while a port is not down or the configuration handler is not idle
      - refused; reported in the status
    * - ``rst_n`` during a BIST run
      - the run stops; the status reads done and aborted; ``BIST_EN`` falls without the guard cycles and the word accessed at that edge is undefined
