@@ -30,7 +30,7 @@ $(STAMPS)/$(1).sha: $(2) FORCE
 endef
 
 KIT_SETTINGS = PLATFORM_DIR TECH_LEF SC_LEF SRAM_CELL ADDITIONAL_LEFS SLOW_LIB_FILES FAST_LIB_FILES SETRC_FILE \
-               DONT_USE_CELLS NUM_CORES CLK_PERIOD
+               DONT_USE_CELLS NUM_CORES FLOW_PERIOD
 $(eval $(call stage_stamp,synth,$(SYNTH_RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(KIT_SETTINGS) LANES SYNTH_RTL_FILES \
     SYNTH_DONT_USE_CELLS CLOCK_GATE_CELL))
 $(eval $(call stage_stamp,floorplan,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS) $(SDC_FILE),$(KIT_SETTINGS) LANES \
@@ -42,7 +42,7 @@ $(eval $(call stage_stamp,global,$(FLOORPLAN_DB) flow/open.tcl flow/global_place
     $(KIT_SETTINGS) PLACE_DENSITY PLACE_AREA_PER_POWER SCAN_CHAINS SCAN_CLOCK))
 $(eval $(call stage_stamp,detail,$(GLOBAL_DB) flow/open.tcl flow/detail_place.tcl $(SDC_FILE),$(KIT_SETTINGS)))
 $(eval $(call stage_stamp,cts,$(DETAIL_DB) flow/open.tcl flow/clock_tree.tcl $(SDC_FILE),$(KIT_SETTINGS) \
-    CLOCK_GATE_CELL LANE_PATTERN CLOCK_LEAD_BUFFER CLOCK_LEAD_STAGES CLOCK_MACRO_LEAD CLOCK_LOAD_RATIO CLOCK_PIN_SLEW \
+    CLOCK_GATE_CELL LANE_PATTERN CLOCK_LEAD_BUFFER CLOCK_LEAD_STAGES CLOCK_MACRO_LEAD CLOCK_PORT_AIM CLOCK_LOAD_RATIO CLOCK_PIN_SLEW \
     CLOCK_CLUSTER_DIAMETER CLOCK_TREE_CELLS HOLD_SLACK_MARGIN))
 $(eval $(call stage_stamp,groute,$(CTS_DB) flow/open.tcl flow/global_route.tcl $(SDC_FILE),$(KIT_SETTINGS) \
     MACRO_HALO ANTENNA_CELL ANTENNA_MARGIN ROUTING_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
@@ -50,8 +50,12 @@ $(eval $(call stage_stamp,groute,$(CTS_DB) flow/open.tcl flow/global_route.tcl $
 $(eval $(call stage_stamp,route,$(GROUTE_DB) flow/open.tcl flow/route.tcl $(SDC_FILE),$(KIT_SETTINGS) \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER))
 $(eval $(call stage_stamp,eco,$(ROUTE_DB) flow/open.tcl flow/eco.tcl scripts/scale_spef.py $(SDC_FILE),$(KIT_SETTINGS) \
-    ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-    CLOCK_PIN_SLEW ECO_CORNER_CAP))
+    ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN SHIFT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN FILL_CELLS \
+    MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_PIN_SLEW ECO_CORNER_CAP))
+
+# the flow's stages time clk at the layout's period, whatever the grade
+$(SYNTH_NETLIST) $(FLOORPLAN_DB) $(GLOBAL_DB) $(DETAIL_DB) $(PLACE_REPORT) $(CTS_DB) $(GROUTE_DB) $(ROUTE_DB) \
+    $(ECO_DB): export CLK_PERIOD = $(FLOW_PERIOD)
 
 synth: $(SYNTH_NETLIST)
 $(SYNTH_NETLIST): $(STAMPS)/synth.sha
@@ -100,7 +104,7 @@ $(ECO_DB): $(STAMPS)/eco.sha
 # router's extraction
 .PHONY: enable-paths
 enable-paths: $(RELEASE_LAYOUT)/eco.odb
-	PATHS_DB=$< $(LAYOUT) -exit scripts/enable_paths.tcl 2>&1 | tee $(FLOW_DIR)/../enable_paths.log; \
+	PATHS_DB=$< $(LAYOUT) -exit scripts/enable_paths.tcl 2>&1 | tee $(GRADE_DIR)/enable_paths.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
 # the CI flow ends at global placement; a constraint that matches nothing is only a
@@ -188,7 +192,7 @@ bench-poppy:
 # a corner writes the timing model, one the abstract and the netlist, and one a mode and
 # corner the constraints. A fresh session reads them all back against the netlist, and the
 # pin tables of the DEF must equal the integration notes' copy, so a moved pin stops it
-HANDOFF_DIR = $(abspath $(FLOW_DIR)/../handoff)
+HANDOFF_DIR = $(GRADE_DIR)/handoff
 HANDOFF_SOURCE = $(RELEASE_LAYOUT)
 HANDOFF_INPUT = $(HANDOFF_DIR)/input
 HANDOFF_CORNERS = slow typ fast
@@ -340,7 +344,7 @@ handoff-case:
 
 # the hand-off parasitics against sign-off's extraction of the same DEF: total capacitance
 # and worst slack in func at each corner, each file timed in a session of its own
-HANDOFF_SIGNOFF = $(abspath $(FLOW_DIR)/../signoff/full)
+HANDOFF_SIGNOFF = $(GRADE_DIR)/signoff/full
 HANDOFF_SIGNOFF_SPEFS = $(HANDOFF_SIGNOFF)/parasitics
 HANDOFF_SIGNOFF_REPORT = $(HANDOFF_SIGNOFF)/report.json
 HANDOFF_COMPARE = $(HANDOFF_DIR)/compare
