@@ -50,7 +50,8 @@ set_output_delay {*}$clk_outside -min 0.0 $eq_outputs
 
 # clk: configuration packets, south edge
 # cfg_out_ready is not registered at its pin: it drives the load enable of the
-# cfg_out registers directly, so its 4.1 ns leaves 3.4 ns for that enable logic.
+# cfg_out registers directly, so the enable logic has the period less its 4.1 ns:
+# 3.4 ns at 133.33 MHz and 2.566 ns at 150 MHz
 set cfg_inputs [get_ports {cfg_in_data* cfg_in_valid cfg_out_ready}]
 set cfg_outputs [get_ports {cfg_in_ready cfg_out_data* cfg_out_valid}]
 set_input_delay {*}$clk_outside -max 4.1 $cfg_inputs
@@ -68,13 +69,15 @@ set_output_delay {*}$clk_outside -max 4.1 $scan_outputs
 set_output_delay {*}$clk_outside -min 0.0 $scan_outputs
 
 # tck: test data register, south edge
-# the chip's TAP and its wiring take half a tck period on each side
+# the chip's TAP drives its outputs from the falling edge of tck, half a period ahead of the
+# rising edge that takes them here. It takes tdr_tdo on the falling edge after the rising edge
+# that launched it, and its wiring and setup have 12.5 ns of that half period, against the fall
 set tdr_inputs [get_ports {tdr_tdi tdr_sel tdr_capture tdr_shift tdr_update}]
 set tdr_outputs [get_ports tdr_tdo]
 set_input_delay {*}$tck_outside -max [expr {$tck_period / 2}] $tdr_inputs
 set_input_delay {*}$tck_outside -min 0.0 $tdr_inputs
-set_output_delay {*}$tck_outside -max [expr {$tck_period / 2}] $tdr_outputs
-set_output_delay {*}$tck_outside -min 0.0 $tdr_outputs
+set_output_delay {*}$tck_outside -clock_fall -max [expr {$tck_period / 4}] $tdr_outputs
+set_output_delay {*}$tck_outside -clock_fall -min 0.0 $tdr_outputs
 
 # resets
 # rst_n is asserted and released asynchronously into its synchronizer: bound the

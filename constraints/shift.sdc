@@ -14,9 +14,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
 # mode
-# scan shift: every flop on a chain takes its scan input
-set_case_analysis 1 [get_ports scan_en]
-# scan shift: the tester drives the resets straight from rst_n and trst_n
+# scan test: scan_en is timed as a signal, since it falls between the last shift edge and
+# the capture edge and rises after the capture edge, one period apart; it reaches the scan
+# input select of every flop and the test enable of every clock gate
+# scan test: the tester drives the resets straight from rst_n and trst_n
 set_case_analysis 1 [get_ports test_mode]
 
 # drivers and loads
@@ -44,7 +45,7 @@ set_output_delay {*}$clk_outside -min 0.0 $eq_outputs
 
 # clk: configuration packets, south edge
 # cfg_out_ready is not registered at its pin: it drives the load enable of the
-# cfg_out registers directly, so its 4.1 ns leaves 3.4 ns for that enable logic.
+# cfg_out registers directly, so the enable logic has the period less its 4.1 ns, 35.9 ns
 set cfg_inputs [get_ports {cfg_in_data* cfg_in_valid cfg_out_ready}]
 set cfg_outputs [get_ports {cfg_in_ready cfg_out_data* cfg_out_valid}]
 set_input_delay {*}$clk_outside -max 4.1 $cfg_inputs
@@ -53,7 +54,7 @@ set_output_delay {*}$clk_outside -max 4.1 $cfg_outputs
 set_output_delay {*}$clk_outside -min 0.0 $cfg_outputs
 
 # clk: scan pins, south edge
-# scan pins keep the configuration budget of the functional modes, which a 40 ns shift clock easily meets
+# scan pins keep the configuration budget of the functional modes, scan_en too
 set scan_inputs [get_ports {scan_in* scan_en test_mode}]
 set scan_outputs [get_ports scan_out*]
 set_input_delay {*}$clk_outside -max 4.1 $scan_inputs
@@ -62,13 +63,15 @@ set_output_delay {*}$clk_outside -max 4.1 $scan_outputs
 set_output_delay {*}$clk_outside -min 0.0 $scan_outputs
 
 # tck: test data register, south edge
-# the chip's TAP and its wiring take half a tck period on each side
+# the chip's TAP drives its outputs from the falling edge of tck, half a period ahead of the
+# rising edge that takes them here. It takes tdr_tdo on the falling edge after the rising edge
+# that launched it, and its wiring and setup have 12.5 ns of that half period, against the fall
 set tdr_inputs [get_ports {tdr_tdi tdr_sel tdr_capture tdr_shift tdr_update}]
 set tdr_outputs [get_ports tdr_tdo]
 set_input_delay {*}$tck_outside -max [expr {$tck_period / 2}] $tdr_inputs
 set_input_delay {*}$tck_outside -min 0.0 $tdr_inputs
-set_output_delay {*}$tck_outside -max [expr {$tck_period / 2}] $tdr_outputs
-set_output_delay {*}$tck_outside -min 0.0 $tdr_outputs
+set_output_delay {*}$tck_outside -clock_fall -max [expr {$tck_period / 4}] $tdr_outputs
+set_output_delay {*}$tck_outside -clock_fall -min 0.0 $tdr_outputs
 
 # resets
 # rst_n reaches every flop past the synchronizer in this mode and is released by the tester

@@ -315,9 +315,9 @@ clock files below name.
      - 
      - 
    * - ``tdr_tdo``
-     - ``tck``
+     - ``tck``, falling edge
      - 
-     - 25.0 / 0.0
+     - 12.5 / 0.0
      - 20
    * - ``rst_n``
      - 
@@ -331,9 +331,16 @@ clock files below name.
      - 
 
 The configuration budget is larger because the controller sits across the
-die. Of the 4.1 ns on ``cfg_out_ready``, about 3.4 ns remain inside the block
-for the enable logic. The scan pins keep the configuration budget in every
-mode, and scan shift runs ``clk`` at 40 ns.
+die. Of the period, after the 4.1 ns on ``cfg_out_ready``, 3.4 ns remain
+inside the block for the enable logic at 133.33 MHz and 2.57 ns at 150 MHz. The scan pins keep the configuration budget in every
+mode, and scan shift runs ``clk`` at 40 ns. ``scan_en`` is timed in the shift
+mode, where it changes between the last shift edge and the capture edge and
+again after the capture edge, at the scan select of every flop and the test
+enable of every clock gate. ``tdr_tdo`` leaves on the rising edge of ``tck``
+and the chip's TAP takes it on the falling edge half a period later; of that
+half period the TAP's wiring and setup have 12.5 ns, against the falling edge,
+and the block the rest. The TAP drives the other ``tdr_*`` pins from the
+falling edge, half a period before the block takes them.
 
 The port budgets count from the clock reference arrival of each corner: the
 arrival, at zero input slew on the clock pin, at the register nearest the mean
@@ -452,7 +459,8 @@ synchronizers are bypassed and the tester drives the resets directly.
 The two resets are independent and may be released in any order. While
 ``rst_n`` is asserted, and for the two ``clk`` edges its synchronizer needs
 after release, ``cfg_in_ready`` is low and samples and symbols are dropped;
-the first packet after the reset is answered with a reset-done event. A memory BIST run cut by ``rst_n`` reads as done
+after the reset the block sends a reset-done event unprompted, before any
+other packet. A memory BIST run cut by ``rst_n`` reads as done
 and aborted once ``tck`` runs again, even if ``tck`` was stopped across the
 reset. ``trst_n`` resets only the test data register and leaves a run in
 progress to finish.
@@ -462,8 +470,9 @@ The memory BIST is run from the chip's TAP through the test data register
 writes on port A, 1 the same on port B, 2 MATS+) starts a run on all 14
 memories once every port is down, and a capture reads busy, done, passed and
 a fail map with one bit a memory. The interface specification, section
-Memory BIST test data register, gives the fields. A March C- run takes about
-5,200 ``clk`` cycles.
+Memory BIST test data register, gives the fields. A March C- run is answered
+5,130 ``clk`` cycles after its request reaches the synchronizer, a MATS+ run
+1,290 and a refused start 6.
 
 Test pins
 ---------
