@@ -2,23 +2,17 @@ SHELL = /bin/bash
 
 include flow/config.mk
 
-# run 17's routed layout and its GDS, which later includes read in their rules
+# the routed layout and its GDS, which later includes read in their rules
 FINAL_DEF = $(FLOW_DIR)/eco/eco.def
 STREAMED_GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME)_streamed.gds
 GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME).gds
 
-# release 1.2 is the memory hold ECO on run 17's routed layout, and release 1.3 the flow's own
-# layout of the patched RTL at 150 MHz: the targets, the hand-off views and the sign-off read
-# the grade's release layout
+# releases 1.2.1 (133.33 MHz) and 1.3.1 (150 MHz) are one layout, the flow's own of the patched
+# RTL at 150 MHz: the targets, the hand-off views and the sign-off read it at the grade's clock
 include eco/eco.mk
-ifeq ($(GRADE),150)
 RELEASE_LAYOUT = $(FLOW_DIR)/eco
-else
-RELEASE_LAYOUT = $(MEMHOLD_LAYOUT)
-endif
 
 include tools/tools.mk
-include tools/memhold.mk
 include model/cases.mk
 include tb/bench.mk
 include scripts/targets.mk
@@ -26,32 +20,27 @@ include scripts/workload_reports.mk
 include tests/chip_top/chip_top.mk
 
 RELEASE11_CONFIG = signoff/$(DESIGN_NAME).toml
-RELEASE12_CONFIG = signoff/$(DESIGN_NAME)_eco.toml
-GRADE_CONFIG = signoff/$(DESIGN_NAME)_150.toml
-SIGNOFF_CONFIG = $(if $(filter 150,$(GRADE)),$(GRADE_CONFIG),$(RELEASE12_CONFIG))
-SIGNOFF_OUT = $(FLOW_DIR)/../signoff
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME)_$(GRADE).toml
+SIGNOFF_OUT = $(GRADE_DIR)/signoff
 
-# the grade's pins, pin order and outline are held to release 1.2's routed layout, run 18,
-# which a make at 133.33 MHz builds from run 17; its run 17 netlist, whose memory enables are
-# not gated, serves the cases that must fail
-RELEASE12_LAYOUT = $(BUILD_DIR)/memhold/eco
-RELEASE12_UNGATED = $(BUILD_DIR)/flow/eco/eco.v
-.PHONY: release12
-release12:
-	$(MAKE) GRADE=133 memhold
-ifeq ($(GRADE),150)
-UNGATED_NETLIST = $(RELEASE12_UNGATED)
-$(RELEASE12_LAYOUT)/eco.def $(RELEASE12_UNGATED): release12 ;
+# the cases that must fail on a netlist whose memory enables are not held in test mode read the
+# frozen RTL's placed netlist, with its scan chains, which UNGATED=1 builds at 133.33 MHz
+UNGATED_NETLIST = $(BUILD_DIR)/flow/place/detail.v
+ifeq ($(UNGATED),)
+.PHONY: ungated
+ungated:
+	$(MAKE) UNGATED=1 GRADE=133 $(BUILD_DIR)/flow/place/detail.odb
+$(UNGATED_NETLIST): ungated ;
 endif
 
-.PHONY: ci function function-eco function-150 early early-global check-floorplan check-floorplan-global check-floorplan-case check-final \
-        check-final-eco gds \
+.PHONY: ci function function-133 function-150 early early-global check-floorplan check-floorplan-global check-floorplan-case check-final \
+        gds \
         pictures signoff
 
 # the landing check: model, bench, coverage and mutants, then the flow through placement.
 # Keep-outs are held on the legalized placement, since global placement may leave cells
 # in a macro halo that legalization then moves out
-ci: model-test cases-check function function-eco function-150 ci-flow
+ci: model-test cases-check function function-133 function-150 ci-flow
 	$(MAKE) eqcheck-placed STAGE=global
 	$(MAKE) early-global
 	$(MAKE) check-floorplan
@@ -61,30 +50,14 @@ ci: model-test cases-check function function-eco function-150 ci-flow
 function:
 	signoff run $(RELEASE11_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-# the patches must apply and the bench pass on release 1.2's copy and on the grade's, at
-# each one's clock
-function-eco:
-	$(MAKE) GRADE=133 memhold-sources
-	signoff run $(RELEASE12_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/signoff/function_eco
+# the patches must apply and the bench pass on each grade's copy, at each one's clock
+function-133 function-150: function-%:
+	$(MAKE) patched-sources
+	signoff run signoff/$(DESIGN_NAME)_$*.toml --only lock,design,bench --out $(BUILD_DIR)/grade$*/signoff/function
 
-function-150:
-	$(MAKE) GRADE=150 memhold-sources
-	signoff run $(GRADE_CONFIG) --only lock,design,bench --out $(BUILD_DIR)/grade150/signoff/function_150
-
-# the grade's first look: release 1.2's routed layout timed at 150 MHz in every mode and corner
-# on the sign-off's extraction, its failing endpoints counted by class. The sign-off fails its
-# slack check here, so only its tables are required
-FIRST_LOOK = $(BUILD_DIR)/grade150/first_look
-FIRST_LOOK_TABLES = $(foreach mode,func mbist,$(foreach corner,slow_1p08V_125C fast_1p32V_m40C,\
-    $(mode)/$(firstword $(subst _, ,$(corner)))=$(FIRST_LOOK)/timing/$(mode)/$(corner)/sta.tsv))
-.PHONY: first-look first-look-case
-first-look: $(RELEASE12_LAYOUT)/eco.def
-	-signoff run $(GRADE_CONFIG) -D layout=$(RELEASE12_LAYOUT) --only slack \
-	    --out $(FIRST_LOOK)
-	python3 scripts/slack_classes.py --memories $(FIRST_LOOK_TABLES) | tee $(FIRST_LOOK)/setup_classes.txt
-	python3 scripts/slack_classes.py --check hold --paths 0 $(FIRST_LOOK_TABLES) | tee $(FIRST_LOOK)/hold_classes.txt
-
-# the count must refuse a table with a cut slack line
+# the count of failing endpoints by class, which the 150 MHz grade's first look used at commit
+# 9b9d440, must refuse a table with a cut slack line
+.PHONY: first-look-case
 first-look-case:
 	python3 scripts/slack_classes.py func/slow=tests/cases/first_look/cut_slack_line.tsv \
 	    > $(BUILD_DIR)/first_look_case.log 2>&1; test $$? -eq 2
@@ -103,10 +76,6 @@ check-floorplan: $(DETAIL_DB)
 # the routed layout holds the same floorplan, and no cell that drives nothing
 check-final: $(ECO_DB)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/config.mk --routed
-
-# and so does the ECO's
-check-final-eco: $(MEMHOLD_DB)
-	python3 scripts/check_floorplan.py --def $(MEMHOLD_DEF) --settings flow/config.mk --routed
 
 check-floorplan-global: $(GLOBAL_DB)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/global.def --settings flow/config.mk
@@ -155,17 +124,15 @@ $(1)/$(DESIGN_NAME)_streamed.gds: $(2)
 endef
 gds: $(GDS)
 $(eval $(call stream_gds,$(FLOW_DIR)/eco,$(ECO_DB)))
-$(eval $(call stream_gds,$(MEMHOLD_LAYOUT),$(MEMHOLD_DB)))
 
 include flow/fill.mk
 $(eval $(call metal_fill,$(STREAMED_GDS),$(GDS)))
-$(eval $(call metal_fill,$(MEMHOLD_STREAMED),$(MEMHOLD_GDS)))
 
 # pictures of the final layout, all committed: the floorplan with its data flow for the README,
 # drawn from the DEF without the wiring, the viewer's routed view, and the global router's use
 # of the tracks, each of the grade's release layout. PICTURE_RUN is the run that the build
 # folder holds, for the title line
-PICTURE_RUN = $(if $(filter 150,$(GRADE)),21,18)
+PICTURE_RUN = 22
 PICTURE_DEF = $(RELEASE_LAYOUT)/eco.def
 pictures: $(RELEASE_LAYOUT)/eco.odb
 	python3 scripts/floorplan_picture.py --def $(PICTURE_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --run $(PICTURE_RUN) \
@@ -181,12 +148,6 @@ pictures: $(RELEASE_LAYOUT)/eco.odb
 # prerequisite, and later builds join SIGNOFF_INPUTS. It holds the release bars, under which
 # nothing may be open; SIGNOFF_BARS= runs the plain sign-off
 SIGNOFF_BARS ?= --release
-ifeq ($(GRADE),150)
-SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final $(RELEASE12_LAYOUT)/eco.def targets \
-    targets-scan-memory-case targets-reset-x-memory-case
-else
-SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final $(MEMHOLD_SYNTH) $(MEMHOLD_GDS) check-final-eco targets \
-    targets-scan-memory-case targets-reset-x-memory-case
-endif
+SIGNOFF_INPUTS = $(SYNTH_NETLIST) $(GDS) check-final targets targets-scan-memory-case targets-reset-x-memory-case
 signoff: $(SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_BARS) --out $(SIGNOFF_OUT)/full

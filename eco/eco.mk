@@ -1,44 +1,48 @@
-# release 1.2: the memories held idle in scan test, as an ECO on run 17's routed layout. The
-# RTL and testbench stay frozen; make applies the patches to copies of them in the build folder
-MEMHOLD_DIR = $(abspath $(FLOW_DIR)/../memhold)
-MEMHOLD_SOURCE = $(MEMHOLD_DIR)/source
-MEMHOLD_PATCHES = eco/memory_hold.patch $(wildcard eco/bench_test_mode.patch)
-MEMHOLD_RTL_FILES = $(RTL_FILES:%=$(MEMHOLD_SOURCE)/%)
-MEMHOLD_SOURCES = $(MEMHOLD_SOURCE)/patched.txt
+# The RTL and testbench stay frozen. Make applies the patches to copies of them in the build
+# folder, in this order: the memories held idle in test mode, the BIST status after a refused
+# start and the merge of repeated events, and the bench's tests of both
+PATCHED_SOURCE = $(BUILD_DIR)/patched
+RTL_PATCHES = eco/memory_hold.patch eco/bist_abort_event_merge.patch
+BENCH_PATCHES = eco/bench_test_mode.patch eco/bench_bist_abort_event_merge.patch
+PATCHED_RTL_FILES = $(RTL_FILES:%=$(PATCHED_SOURCE)/%)
+PATCHED_SOURCES = $(PATCHED_SOURCE)/patched.txt
 
 # the patches must apply exactly, with no fuzz
-$(MEMHOLD_SOURCES): $(RTL_FILES) tb/harlane_ec_tb.sv $(MEMHOLD_PATCHES)
-	rm -rf $(MEMHOLD_SOURCE) && mkdir -p $(MEMHOLD_SOURCE)
-	cp -r rtl tb $(MEMHOLD_SOURCE)/
-	for file in $(MEMHOLD_PATCHES); do \
-	    patch -p1 -F0 -s --no-backup-if-mismatch -d $(MEMHOLD_SOURCE) < $$file || exit 1; \
+$(PATCHED_SOURCES): $(RTL_FILES) tb/harlane_ec_tb.sv $(RTL_PATCHES) $(BENCH_PATCHES)
+	rm -rf $(PATCHED_SOURCE) && mkdir -p $(PATCHED_SOURCE)
+	cp -r rtl tb $(PATCHED_SOURCE)/
+	for file in $(RTL_PATCHES) $(BENCH_PATCHES); do \
+	    patch -p1 -F0 -s --no-backup-if-mismatch -d $(PATCHED_SOURCE) < $$file || exit 1; \
 	done
-	cd $(MEMHOLD_SOURCE) && sha256sum rtl/*.sv tb/*.sv > $(notdir $@)
+	cd $(PATCHED_SOURCE) && sha256sum rtl/*.sv tb/*.sv > $(notdir $@)
 
-$(MEMHOLD_RTL_FILES): $(MEMHOLD_SOURCES) ;
+$(PATCHED_RTL_FILES): $(PATCHED_SOURCES) ;
 
-# the ECO starts from run 17's routed layout, which make rebuilds byte for byte
-RUN17_DEF_SHA256 = 4ac62444fdca79b29d9d1b607959ad6508d314bc27a5d6aa4c8817da6eb31aeb
+.PHONY: patched-sources
+patched-sources: $(PATCHED_SOURCES)
 
-# the ECO's layout, netlist and GDS
-MEMHOLD_LAYOUT = $(MEMHOLD_DIR)/eco
-MEMHOLD_DB = $(MEMHOLD_LAYOUT)/eco.odb
-MEMHOLD_DEF = $(MEMHOLD_LAYOUT)/eco.def
-MEMHOLD_STREAMED = $(MEMHOLD_LAYOUT)/$(DESIGN_NAME)_streamed.gds
-MEMHOLD_GDS = $(MEMHOLD_LAYOUT)/$(DESIGN_NAME).gds
-$(MEMHOLD_DEF) $(MEMHOLD_LAYOUT)/eco.v $(MEMHOLD_LAYOUT)/eco.log: $(MEMHOLD_DB) ;
-
-.PHONY: memhold-gds
-memhold-gds: $(MEMHOLD_GDS)
-
-.PHONY: memhold-sources
-memhold-sources: $(MEMHOLD_SOURCES)
-
-# the ECO's gates, four a memory, and the buffers of their test_mode tree
-export MEMHOLD_GATE = sg13g2_nor2b_1
-export MEMHOLD_LEAF = sg13g2_buf_2
-export MEMHOLD_BRANCH = sg13g2_buf_4
-export MEMHOLD_ROOT = sg13g2_buf_8
-export MEMHOLD_MEMORIES = 14
-# the test_mode trunk crosses the die, and its repair splits any wire longer than this, in um
-export MEMHOLD_WIRE_LENGTH = 1000
+# the bench's tests of the mend, at the end of the mbist and registers runs, must fail on the
+# RTL without it: a copy with the memory hold patch alone and the bench patches, each run's
+# first error naming the rule that it breaks
+UNMENDED_SOURCE = $(GRADE_DIR)/unmended
+MEND_TESTS = mbist registers
+.PHONY: mend-case
+mend-case:
+	rm -rf $(UNMENDED_SOURCE) && mkdir -p $(UNMENDED_SOURCE)
+	cp -r rtl tb $(UNMENDED_SOURCE)/
+	for file in eco/memory_hold.patch $(BENCH_PATCHES); do \
+	    patch -p1 -F0 -s --no-backup-if-mismatch -d $(UNMENDED_SOURCE) < $$file || exit 1; \
+	done
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
+	    -DFUNCTIONAL -DUNIT_DELAY= --top-module harlane_ec_tb --x-initial unique --x-assign unique \
+	    --Mdir $(UNMENDED_SOURCE)/obj -o harlane_ec_tb -j $(BENCH_JOBS) -CFLAGS -O1 \
+	    $(filter-out $(RTL_FILES) tb/harlane_ec_tb.sv,$(BENCH_SOURCES)) \
+	    $(RTL_FILES:%=$(UNMENDED_SOURCE)/%) $(UNMENDED_SOURCE)/tb/harlane_ec_tb.sv > $(UNMENDED_SOURCE)/build.log 2>&1
+	for run in $(MEND_TESTS); do \
+	    $(UNMENDED_SOURCE)/obj/harlane_ec_tb +test=$$run +period_ns=$(CLK_PERIOD) > $(UNMENDED_SOURCE)/$$run.log 2>&1; \
+	    test $$? -ne 0 || { echo "mend case: $$run passed without the mend"; exit 1; }; \
+	done
+	grep -q "^BENCH FAIL" $(UNMENDED_SOURCE)/mbist.log
+	grep -m1 "^ERROR" $(UNMENDED_SOURCE)/mbist.log | grep -q "aborted is only for a request raised before rst_n"
+	grep -q "^BENCH FAIL" $(UNMENDED_SOURCE)/registers.log
+	grep -m1 "^ERROR" $(UNMENDED_SOURCE)/registers.log | grep -q "occur before it has left are merged into one: 2 events"

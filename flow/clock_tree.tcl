@@ -399,6 +399,63 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
+# port registers
+# the tree reaches the port registers at the die's edges ahead of the mean arrival, and the
+# extracted layout puts them further ahead than these estimates (0.12 to 0.37 ns at the slow
+# corner, against 0.03 to 0.18); the plan holds them within 300 ps of the mean at every corner.
+# The port registers of each leaf take a buffer on their clock pins, one at a time, while the
+# earliest of them comes more than CLOCK_PORT_AIM ahead of the mean at the slow corner
+proc port_clock_pins {} {
+    set pins {}
+    foreach group [[ord::get_db_block] getGroups] {
+        if {![string match port_* [$group getName]]} continue
+        foreach inst [$group getInsts] {
+            set clock [$inst findITerm CLK]
+            if {$clock ne "NULL"} { lappend pins $clock }
+        }
+    }
+    return $pins
+}
+
+proc delay_port_registers {} {
+    set added 0
+    foreach round {1 2 3 4} {
+        estimate_parasitics -placement
+        set arrivals [dict get [::clock_arrival::sinks clk] slow]
+        set mean [::clock_arrival::mean $arrivals]
+        set leaves {}
+        foreach iterm [port_clock_pins] {
+            set name [[$iterm getInst] getName]/CLK
+            set lead [expr {$mean - [dict get $arrivals [get_pins $name]]}]
+            dict lappend leaves [[$iterm getNet] getName] [list $name $lead [$iterm getInst]]
+        }
+        set count 0
+        dict for {net loads} $leaves {
+            if {[tcl::mathfunc::max {*}[lmap load $loads { lindex $load 1 }]] <= $::env(CLOCK_PORT_AIM)} continue
+            set x 0
+            set y 0
+            foreach load $loads {
+                lassign [[lindex $load 2] getLocation] lx ly
+                incr x $lx
+                incr y $ly
+            }
+            set n [llength $loads]
+            insert_buffer -buffer_cell $::env(CLOCK_LEAD_BUFFER) -load_pins [get_pins [lmap load $loads { lindex $load 0 }]] \
+                -location [list [to_um [expr {$x / $n}]] [to_um [expr {$y / $n}]]] \
+                -buffer_name clk_port_buffer -net_name clk_port
+            incr count
+        }
+        puts "clock tree: round $round, $count leaves of port registers took a buffer"
+        incr added $count
+        if {!$count} break
+        detailed_placement
+    }
+    return $added
+}
+set count [delay_port_registers]
+firm_clock_cells
+puts "clock tree: $count buffers delay the port registers"
+
 # leaves over CLOCK_PIN_SLEW at a register's clock pin take the next size of their cell, since
 # the tree builder leaves some of them weak where the rows are full; the sign-off allows
 # 150 ps at the typical corner, where slews run at about 0.7 times the slow corner's

@@ -5,18 +5,31 @@ export LANES ?= 12
 BUILD_DIR := $(abspath $(realpath build))
 export NUM_CORES ?= 8
 
-# clk grade: 150 MHz (release 1.3) builds in build/grade150 from the RTL with the memory hold
-# patch; 133 (133.33 MHz) builds run 17 and its memory hold ECO (release 1.2) in build, whose
-# routed layout holds the grade's pins and outline
+# clk grade: 150 (release 1.3.1) or 133 (133.33 MHz, release 1.2.1). Both releases are one
+# layout, the flow's at 150 MHz in build/grade150/flow from the RTL with the patches of
+# eco/eco.mk; a grade's sign-off, targets and views time it at the grade's clock, in
+# build/gradeGRADE. UNGATED=1 builds the frozen RTL at 133.33 MHz in build/flow (run 17's
+# flow), whose memory enables are not held in test mode: the cases that must fail on such a
+# netlist read its placement
 export GRADE ?= 150
+UNGATED ?=
 ifeq ($(GRADE),150)
 export CLK_PERIOD = 6.666
-export FLOW_DIR := $(BUILD_DIR)/grade150/flow
 else ifeq ($(GRADE),133)
 export CLK_PERIOD = 7.5
-export FLOW_DIR := $(BUILD_DIR)/flow
 else
 $(error GRADE must be 150 or 133, not $(GRADE))
+endif
+GRADE_DIR := $(BUILD_DIR)/grade$(GRADE)
+ifeq ($(UNGATED),1)
+ifneq ($(GRADE),133)
+$(error UNGATED=1 builds at GRADE=133 only)
+endif
+export FLOW_DIR := $(BUILD_DIR)/flow
+FLOW_PERIOD = 7.5
+else
+export FLOW_DIR := $(BUILD_DIR)/grade150/flow
+FLOW_PERIOD = 6.666
 endif
 
 # kit: the cells and technology as the sign-off flow reads them, the two-port memory from the kit itself
@@ -37,8 +50,8 @@ export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
 
 # sources
 RTL_FILES = rtl/ec_pkg.sv $(filter-out rtl/ec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-# the grade synthesizes the patched copy that eco/eco.mk makes
-SYNTH_RTL_FILES = $(if $(filter 150,$(GRADE)),$(MEMHOLD_RTL_FILES),$(RTL_FILES))
+# each grade synthesizes the patched copy that eco/eco.mk makes
+SYNTH_RTL_FILES = $(if $(UNGATED),$(RTL_FILES),$(PATCHED_RTL_FILES))
 export SDC_FILE = constraints/func.sdc
 
 # synthesis
@@ -91,6 +104,9 @@ export PLACE_AREA_PER_POWER = 2
 export CLOCK_LEAD_BUFFER = sg13g2_buf_2
 export CLOCK_LEAD_STAGES = 0
 export CLOCK_MACRO_LEAD = 0.95
+# port registers come no more than this ahead of the mean arrival at the slow corner on
+# placement estimates, for 300 ps at every corner on the extracted layout
+export CLOCK_PORT_AIM = 0.05
 # leaves aim at 167 ps at the slow corner (the libraries' 83.6 ps scaled by 1.2/0.6); a clock
 # pin over 180 ps gets a stronger leaf after the tree, and on the extracted wires of the ECO
 # stage a leaf takes a smaller cell where its pins stay under it, for the sign-off's 150 ps at
@@ -102,16 +118,20 @@ export CLOCK_TREE_CELLS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
-# Metal2 keeps 0.4 of its tracks and Metal3 0.2 for pin access; the global route stops at
-# any gcell edge over capacity
-export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.15
+# Metal2 keeps 0.4 of its tracks and Metal3 0.2 for pin access, and Metal5, the top signal
+# layer, which no pin or via stack above needs, 0.1; the global route stops at any gcell edge
+# over capacity
+export ROUTING_ADJUSTMENTS = Metal2 0.4 Metal3 0.2 Metal4 0.15 Metal5 0.10
 export ANTENNA_CELL = sg13g2_antennanp
 
 # ECO on the routed database
 export ECO_SETUP_MARGIN = 0.6
-# the grade's ECO times each corner on the sign-off's scaled capacitance; run 17's on the rules'
-export ECO_CORNER_CAP = $(if $(filter 150,$(GRADE)),1.12 0.88)
+# the ECO stage times each corner on the sign-off's scaled capacitance; run 17's on the rules'
+export ECO_CORNER_CAP = $(if $(UNGATED),,1.12 0.88)
 export ECO_ELECTRICAL_MARGIN = 15
+# hold kept at scan_en's paths in the ECO stage, where the sign-off's shift mode read the
+# chains' own paths at 0.05 ns and more
+export SHIFT_HOLD_MARGIN = 0.03
 export ANTENNA_MARGIN = 10
 
 # fill: decap cells where they fit, because the block's Activ must reach the PDK's global

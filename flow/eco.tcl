@@ -66,6 +66,14 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
+# scan_en changes between the last shift edge and the capture edge, and is timed in the shift
+# mode alone, where it missed hold by 0.01 ns at a scan select near its pin. Without its case
+# analysis the hold of its paths, and of the chains', is repaired to SHIFT_HOLD_MARGIN, which
+# the chains already keep; the functional constraints are then read again
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(SHIFT_HOLD_MARGIN)
+read_sdc $::env(SDC_FILE)
+
 # buffers that drive nothing
 # repair can leave a buffer or inverter whose loads it moved elsewhere; each is taken out with
 # its net, and again until none is left, since the one before it (or a tie cell) may then
@@ -102,9 +110,13 @@ detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 # electrical repair on the rerouted wires
 # the first round saw global routes, and a rerouted wire can come out longer: a 1.4 mm
 # scan input wire of run 10 read 280 fF once routed, and 315 fF at sign-off, against 300
+# and setup again, since the repaired nets' new wires cost the lane updates up to 0.05 ns at
+# the slow corner at 150 MHz once routed, with hold after it
 extract_corners $reports
 global_route -start_incremental
 repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 detailed_placement
 global_route -end_incremental
 

@@ -1,7 +1,7 @@
 # metal fill of a streamed GDS: metal_fill STREAMED FILLED makes the rule
 FILL_THREADS = 4
 FILL_METALS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
-FILL_CASE_DIR ?= $(FLOW_DIR)/../fill_case
+FILL_CASE_DIR ?= $(GRADE_DIR)/fill_case
 FILL_FAULTS = topmetal2 macro short wiring
 
 .PHONY: fill-check-case fill-xor

@@ -1,6 +1,6 @@
-# clock arrival at every clk sink of a routed layout, at one corner
+# clock arrival at every clk sink of a routed layout, at one corner: slow, typ or fast
 set corner $::env(CORNER)
-set libs [expr {$corner eq "slow" ? $::env(SLOW_LIB_FILES) : $::env(FAST_LIB_FILES)}]
+set libs [dict get [list slow $::env(SLOW_LIB_FILES) typ $::env(TYP_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
 foreach lib $libs {
     read_liberty $lib
 }

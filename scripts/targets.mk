@@ -1,5 +1,5 @@
 # target figures of the placed and the final design
-TARGETS_DIR = $(abspath $(FLOW_DIR)/../targets)
+TARGETS_DIR = $(GRADE_DIR)/targets
 PLACED_DEF = $(FLOW_DIR)/place/detail.def
 FINAL_LAYOUT = $(RELEASE_LAYOUT)/eco.def
 FINAL_NETLIST = $(RELEASE_LAYOUT)/eco.v
@@ -12,7 +12,7 @@ TARGET_NETLIST ?= $(FINAL_NETLIST)
 LAYOUT_STAGE = $(notdir $(basename $(TARGET_DEF)))
 NETLIST_STAGE = $(notdir $(basename $(TARGET_NETLIST)))
 
-TARGET_NAMES = utilization clock-gating hold-buffers clock-skew power clock-power ir-drop scan-shift reset-x
+TARGET_NAMES = utilization clock-gating hold-buffers clock-skew port-skew power clock-power ir-drop scan-shift reset-x
 RUN_TARGET = mkdir -p $(TARGETS_DIR); set -o pipefail;
 
 .PHONY: targets targets-cases targets-scan-shift-case targets-scan-memory-case targets-reset-x-memory-case \
@@ -70,6 +70,13 @@ targets-cases:
 	grep -q "clock_power: clock-tree power .*: PASS, so it must leave the list of misses" $(CASE_LOG)
 	python3 scripts/ir_drop.py tests/cases/targets/power_cut >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "ir_drop: cannot measure: .* has no drop report for VDD" $(CASE_LOG)
+	python3 scripts/port_skew.py --corner slow tests/cases/targets/port_skew_late.tsv --macro $(SRAM_CELL) \
+	    --clock-gate $(CLOCK_GATE_CELL) --width 2590.56 >> $(CASE_LOG) 2>&1; test $$? -eq 1
+	grep -q "port_skew: slow east: .* +0.310 ns against 0.300: FAIL" $(CASE_LOG)
+	python3 scripts/port_skew.py --corner slow tests/cases/targets/port_skew_late.tsv \
+	    --corner fast tests/cases/targets/port_skew_missing.tsv --macro $(SRAM_CELL) \
+	    --clock-gate $(CLOCK_GATE_CELL) --width 2590.56 >> $(CASE_LOG) 2>&1; test $$? -eq 2
+	grep -q "port_skew: cannot measure: cannot read tests/cases/targets/port_skew_missing.tsv" $(CASE_LOG)
 
 # parasitics of the routed layout at the typical corner
 TARGET_SPEF ?= $(TARGETS_DIR)/extract/$(LAYOUT_STAGE).spef
@@ -92,13 +99,32 @@ targets-clock-skew: $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF)) $(SKEW_EXTRACTIONS
 	mkdir -p $(SKEW_DIR) && rm -f $(SKEW_DIR)/*.tsv
 	-python3 scripts/corner_parasitics.py --def $(TARGET_DEF) --typical "$(TARGET_SPEF)" \
 	    --slow-corner $(call corner_name,$(SLOW_LIB_FILES)) --fast-corner $(call corner_name,$(FAST_LIB_FILES)) \
-	    --runs $(wildcard $(abspath $(FLOW_DIR)/../signoff)/*) --flow $(FLOW_DIR) --handoff $(HANDOFF_DIR) > $(SKEW_CORNERS)
+	    --runs $(wildcard $(GRADE_DIR)/signoff/*) --flow $(FLOW_DIR) --handoff $(HANDOFF_DIR) > $(SKEW_CORNERS)
 	-for corner in slow fast; do \
 	    spef=$$(awk -F '\t' -v corner=$$corner '$$1 == corner {print $$2}' $(SKEW_CORNERS)); \
 	    CORNER=$$corner TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$$spef OUT_FILE=$(SKEW_DIR)/$$corner.tsv \
 	    openroad -exit -no_init scripts/clock_arrivals.tcl > $(SKEW_DIR)/$$corner.log 2>&1; done
 	$(RUN_TARGET) python3 scripts/clock_skew.py --slow $(SKEW_DIR)/slow.tsv --fast $(SKEW_DIR)/fast.tsv \
 	    --parasitics $(SKEW_CORNERS) --macro $(SRAM_CELL) | tee $(TARGETS_DIR)/clock-skew.log
+
+# port registers within 300 ps of the mean arrival at every corner: slow and fast on the
+# extractions that the clock skew target finds, typical on the typical extraction
+PORT_SKEW_DIR = $(TARGETS_DIR)/port_skew
+DIE_WIDTH = $(shell awk '/^DIEAREA/ {print $$7 / 1000; exit}' $(TARGET_DEF) 2>/dev/null)
+targets-port-skew: $(filter $(TARGETS_DIR)/%,$(TARGET_SPEF)) $(SKEW_EXTRACTIONS)
+	mkdir -p $(PORT_SKEW_DIR) && rm -f $(PORT_SKEW_DIR)/*.tsv
+	-python3 scripts/corner_parasitics.py --def $(TARGET_DEF) --typical "$(TARGET_SPEF)" \
+	    --slow-corner $(call corner_name,$(SLOW_LIB_FILES)) --fast-corner $(call corner_name,$(FAST_LIB_FILES)) \
+	    --runs $(wildcard $(GRADE_DIR)/signoff/*) --flow $(FLOW_DIR) --handoff $(HANDOFF_DIR) \
+	    > $(PORT_SKEW_DIR)/parasitics.tsv
+	-for corner in slow typ fast; do \
+	    spef=$$(awk -F '\t' -v corner=$$corner '$$1 == corner {print $$2}' $(PORT_SKEW_DIR)/parasitics.tsv); \
+	    test $$corner = typ && spef="$(TARGET_SPEF)"; \
+	    CORNER=$$corner TARGET_DEF=$(TARGET_DEF) SPEF_FILE=$$spef OUT_FILE=$(PORT_SKEW_DIR)/$$corner.tsv \
+	    openroad -exit -no_init scripts/clock_arrivals.tcl > $(PORT_SKEW_DIR)/$$corner.log 2>&1; done
+	$(RUN_TARGET) { cat $(PORT_SKEW_DIR)/parasitics.tsv; python3 scripts/port_skew.py \
+	    $(foreach corner,slow typ fast,--corner $(corner) $(PORT_SKEW_DIR)/$(corner).tsv) \
+	    --macro $(SRAM_CELL) --clock-gate $(CLOCK_GATE_CELL) --width $(DIE_WIDTH); } | tee $(TARGETS_DIR)/port-skew.log
 
 # gate-level simulation: cell models from the typical Liberty, the clock gate by hand,
 # the kit's memory model
@@ -236,8 +262,7 @@ targets-scan-shift-case:
 	grep -q "scan shift: chain 3, edge" $(SCAN_DIR)/cut.log
 
 # the shift must see memory accesses on a netlist whose memory enables are not gated by
-# test_mode, which release 1.1's routed netlist is; its bench is built apart from the target's
-UNGATED_NETLIST ?= $(FLOW_DIR)/eco/eco.v
+# test_mode, which the frozen RTL's routed netlist is; its bench is built apart from the target's
 UNGATED_SCAN_DIR = $(TARGETS_DIR)/scan/ungated
 targets-scan-memory-case:
 	rm -f $(UNGATED_SCAN_DIR)/scan_chains.svh
@@ -248,7 +273,7 @@ targets-scan-memory-case:
 	grep "^scan shift: memory accesses, all 14 memories: " $(UNGATED_SCAN_DIR)/run.log \
 	    | grep -o ", [0-9]* in the whole run" | awk '{count = $$2} END {exit !(NR == 1 && count > 0)}'
 
-# the exit from test mode must see unknown memory enables before the reset on release 1.1's
+# the exit from test mode must see unknown memory enables before the reset on the frozen RTL's
 # netlist, while its reset check from X still passes
 UNGATED_GATE_NETLIST = $(TARGETS_DIR)/gate/ungated/netlist.v
 RESET_X_MEMORY_LOG = $(TARGETS_DIR)/reset-x-memory-case.log

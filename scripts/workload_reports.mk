@@ -1,5 +1,5 @@
 # power by group and rail and the static drop of each workload run, for the hand-off
-POWER_HANDOFF ?= $(abspath $(FLOW_DIR)/../handoff/power)
+POWER_HANDOFF ?= $(GRADE_DIR)/handoff/power
 REPORT_WORK = $(TARGETS_DIR)/reports/$(LAYOUT_STAGE)
 REPORT_COMMIT = $(shell git describe --always --dirty --abbrev=8)
 PHYSICAL_CELLS = $(FILL_CELLS) $(ANTENNA_CELL)

@@ -2,22 +2,26 @@ include = "signoff/harlane_ec_150.limits.toml"
 name = "harlane_ec-150"
 design = "design_150.json"
 
-# the layout that is judged: the grade's own by default; the first look times release 1.2's
-# (build/memhold/eco) at the grade's clock
+# the layout that is judged
 [vars]
 layout = "build/grade150/flow/eco"
 
-# release 1.3: the RTL with the memory hold patch, synthesized, placed and routed at 150 MHz
+# release 1.3.1: the patched RTL, synthesized, placed and routed at 150 MHz
 [files]
 synth = "build/grade150/flow/synth/harlane_ec.v"
 def = "$layout/eco.def"
 gds = "$layout/harlane_ec.gds"
 
-# the grade drops into release 1.2's place in the chip: its ports, pins, pin order and outline
-# are release 1.2's routed layout's (run 18), which make builds from run 17 and the memory hold ECO
+# the block drops into release 1.2's place in the chip: its ports, pins, pin order and outline
+# are those of release 1.2's routed layout (run 18), whose frame the start DEF holds
 [frozen]
-start = "build/memhold/eco/eco.def"
+start = "signoff/release12_frame.def"
 keep = ["ports", "pins", "pin_order", "outline"]
+
+# the plan's bound on the port registers: within 300 ps of the mean clock arrival at every corner
+[[goal]]
+figure = "port_skew_ns"
+max = 0.3
 
 # scan flops and chains come in after synthesis; the RTL has the scan ports with scan_out tied low
 [[inserted]]
@@ -97,11 +101,18 @@ name = "test_mode"
 input_ns = [0.0, 4.1]
 driver = "sg13g2_buf_2"
 
-# the chip's TAP drives and takes these on tck, half a period each way
+# the chip's TAP takes tdr_tdo on the falling edge of tck, and its wiring and setup have
+# 12.5 ns of the half period before that edge
+[[timing.port]]
+name = "tdr_tdo"
+output_ns = [0.0, 12.5]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+# the chip's TAP drives these from the falling edge of tck, half a period before they are taken
 [[timing.port]]
 name = "tdr_*"
 input_ns = [0.0, 25.0]
-output_ns = [0.0, 25.0]
 driver = "sg13g2_buf_2"
 load_ff = 20
 
@@ -176,12 +187,12 @@ reason = "at 12 lanes a group spans exactly one history word (STEP = 0), so the 
 # a macro output stuck high, as the BIST collars see it, must fail the march
 [[fault]]
 patch = "tests/faults/stuck_macro_bit.patch"
-build = "make memhold-sources"
+build = "make patched-sources"
 fails = "bench:run/test=mbist"
 
 # a port's stopping state cut to one cycle lets a coefficient write land before its
 # pass writes back
 [[fault]]
 patch = "tests/faults/stopping_one_cycle.patch"
-build = "make memhold-sources"
+build = "make patched-sources"
 fails = "bench:run/test=registers"

@@ -1,6 +1,6 @@
 # the block in a chip top: placed from its abstract, fed from TopMetal2, every pin routed
 # to a stub cell where its neighbour stands, checked at its edge and timed from its models
-CHIP_TOP_DIR = $(abspath $(FLOW_DIR)/../chip_top)
+CHIP_TOP_DIR = $(GRADE_DIR)/chip_top
 CHIP_TOP_VIEWS = $(CHIP_TOP_DIR)/views
 CHIP_TOP_CORNERS = slow fast
 CHIP_TOP_CONFIG = signoff/$(DESIGN_NAME).toml
