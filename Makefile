@@ -46,6 +46,8 @@ ci: model-test cases-check function function-133 function-150 ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-case
 	$(MAKE) fill-check-case
+	$(MAKE) mend-case
+	$(MAKE) targets-cases
 
 function:
 	signoff run $(RELEASE11_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function

@@ -51,7 +51,7 @@ export SETRC_FILE = $(PLATFORM_DIR)/setRC.tcl
 # sources
 RTL_FILES = rtl/ec_pkg.sv $(filter-out rtl/ec_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 # each grade synthesizes the patched copy that eco/eco.mk makes
-SYNTH_RTL_FILES = $(if $(UNGATED),$(RTL_FILES),$(PATCHED_RTL_FILES))
+SYNTH_RTL_FILES = $(if $(filter 1,$(UNGATED)),$(RTL_FILES),$(PATCHED_RTL_FILES))
 export SDC_FILE = constraints/func.sdc
 
 # synthesis
@@ -127,7 +127,7 @@ export ANTENNA_CELL = sg13g2_antennanp
 # ECO on the routed database
 export ECO_SETUP_MARGIN = 0.6
 # the ECO stage times each corner on the sign-off's scaled capacitance; run 17's on the rules'
-export ECO_CORNER_CAP = $(if $(UNGATED),,1.12 0.88)
+export ECO_CORNER_CAP = $(if $(filter 1,$(UNGATED)),,1.12 0.88)
 export ECO_ELECTRICAL_MARGIN = 15
 # hold kept at scan_en's paths in the ECO stage, where the sign-off's shift mode read the
 # chains' own paths at 0.05 ns and more
