@@ -188,8 +188,8 @@ reviewer's findings follow, with what was done about each.
    * - C3
      - Lengthening the register branches eats the south-edge output budget: 7.5 - 0.225 - 4.1 ns must cover the insertion delay, the clock-to-output and the wire.
      - moderate
-     - None needed: the sign-off counts port budgets from the mean clock arrival at the registers, so insertion delay common to all registers does not enter them. The plan now says so, and that port registers must stay within 300 ps of that mean.
-     - Sign-off checks ``slack`` (port paths) and ``clocks`` (port skew).
+     - None needed: the sign-off counts port budgets from the mean clock arrival at the registers, so insertion delay common to all registers does not enter them. The plan now says so, and that port registers must stay within 300 ps of that mean; the flow delays the port registers' leaves after the tree to keep them there.
+     - Sign-off check ``slack`` (port paths); the port-skew target holds the port registers of each edge within 300 ps of the mean at the slow, typical and fast corners; the sign-off's check ``clocks`` holds every register on a port path to its own bar of 500 ps, not to 300 ps.
    * - C4
      - The macro gates are opened by ``scan_en`` in shift, so every macro is clocked while its enables, addresses and ``BIST_EN`` shift through arbitrary values, without the cycle of enables held low that the datasheet asks before ``BIST_EN`` changes.
      - moderate

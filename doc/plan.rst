@@ -637,8 +637,18 @@ delay. A gate whose ``B_N`` input is low holds its output at 0 whatever
 ``test_mode`` does.
 
 Port budgets count from the mean clock arrival at the registers, so a longer
-register branch does not eat into them. The port registers of each edge must
-stay within 300 ps of that mean at every corner.
+register branch does not eat into them. The port registers of each edge, those
+that take a functional pin's input or drive a functional output through no
+more than the port's buffers, must stay within 300 ps of that mean at every
+corner. The tree reaches them at the die's edges ahead of the mean, so once it
+is built the port registers of each leaf take a buffer on their clock pins,
+one at a time, until they come no more than 0.05 ns ahead of the mean at the
+slow corner on placement estimates; the extracted layout puts them up to
+0.2 ns further ahead. The port-skew target checks the 300 ps at the slow,
+typical and fast corners on the extracted layout. The sign-off's clock check
+holds every register on a port path, deeper ones such as the collars'
+``expected`` registers behind a lane's clock lead included, to its own bar of
+500 ps.
 
 The tree is built with clusters of at most 8 sinks, the kit's fanout limit.
 The sign-off limits the slew at a register's clock pin to 150 ps at the
@@ -684,7 +694,13 @@ on a chain. ``scan_out`` is tied low until the chains are stitched.
 Scan shift runs with ``scan_en`` and ``test_mode`` high, and capture with
 ``test_mode`` high and ``scan_en`` low. Both run ``clk`` at the shift rate
 of section Clocking, the period of the shift constraints. The block has no
-at-speed capture and no constraint mode for capture. Functional mode and
+at-speed capture and no constraint mode for capture. The shift constraints
+time ``scan_en`` as a signal, with the configuration budget of 4.1 ns, from
+its pin to the scan select of every flop and the test enable of every clock
+gate, since it falls between the last shift edge and the capture edge and
+rises after the capture edge; ``test_mode`` stays held at 1. The functional
+constraints hold ``scan_en`` at 0, so the flow gives it its port buffer by
+hand, and the ECO stage repairs its hold with it free. Functional mode and
 memory BIST run with both pins low. ``scan_en`` must be low whenever
 ``test_mode`` is low, because with ``scan_en`` high and ``test_mode`` low
 the chains shift with the memories enabled, which is the fault that release
@@ -1056,8 +1072,10 @@ Ports, residual and crossings
 
 The external delays stay, so inside the block the front-end inputs keep
 3.266 ns, the equalizer inputs and outputs 3.666 ns, and the configuration
-and scan pins 2.566 ns in func and mbist. The test data register keeps half
-a ``tck`` period each way. The worst port path of the grade keeps 0.287 ns at
+and scan pins 2.566 ns in func and mbist. The test data register's inputs
+keep half a ``tck`` period. ``tdr_tdo`` is taken by the chip's TAP on the
+falling edge of ``tck``, half a period after the rising edge that launches it,
+and the TAP's wiring and setup have 12.5 ns of that half period. The worst port path of the grade keeps 0.287 ns at
 the slow corner and 0.137 ns of hold at the fast one.
 
 The residual leaves the block four cycles after its sample, 26.7 ns at

@@ -99,6 +99,10 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 20   grade     sign-off       -0.177      +1.346      +0.194     +0.091     0         0
 21   grade     ECO            +0.125      +1.592      +0.213     +0.101     0         0
 21   grade     sign-off       +0.174      +1.578      +0.194     +0.093     0         0
+22   mended    clock tree     +0.060      +1.220      +0.196     +0.100     --        --
+22   mended    global route   +0.198      +1.631      -0.238     -0.055     0         --
+22   mended    ECO            -0.054      +1.492      +0.222     +0.103     0         0
+22   mended    sign-off       +0.026      +1.503      +0.216     +0.084     0         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -201,3 +205,11 @@ the extracted wires, so that every port budget counts from the sign-off's
 reference register. Run 21 is release 1.3. Its sign-off rows are the timing
 checks alone; the record The 150 MHz grade gives the first look at run 18
 timed at 6.666 ns, the failing paths and the fixes.
+
+Run 22 is the layout of releases 1.2.1 and 1.3.1: the RTL with the memory
+hold patch and the mend of the BIST status and of repeated events (RTL
+column: mended), synthesized, placed and routed at 150 MHz with the flow of
+the record The layout of releases 1.2.1 and 1.3.1, which also gives the
+layouts that stopped before it. Its sign-off row is the 150 MHz timing
+(``--only slack,clocks,electrical`` on the working build); timed at
+133.33 MHz the same layout keeps +0.860 ns of setup at the slow corner.

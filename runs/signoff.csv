@@ -24,18 +24,18 @@ harlane_ec-150,bench_latency_spread_cycles,0
 harlane_ec-150,bench_port_kbaud,872.18
 harlane_ec-150,bench_power_from_ns,840219
 harlane_ec-150,bench_power_to_ns,893307
-harlane_ec-150,cell_area_um2,907955
+harlane_ec-150,cell_area_um2,909150
 harlane_ec-150,core_area_um2,4.13089e+06
 harlane_ec-150,die_area_um2,4.2009e+06
-harlane_ec-150,excepted_endpoints,13324
-harlane_ec-150,exceptions,30
-harlane_ec-150,hold_slack_ns,0.093003
+harlane_ec-150,excepted_endpoints,13346
+harlane_ec-150,exceptions,29
+harlane_ec-150,hold_slack_ns,0.074822
 harlane_ec-150,max_delays_ns,71.666
 harlane_ec-150,period_ns,6.666
-harlane_ec-150,power_mw,160.257
-harlane_ec-150,setup_slack_ns,0.174064
-harlane_ec-150,synth_cells,47334
-harlane_ec-150,timed_endpoints,63648
+harlane_ec-150,power_mw,160.302
+harlane_ec-150,setup_slack_ns,0.026404
+harlane_ec-150,synth_cells,47581
+harlane_ec-150,timed_endpoints,70379
 harlane_ec-150,wire_length_um,4.57517e+06
 harlane_ec-eco,bench_cycles,136004
 harlane_ec-eco,bench_latency_cycles,4
