@@ -18,6 +18,25 @@ harlane_ec,setup_slack_ns,0.473389
 harlane_ec,synth_cells,46139
 harlane_ec,timed_endpoints,65638
 harlane_ec,wire_length_um,4.47577e+06
+harlane_ec-133,bench_cycles,136004
+harlane_ec-133,bench_latency_cycles,4
+harlane_ec-133,bench_latency_spread_cycles,0
+harlane_ec-133,bench_port_kbaud,775.19
+harlane_ec-133,bench_power_from_ns,945296
+harlane_ec-133,bench_power_to_ns,1.00503e+06
+harlane_ec-133,cell_area_um2,909150
+harlane_ec-133,core_area_um2,4.13089e+06
+harlane_ec-133,die_area_um2,4.2009e+06
+harlane_ec-133,excepted_endpoints,13346
+harlane_ec-133,exceptions,29
+harlane_ec-133,hold_slack_ns,0.074822
+harlane_ec-133,max_delays_ns,72.5
+harlane_ec-133,period_ns,7.5
+harlane_ec-133,power_mw,142.494
+harlane_ec-133,setup_slack_ns,0.860403
+harlane_ec-133,synth_cells,47581
+harlane_ec-133,timed_endpoints,70379
+harlane_ec-133,wire_length_um,4.58849e+06
 harlane_ec-150,bench_cycles,136010
 harlane_ec-150,bench_latency_cycles,4
 harlane_ec-150,bench_latency_spread_cycles,0
