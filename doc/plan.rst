@@ -928,8 +928,13 @@ capacitance 12% up at the slow corner and 12% down at the fast one, and reads
 the constraints again once the wires are extracted, so that each port budget
 counts from the register that the sign-off picks. Without the second step
 the stage saw a scan input path 0.26 ns better than the sign-off did, and
-left it at -0.177 ns. The records of runs 19 to 21 give the attempts. In
-the grade's layout, run 21, the sign-off gives these worst slacks by class in
+left it at -0.177 ns. The records of runs 19 to 21 give the attempts. The
+figures of this section are run 21's, release 1.3's layout. Run 22, the one
+layout of releases 1.2.1 and 1.3.1, keeps this plan; its flow also delays the
+port registers' clock leaves, buffers ``scan_en`` and repairs setup once
+more on the rerouted wires, and its figures are in the record The layout of
+releases 1.2.1 and 1.3.1 and the README. In run 21 the sign-off gives these
+worst slacks by class in
 func; mbist gives the same, and shift keeps 21.358 ns of setup and 0.093 ns
 of hold:
 

@@ -141,7 +141,15 @@ to = ["u_tdr.aborted", "u_tdr.refused", "u_tdr.fail_map"]
 reason = "the controller holds its results while the acknowledge is up, and the test data register loads them once the synchronized acknowledge is seen"
 
 # resets: asserted asynchronously and released through two-stage synchronizers; in shift
-# test_mode bypasses them and the tester drives the pins
+# test_mode bypasses them and the tester drives the pins. With scan_en timed in shift, that
+# mode's search follows rst_n and trst_n through the bypass to every flop, which its own
+# entry takes first
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "trst_n"]
+modes = ["shift"]
+reason = "in scan test test_mode bypasses both reset synchronizers and the tester drives rst_n and trst_n straight to the flops, changing them only away from their clock's edges (interface specification, section Test mode)"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
