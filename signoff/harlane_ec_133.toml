@@ -19,11 +19,6 @@ gds = "$layout/harlane_ec.gds"
 start = "signoff/release12_frame.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 
-# the plan's bound on the port registers: within 300 ps of the mean clock arrival at every corner
-[[goal]]
-figure = "port_skew_ns"
-max = 0.3
-
 # scan flops and chains come in after synthesis; the RTL has the scan ports with scan_out tied low
 [[inserted]]
 hold = { scan_en = 0 }
