@@ -351,7 +351,7 @@ Findings S1 to S10 are that review's.
      - The budget named no limiting path. Release 1.2's worst setup path (+0.473 ns) is at -0.361 ns at 6.666 ns, and the lead window of a memory could be empty where its input side is as tight as the BIST broadcast of run 9.
      - serious
      - The first look times run 18 at 6.666 ns in func and mbist at both corners and tables every failing endpoint by class, and the grade's plan is built from it. Each memory's lead window is given on the sign-off's extraction of the grade's layout, and none is empty.
-     - ``make first-look``; the grade's sign-off; the record The 150 MHz grade.
+     - ``make first-look`` (at 9b9d440); the grade's sign-off; the record The 150 MHz grade.
    * - G2
      - The read budget is spent by the collar compare in the cycle of ``DOUT``, not by wire: about -0.08 ns at a lead of 1.0 ns.
      - moderate
@@ -411,7 +411,7 @@ Findings S1 to S10 are that review's.
      - The first look's classes summed to 9,794 of 15,269 endpoints.
      - minor
      - The table lists the remaining class, the channel pipeline, port control, history window and scheduler (5,475 endpoints, +0.047 ns). The script puts every endpoint in one class.
-     - ``make first-look``.
+     - ``make first-look`` (at 9b9d440).
    * - S9
      - Figures given in kBd and ns change at the grade: the overrun rate, the residual's delay in ns, and the chip's clock.
      - minor

@@ -9,6 +9,88 @@ clock ``tck`` at 20 MHz. The block is placed in the chip floorplan as it is
 delivered: its outline, pins and supply pins must not be moved, mirrored or
 re-pinned, because its pin order was written for its three neighbours.
 
+Releases 1.3.1 and 1.2.1 against releases 1.3 and 1.2
+-----------------------------------------------------
+
+Releases 1.3.1 (150 MHz) and 1.2.1 (133.33 MHz) are one new layout of the
+block, signed off at each clock, with the outline, pins, pin order, supply
+pins and feed points of release 1.2. The sign-off holds ports, pins, pin
+order and outline frozen against release 1.2's layout, and ``make
+abstract-compare`` compares the abstract with release 1.2's. What changes
+for the chip:
+
+* A BIST start that the block refuses after an ``rst_n`` pulse reads done
+  and refused, not aborted as well, and repeats of an event of a port are
+  merged until the event's last byte has been taken on ``cfg_out``, so a
+  controller that holds ``cfg_out_ready`` low sees one event where releases
+  1.2 and 1.3 could send two. Nothing else in the function changes.
+* ``tdr_tdo`` is constrained against the falling edge of ``tck``, on which
+  the chip's TAP takes it: the TAP's wiring and setup have 12.5 ns of the
+  half period, and the block the rest (section Timing budgets).
+* ``scan_en`` is timed in scan shift with its 4.1 ns budget at every scan
+  flop and clock gate, and has a port buffer.
+* Every view of section Hand-off files is built again from the new layout,
+  for each grade at its own clock; a chip at 133.33 MHz takes the views of
+  release 1.2.1, a chip at 150 MHz those of release 1.3.1.
+
+* The clock reference arrivals (``make handoff`` on run 22; the clocks
+  do not depend on the grade), beside release 1.2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - earliest sink (ns)
+     - reference arrival (ns)
+     - latest sink (ns)
+     - release 1.2 reference (ns)
+   * - ``clk``
+     - slow
+     - 0.998
+     - 2.502
+     - 2.926
+     - 2.395
+   * - ``clk``
+     - typical
+     - 0.639
+     - 1.586
+     - 1.830
+     - 1.515
+   * - ``clk``
+     - fast
+     - 0.430
+     - 1.064
+     - 1.248
+     - 1.013
+   * - ``tck``
+     - slow
+     - 0.641
+     - 0.667
+     - 0.691
+     - 0.432
+   * - ``tck``
+     - typical
+     - 0.398
+     - 0.418
+     - 0.436
+     - 0.278
+   * - ``tck``
+     - fast
+     - 0.259
+     - 0.276
+     - 0.295
+     - 0.192
+
+* Power at full load, all eight ports tracking, at the typical corner
+  (target scripts on run 22): at 150 MHz and 872 kBd 68.6 mW of standard
+  cells, of which 11.0 mW is their clock tree, and 107.6 mW of memories,
+  176.2 mW in all; at 133.33 MHz and 775 kBd 61.0 mW of standard cells, of
+  which 9.8 mW is their clock tree, against release 1.2's 60.2 and 9.4 mW.
+* The hold figures of six ports' timing models lie further from flat timing
+  than the comparison's tolerance, each on the safe side (section Timing
+  models).
+
 The 150 MHz grade (release 1.3)
 -------------------------------
 
@@ -605,10 +687,16 @@ extraction of the same DEF, and ``make handoff-model`` compares every port's
 setup, hold and clock-to-output figure of each model with flat timing of the
 netlist and its parasitics (2% or 20 ps, whichever is larger). Its listed
 misses are hold figures, each on the safe side, where the model asks for
-more hold than flat timing: ``tdr_update`` and ``tdr_sel`` at the slow
-corner (28.2 and 28.1 ps, both to ``u_tdr.done``) and ``tdr_capture`` at
-the slow and typical corners (33.7 and 22.7 ps, to
-``u_tdr.shift_register[0]``). In release 1.0, where ``tdr_update`` alone
+more hold than flat timing. In run 22 at 150 MHz they are ``tdr_capture``
+at the slow and typical corners (36.2 and 23.7 ps over flat), ``tdr_sel``
+and ``tdr_update`` at the slow corner (29.1 and 29.2 ps, both to
+``u_tdr.algorithm[1]``), and ``cfg_out_ready`` at the slow and typical
+corners (35.3 ps against a limit of 33.7 ps, and 23.1 against 22.1 ps, to
+``u_config.cfg_out_data[1]``), which is new; ``runs/model_vs_flat.rst``
+gives every figure. Release 1.2 (run 17 and run 18) missed
+``tdr_update`` and ``tdr_sel`` at the slow corner (28.2 and 28.1 ps, both
+to ``u_tdr.done``) and ``tdr_capture`` at the slow and typical corners
+(33.7 and 22.7 ps, to ``u_tdr.shift_register[0]``). In release 1.0, where ``tdr_update`` alone
 missed, the cause was found: the timer that writes the models shortens the
 early delay of a gate whose inputs can switch together, by 27.6 ps on the
 ``sg13g2_a22oi_1`` of that path, and the sign-off's timer, which the

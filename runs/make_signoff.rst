@@ -1,6 +1,52 @@
 make signoff from a clean checkout
 ==================================
 
+Releases 1.3.1 and 1.2.1 (run 22), from clean checkouts of 4a806e4
+------------------------------------------------------------------
+
+Run 22 is the one layout of both releases. Each release run began in a
+fresh clone of 4a806e4 with an empty build folder, at 8 threads, the two
+side by side, with ``make signoff`` (``GRADE=150``) and ``make GRADE=133
+signoff`` under the release bars. Each grade's record row had been written
+by a ``--record`` run, in the working build, of the checks that give its
+figures, and committed. Each clone built run 22 on its own; the hand-off
+steps ran in the working build, on the same DEF, once the target scripts
+had run there:
+
+===============================================  ===============  =========  ==================================================================================
+Command                                          Verdict          Wall time  Result
+===============================================  ===============  =========  ==================================================================================
+``make signoff`` (``harlane_ec-150``)            SIGNOFF PASS     67 min     run 22 byte for byte (``4738e7af8821b2c5``), every target and case, 32 checks passed
+``make GRADE=133 signoff`` (``harlane_ec-133``)  SIGNOFF PASS     67 min     run 22 byte for byte, every target and case at 7.5 ns, 32 checks passed
+``make handoff``, both grades                    passed           0-3 min    every view written from run 22 and read back
+``make handoff-model``, both grades              error, 6 misses  2 min      the listed safe-side hold misses of ``tdr_capture``, ``tdr_sel``, ``tdr_update``, ``cfg_out_ready``
+``make chip-top``, both grades                   passed           9-13 min   every interface met at both corners at the grade's clock
+``make abstract-compare``, both grades           passed           0 min      outline, class and pins equal release 1.2's abstract (built from 10644e2)
+===============================================  ===============  =========  ==================================================================================
+
+Both runs passed lock, design, bench, coverage (100% of lines and branches),
+mutants (26 of 30 and 17 of 20 caught), gatesim, size, equiv, rtl,
+structure, crossings, frozen, placement, macros, grid, routing, antenna,
+power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, sdc,
+constrained, exceptions, goals, faults and record; rebuilt and levels had
+nothing to judge. Figures: setup +0.026 ns at 150 MHz and +0.860 ns at
+133.33 MHz, hold +0.075 ns, 872.18 and 775.19 kBd, sign-off power 160.30
+and 142.49 mW, 47,581 synthesized cells, 4.589 m of wire.
+``make workload-reports`` was not run on run 22.
+
+Two earlier release runs stopped on the configurations, not on the layout.
+The run of 7566683 (``harlane_ec-150``) failed the crossing check in shift,
+where with ``scan_en`` timed the search follows ``rst_n`` and ``trst_n``
+through the test-mode bypass to every flop (6,596 crossings), and a goal of
+0.3 ns on the sign-off's port skew figure, which is the worst of every mode
+and counts every scan flop in shift (0.560 ns against that mode's 1.2 ns).
+Its other 29 checks passed, the record among them, and its target scripts
+and run 22's DEF equal those of the later runs. The shift mode got a
+crossing entry of its own (f2aa8c9) and the goal went (4a806e4); the runs
+of f2aa8c9 were stopped for that second fault. The run of 7566683 found no
+lock files beside its clone, so its lock check read N/A; the runs of
+4a806e4 had them.
+
 Release 1.3 (run 21), from a clean checkout of 756a31c
 ------------------------------------------------------
 

@@ -1,6 +1,44 @@
 Target figures
 ==============
 
+Run 22
+------
+
+Run 22 is the layout of releases 1.2.1 and 1.3.1,
+``build/grade150/flow/eco/eco.def`` of sha256 ``4738e7af8821b2c5``. The
+figures at 150 MHz come from the target scripts of the release run of
+``harlane_ec-150`` at 7566683 (the workload, idle and two-port runs at
+6.666 ns), whose layout equals the working build's; the 133.33 MHz column
+comes from the release run of ``harlane_ec-133`` at 4a806e4 (runs at
+7.5 ns). The summary ended ``targets: PASS`` in both; the 150 MHz figures
+were the same in the release run at 4a806e4.
+
+=============  ==================================================  ====================================  =======================  =======
+Target         150 MHz                                             133.33 MHz                            Limit                    Verdict
+=============  ==================================================  ====================================  =======================  =======
+utilization    53.70% at detailed placement                        the same layout                       53% +/- 2, 1.6:1 +/- 1%  PASS
+clock gating   92.47% of 6596 flops behind two gate levels         the same netlist                      at least 90%             PASS
+hold buffers   2024 buffers, 15,060 um2, 1.66% of cell area        the same layout                       under 10%                PASS
+clock skew     macro lead 1.109 ns (history) to 1.766 ns, slow     the same layout                       at least 0.9 ns slow     PASS
+port skew      0.222 ns slow (west), 0.106 typical, 0.059 fast     the same layout                       300 ps, every corner     PASS
+power          idle cells 6.9%, two-port cells 33.7%               idle 6.9%, two-port 33.7% (cells)     15%, 40% of full load    PASS
+power          two-port SRAM 25.1%                                 two-port SRAM 25.1%                   30% of full load         PASS
+clock power    clock group 10.981 mW, cells 68.623 mW, beside      clock 9.773 mW (79.4% of run 12's),   no goal at 150 MHz;      PASS;
+               release 1.2's 9.438 and 60.234 mW                   cells 61.009 mW (95.3%)               75% and 97% at 133.33    clock
+                                                                                                                                  listed
+IR drop        idle 0.14% (VDD), two-port 0.22% (VDD)              idle 0.13%, two-port 0.19% (VDD)      1.6%                     PASS
+scan shift     6548 flops on 8 chains, no bit wrong; no memory     the same netlist                      every bit, no access     PASS
+               clock edge with an enable high
+reset from X   0 of 2000 cycles with an unknown control output;    the same netlist                      none                     PASS
+               memory enables at 0 through the test-mode exit
+port flops     at most 114 um from their pins (east)               the same layout                       200 um                   PASS
+=============  ==================================================  ====================================  =======================  =======
+
+Full load at 150 MHz is 176.2 mW at the typical corner: 68.6 mW of cells and
+107.6 mW of memories counted at their pins (724 A reads, 87,432 A writes and
+102,210 B reads in the window). The full-load drop by the power analysis's
+macro power is 0.83% (VDD) and 0.79% (VSS); the sign-off judges it.
+
 Run 21
 ------
 
