@@ -3,7 +3,7 @@
 # start and the merge of repeated events, and the bench's tests of both
 PATCHED_SOURCE = $(BUILD_DIR)/patched
 RTL_PATCHES = eco/memory_hold.patch eco/bist_abort_event_merge.patch
-BENCH_PATCHES = eco/bench_test_mode.patch eco/bench_bist_abort_event_merge.patch
+BENCH_PATCHES = eco/bench_test_mode.patch eco/bench_bist_abort_event_merge.patch eco/bench_event_kinds.patch
 PATCHED_RTL_FILES = $(RTL_FILES:%=$(PATCHED_SOURCE)/%)
 PATCHED_SOURCES = $(PATCHED_SOURCE)/patched.txt
 
