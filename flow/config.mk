@@ -1,8 +1,13 @@
 export DESIGN_NAME = harlane_ec
 export LANES ?= 12
 
-# build folder, resolved so that no path passes through the build link
-BUILD_DIR := $(abspath $(realpath build))
+# build folder, resolved so that no path passes through the build link; a checkout without
+# one gets a plain folder, and a link whose target is gone stops make, since an empty path
+# would put every result at the root
+BUILD_DIR := $(abspath $(realpath $(shell test -e build || mkdir build 2>/dev/null; echo build)))
+ifeq ($(BUILD_DIR),)
+$(error build is a link to a folder that does not exist: create the folder or remove the link)
+endif
 export NUM_CORES ?= 8
 
 # clk grade: 150 (release 1.3.1) or 133 (133.33 MHz, release 1.2.1). Both releases are one
