@@ -87,6 +87,9 @@ for the chip:
   cells, of which 11.0 mW is their clock tree, and 107.6 mW of memories,
   176.2 mW in all; at 133.33 MHz and 775 kBd 61.0 mW of standard cells, of
   which 9.8 mW is their clock tree, against release 1.2's 60.2 and 9.4 mW.
+  With the memories' counted power on their instances the block's own drop
+  at full load is 1.27% on VDD and 1.25% on VSS at 150 MHz, and 1.13% and
+  1.11% at 133.33 MHz (``make workload-reports`` on run 22).
 * The hold figures of six ports' timing models lie further from flat timing
   than the comparison's tolerance, each on the safe side (section Timing
   models).

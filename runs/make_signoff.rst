@@ -1,6 +1,82 @@
 make signoff from a clean checkout
 ==================================
 
+Releases 1.3.1 and 1.2.1 (run 22), from clean checkouts of e5fd7db
+------------------------------------------------------------------
+
+The release runs of 4a806e4 below were made again at e5fd7db, whose bench
+adds the registers run's case with both kinds of event of one port
+(342daf8) and whose make creates a missing build folder (e5fd7db). A first
+pair of clones of 342daf8, without a build folder, stopped at their first
+step, since the empty build path put the patched copy at the root; that
+fault is what e5fd7db mends. Each run began in a fresh clone of e5fd7db with
+no build folder, at 8 threads, the two side by side on a new machine, with
+the lock files beside the clone:
+
+===============================================  ===============  =========  ==================================================================================
+Command                                          Verdict          Wall time  Result
+===============================================  ===============  =========  ==================================================================================
+``make signoff`` (``harlane_ec-150``)            SIGNOFF PASS     128 min    run 22 byte for byte (``4738e7af8821b2c5``), every target and case, 32 checks passed
+``make GRADE=133 signoff`` (``harlane_ec-133``)  SIGNOFF PASS     128 min    run 22 byte for byte, every target and case at 7.5 ns, 32 checks passed
+``make workload-reports``, both grades           passed           30 min     power and drop reports of the three workload runs at each grade's clock, after the sign-off
+===============================================  ===============  =========  ==================================================================================
+
+The sign-off's figures that the README gives equal those of the runs of
+4a806e4 (setup +0.026 ns at 150 MHz and +0.860 ns at 133.33 MHz, hold
++0.075 ns, 872.18 and 775.19 kBd, 160.30 and 142.49 mW, 4.589 m of wire),
+and the record check found the 21 recorded figures of each grade. The mutant check
+caught 27 of 30 and 17 of 20 in both runs, where the runs of 4a806e4 caught
+26 and 17: the draw's survivor that merged a port's overrun into its
+activation-done event in flight is caught by the new case. Survivor 29 of
+the first draw stays (README, Open). The first flow stages took about an
+hour here and the sign-off another, against 67 minutes in all for the runs
+of 4a806e4; the DEF, the checks and their figures are the same. The
+hand-off views, models, chip top and abstract comparison were not made
+again: they read the same DEF, and their results are those of 4a806e4.
+
+The sign-off's verdicts of ``make signoff`` (``harlane_ec-150``), in the
+order it printed them, with the seconds that it gives for each::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         3 of 3 items passed, 1 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 16 s
+    PASS  bench        16 of 16 items passed, 111 s
+    PASS  structure    6 of 6 items passed, 113 s
+    PASS  placement    3 of 3 items passed, 114 s
+    PASS  antenna      1 of 1 items passed, 289 s
+    PASS  parasitics   3 of 3 items passed, 398 s
+    PASS  electrical   28 of 28 items passed, 400 s
+    PASS  crossings    12 of 12 items passed, 420 s
+    PASS  slack        60 of 60 items passed, 422 s
+    PASS  corners      15 of 15 items passed, 429 s
+    PASS  coverage     7 of 7 items passed, 441 s
+    PASS  grid         7 of 7 items passed, 445 s
+    PASS  equiv        6 of 6 items passed, 446 s
+    PASS  macros       7 of 7 items passed, 480 s
+    PASS  frozen       4 of 4 items passed, 701 s
+    PASS  constrained  26 of 26 items passed, 768 s
+    PASS  clocks       24 of 24 items passed, 768 s
+    PASS  exceptions   3 of 3 items passed, 769 s
+    PASS  sdc          30 of 30 items passed, 770 s
+    PASS  power        4 of 4 items passed, 1600 s
+    PASS  gatesim      24 of 24 items passed, 1625 s
+    PASS  mutants      2 of 2 items passed, 1730 s
+    PASS  rtl          7 of 7 items passed, 1790 s
+    PASS  ir           2 of 2 items passed, 2214 s
+    PASS  lvs          10 of 10 items passed, 2474 s
+    PASS  drc          3 of 3 items passed, 2883 s
+    PASS  routing      6 of 6 items passed, 3884 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 100 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS harlane_ec-150: 32 passed; not applicable: rebuilt, levels
+
+and the last line of ``make GRADE=133 signoff``::
+
+    SIGNOFF PASS harlane_ec-133: 32 passed; not applicable: rebuilt, levels
+
 Releases 1.3.1 and 1.2.1 (run 22), from clean checkouts of 4a806e4
 ------------------------------------------------------------------
 

@@ -11,7 +11,8 @@ figures at 150 MHz come from the target scripts of the release run of
 6.666 ns), whose layout equals the working build's; the 133.33 MHz column
 comes from the release run of ``harlane_ec-133`` at 4a806e4 (runs at
 7.5 ns). The summary ended ``targets: PASS`` in both; the 150 MHz figures
-were the same in the release run at 4a806e4.
+were the same in the release run at 4a806e4, and both columns in the
+release runs of e5fd7db.
 
 =============  ==================================================  ====================================  =======================  =======
 Target         150 MHz                                             133.33 MHz                            Limit                    Verdict

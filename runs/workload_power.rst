@@ -120,8 +120,8 @@ drops 11.933 mV, at lane 2 of channel 1. The groups of the full-load run read:
 
 .. figure:: ir_drop_workload.png
 
-   Static drop of VDD in the workload run, now on run 17 (section Release
-   1.1), from zero (dark) to the worst node (yellow), with the memories at
+   Static drop of VDD in the workload run, now on run 22 at 150 MHz
+   (section Releases 1.3.1 and 1.2.1), from zero (dark) to the worst node (yellow), with the memories at
    their counted power. It is the hand-off's ``workload_VDD.png``, drawn by
    ``scripts/drop_map.py``; run 9's map went up to 13.42 mV.
 
@@ -219,6 +219,42 @@ full load (1.08% times 1.25 is 1.35%). The analysis's own memory power, which
 the grid solver does not place on the grid, gives 8.23 mV at full load, as
 the drop target does.
 
+Releases 1.3.1 and 1.2.1 (run 22)
+---------------------------------
+
+``make workload-reports`` and ``make GRADE=133 workload-reports`` ran in the
+release checkouts of e5fd7db, after their sign-off, on run 22's layout
+(``eco.def``, SHA-256 4738e7af), with the three workload runs at 6.666 ns
+(872 kBd) and at 7.5 ns (775 kBd), and both checks passed, in 30 minutes
+each, side by side. Figures in mW and mV at the typical corner (1.2 V), the
+memories counted at their pins, with release 1.3's (run 21) below the
+150 MHz rows:
+
+===========  =========  ==========  ==========  ==========  ================  ================
+Run          Clock      Cells mW    Memory mW   Total mW    VDD worst         VSS worst
+===========  =========  ==========  ==========  ==========  ================  ================
+workload     150 MHz    68.623      107.571     176.194     15.223 (1.27%)    15.034 (1.25%)
+  run 21     150 MHz    68.500      107.571     176.071     14.611 (1.22%)    14.914 (1.24%)
+workload     133.33     61.009      95.609      156.618     13.531 (1.13%)    13.363 (1.11%)
+idle         150 MHz    4.708       0.002       4.710       1.729 (0.14%)     1.623 (0.14%)
+  run 21     150 MHz    4.527       0.002       4.529       2.481 (0.21%)     1.844 (0.15%)
+idle         133.33     4.202       0.002       4.204       1.538 (0.13%)     1.444 (0.12%)
+two_ports    150 MHz    23.105      26.999      50.105      3.935 (0.33%)     3.459 (0.29%)
+  run 21     150 MHz    22.889      26.999      49.888      3.469 (0.29%)     3.324 (0.28%)
+two_ports    133.33     20.553      23.997      44.550      3.498 (0.29%)     3.075 (0.26%)
+===========  =========  ==========  ==========  ==========  ================  ================
+
+The worst full-load point at 150 MHz lies at (1688, 813) um, in the column
+gap at mid-height where the clock trunk meets the middle channel, at a decap
+cell beside a clock buffer of the memories' branch. Every drop stays under
+the 1.6% held for the requirements' 2% at 1.25 times full load (1.27% times
+1.25 is 1.59%, under 2%). With the analysis's
+own memory power, which the grid solver does not place on the grid, the
+full-load drop is 9.95 mV (0.83%) at 150 MHz and 8.84 mV (0.74%) at
+133.33 MHz, as the drop target gives. ``runs/ir_drop_workload.png`` is the
+150 MHz full-load VDD map, copied from
+``build/grade150/handoff/power/workload_VDD.png`` of that checkout.
+
 The 150 MHz grade (run 21)
 --------------------------
 
@@ -265,8 +301,9 @@ two_ports    20.202      23.997      44.199      3.417 (0.28%)     3.262 (0.27%)
 ===========  ==========  ==========  ==========  ================  ================
 
 The ECO's 67 cells and their nets add 0.021 mW at full load and at most
-5 uV of drop. ``runs/ir_drop_workload.png`` is now run 18's full-load VDD
-map, copied from ``build/handoff/power/workload_VDD.png`` of that checkout.
+5 uV of drop. ``runs/ir_drop_workload.png`` then became run 18's full-load
+VDD map, copied from ``build/handoff/power/workload_VDD.png`` of that
+checkout.
 
 Release 1.1 (run 17)
 --------------------
@@ -337,4 +374,4 @@ as the drop target does.
 
 Run 15's full-load VDD map was copied from
 ``build/handoff/power/workload_VDD.png`` of that run into
-``runs/ir_drop_workload.png``, which now holds run 17's.
+``runs/ir_drop_workload.png``, which run 17's then replaced.
