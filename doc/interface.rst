@@ -451,7 +451,7 @@ retimes it on the falling edge. The register is 24 bits long at 12 lanes
      - captured
      - taken at update
    * - 0
-     - busy: a start is pending, a run is in progress, or the last answer's handshake has not closed (the first ``tck`` edge after done rises)
+     - busy: a start is pending, a run is in progress, or the last answer's handshake has not closed (captures at the two ``tck`` edges after the status takes the answer)
      - start: 1 starts a run
    * - 1
      - passed: done, neither aborted nor refused, no fail
@@ -500,8 +500,8 @@ so the algorithm is held stable across the handshake. The ``clk`` side
 answers the request once it is decided: at once if refused, at the end of the
 run otherwise. The answer comes the number of ``clk`` cycles in the table
 after the request reaches its synchronizer, within one cycle (a refused start
-takes 6, whatever its algorithm), and the status shows it two ``tck`` edges
-later. It refuses a start unless every port is down, the configuration
+takes 6, whatever its algorithm), and the status takes it at the third ``tck``
+edge after it, so a capture reads it from the fourth. It refuses a start unless every port is down, the configuration
 handler is idle (no packet partly received, and every request's response
 offered in full on ``cfg_out``) and the algorithm is 0 to 2. The result fields
 (done, aborted, refused, fail map) are taken into the ``tck`` domain when the
