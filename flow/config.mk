@@ -10,10 +10,11 @@ $(error build is a link to a folder that does not exist: create the folder or re
 endif
 export NUM_CORES ?= 8
 
-# clk grade: 150 (release 1.3.1) or 133 (133.33 MHz, release 1.2.1). Both releases are one
-# layout, the flow's at 150 MHz in build/grade150/flow from the RTL with the patches of
-# eco/eco.mk; a grade's sign-off, targets and views time it at the grade's clock, in
-# build/gradeGRADE. UNGATED=1 builds the frozen RTL at 133.33 MHz in build/flow (run 17's
+# clk grade: 150 (release 1.3.1) or 133 (133.33 MHz, release 1.2.1). The flow lays out the RTL
+# with the patches of eco/eco.mk at 150 MHz in build/grade150/flow, which is release 1.3.1's
+# layout; release 1.2.1's is that layout after the clock-power ECO at 7.5 ns, in
+# build/grade133/eco. A grade's sign-off, targets and views time its layout at the grade's
+# clock, in build/gradeGRADE. UNGATED=1 builds the frozen RTL at 133.33 MHz in build/flow (run 17's
 # flow), whose memory enables are not held in test mode: the cases that must fail on such a
 # netlist read its placement
 export GRADE ?= 150
@@ -137,6 +138,14 @@ export ECO_ELECTRICAL_MARGIN = 15
 # hold kept at scan_en's paths in the ECO stage, where the sign-off's shift mode read the
 # chains' own paths at 0.05 ns and more
 export SHIFT_HOLD_MARGIN = 0.03
+# the 133.33 MHz grade's clock-power ECO takes a cell of the tree one size down while every
+# clock pin below it stays under this at the slow corner, for the sign-off's 150 ps at the
+# typical corner
+export CLOCK_POWER_PIN_SLEW = 0.21
+# and buffers the port registers' clock leaves while their registers come more than this ahead
+# of the mean arrival at the slow corner on its extraction, which read 0.037 ns more than the
+# port-skew target's on run 22, for 300 ps at every corner
+export CLOCK_ECO_PORT_AIM = 0.2
 export ANTENNA_MARGIN = 10
 
 # fill: decap cells where they fit, because the block's Activ must reach the PDK's global

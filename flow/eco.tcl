@@ -1,9 +1,10 @@
 set flow [file dirname [info script]]
-set stage_input $::env(FLOW_DIR)/route/route.odb
+# the clock-power ECO of the 133.33 MHz grade runs these steps on a routed layout of its own
+if {![info exists stage_input]} { set stage_input $::env(FLOW_DIR)/route/route.odb }
+if {![info exists reports]} { set reports $::env(FLOW_DIR)/eco }
 set both_corners 1
 set ::clock_tree_built 1
 source $flow/open.tcl
-set reports $::env(FLOW_DIR)/eco
 file mkdir $reports
 
 # extracted wires at both corners, from the platform's rules
@@ -35,29 +36,34 @@ global_route -start_incremental
 # clock leaves on the extracted wires
 # the tree sized its leaves on placement estimates; a leaf takes the next smaller size of its
 # cell wherever every register pin that it drives stays under CLOCK_PIN_SLEW at the slow
-# corner, since a smaller leaf spends less power and loads the level above it less
+# corner, since a smaller leaf spends less power and loads the level above it less. A stage
+# that sources these steps may give a step of its own for the tree's cells
 set smaller {sg13g2_inv_16 sg13g2_inv_8 sg13g2_inv_8 sg13g2_inv_4 sg13g2_inv_4 sg13g2_inv_2 sg13g2_inv_2 sg13g2_inv_1
              sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}
-set resized 0
-foreach cell [get_cells clkbuf_leaf_*] {
-    set master [get_property $cell ref_name]
-    if {![dict exists $smaller $master]} continue
-    set pins [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
-                  -filter "direction == input"]
-    unset_dont_touch $cell
-    replace_cell $cell [dict get $smaller $master]
-    set worst 0
-    foreach pin $pins {
-        set worst [expr {max($worst, [get_property $pin slew_max])}]
+if {[info exists clock_cells_step]} {
+    $clock_cells_step $smaller
+} else {
+    set resized 0
+    foreach cell [get_cells clkbuf_leaf_*] {
+        set master [get_property $cell ref_name]
+        if {![dict exists $smaller $master]} continue
+        set pins [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] \
+                      -filter "direction == input"]
+        unset_dont_touch $cell
+        replace_cell $cell [dict get $smaller $master]
+        set worst 0
+        foreach pin $pins {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+        if {$worst > $::env(CLOCK_PIN_SLEW)} {
+            replace_cell $cell $master
+        } else {
+            incr resized
+        }
+        set_dont_touch $cell
     }
-    if {$worst > $::env(CLOCK_PIN_SLEW)} {
-        replace_cell $cell $master
-    } else {
-        incr resized
-    }
-    set_dont_touch $cell
+    puts "eco: $resized clock leaves took a smaller cell"
 }
-puts "eco: $resized clock leaves took a smaller cell"
 # sign-off reads the slow corner with 12% more capacitance than these rules give
 repair_design -cap_margin $::env(ECO_ELECTRICAL_MARGIN) -slew_margin $::env(ECO_ELECTRICAL_MARGIN)
 # sign-off's slow corner has 12% more capacitance than these rules give, which cost the
