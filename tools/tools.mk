@@ -53,6 +53,13 @@ $(eval $(call stage_stamp,eco,$(ROUTE_DB) flow/open.tcl flow/eco.tcl scripts/sca
     ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN SHIFT_HOLD_MARGIN ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN FILL_CELLS \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_PIN_SLEW ECO_CORNER_CAP))
 
+# the 133.33 MHz grade's clock-power ECO on the routed layout of the 150 MHz flow
+CLOCK_ECO_DIR = $(BUILD_DIR)/grade133/eco
+CLOCK_ECO_DB = $(CLOCK_ECO_DIR)/eco.odb
+$(eval $(call stage_stamp,clock_power_eco,$(ECO_DB) flow/open.tcl flow/eco.tcl flow/clock_power_eco.tcl \
+    scripts/scale_spef.py $(SDC_FILE),$(KIT_SETTINGS) ANTENNA_CELL ANTENNA_MARGIN HOLD_SLACK_MARGIN SHIFT_HOLD_MARGIN \
+    ECO_SETUP_MARGIN ECO_ELECTRICAL_MARGIN FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_POWER_PIN_SLEW CLOCK_ECO_PORT_AIM CLOCK_LEAD_BUFFER ECO_CORNER_CAP))
+
 # the flow's stages time clk at the layout's period, whatever the grade
 $(SYNTH_NETLIST) $(FLOORPLAN_DB) $(GLOBAL_DB) $(DETAIL_DB) $(PLACE_REPORT) $(CTS_DB) $(GROUTE_DB) $(ROUTE_DB) \
     $(ECO_DB): export CLK_PERIOD = $(FLOW_PERIOD)
@@ -100,10 +107,18 @@ $(ECO_DB): $(STAMPS)/eco.sha
 	mkdir -p $(dir $@)
 	$(LAYOUT) -exit flow/eco.tcl 2>&1 | tee $(dir $@)eco.log; test $${PIPESTATUS[0]} -eq 0
 
+.PHONY: clock-power-eco
+clock-power-eco: $(CLOCK_ECO_DB)
+$(CLOCK_ECO_DB): export CLK_PERIOD = 7.5
+$(CLOCK_ECO_DB): $(STAMPS)/clock_power_eco.sha
+	mkdir -p $(dir $@)
+	CLOCK_ECO_DIR=$(CLOCK_ECO_DIR) $(LAYOUT) -exit flow/clock_power_eco.tcl 2>&1 | tee $(dir $@)eco.log; \
+	    test $${PIPESTATUS[0]} -eq 0
+
 # worst slack at every memory enable and BIST enable pin of the release layout, on the
 # router's extraction
 .PHONY: enable-paths
-enable-paths: $(RELEASE_LAYOUT)/eco.odb
+enable-paths: $(RELEASE_DB)
 	PATHS_DB=$< $(LAYOUT) -exit scripts/enable_paths.tcl 2>&1 | tee $(GRADE_DIR)/enable_paths.log; \
 	    test $${PIPESTATUS[0]} -eq 0
 
@@ -233,8 +248,8 @@ HANDOFF_RUN = HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_DB=$(HANDOFF_INPUT)/eco.odb
 # writing a new one: the copy must equal its source, the DEF must be the one that the ECO
 # log names, and the GDS must be newer than the database. The flow's ECO stage and GDS are
 # rebuilt first unless HANDOFF_SOURCE names another folder
-ifeq ($(HANDOFF_SOURCE),$(FLOW_DIR)/eco)
-HANDOFF_SOURCE_FILES = $(ECO_DB) $(GDS)
+ifeq ($(HANDOFF_SOURCE),$(RELEASE_LAYOUT))
+HANDOFF_SOURCE_FILES = $(RELEASE_DB) $(GDS)
 else
 HANDOFF_SOURCE_FILES = $(addprefix $(HANDOFF_SOURCE)/,eco.odb eco.def eco.log $(DESIGN_NAME).gds)
 endif
