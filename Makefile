@@ -2,15 +2,23 @@ SHELL = /bin/bash
 
 include flow/config.mk
 
-# the routed layout and its GDS, which later includes read in their rules
-FINAL_DEF = $(FLOW_DIR)/eco/eco.def
-STREAMED_GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME)_streamed.gds
-GDS = $(FLOW_DIR)/eco/$(DESIGN_NAME).gds
-
-# releases 1.2.1 (133.33 MHz) and 1.3.1 (150 MHz) are one layout, the flow's own of the patched
-# RTL at 150 MHz: the targets, the hand-off views and the sign-off read it at the grade's clock
+# the grade's release layout. Release 1.3.1 (150 MHz) is the flow's own layout of the patched RTL
+# at 150 MHz; release 1.2.1 (133.33 MHz) is that layout after the clock-power ECO at 7.5 ns
+# (flow/clock_power_eco.tcl). The targets, the hand-off views and the sign-off read the grade's
+# layout at the grade's clock; UNGATED=1 builds run 17's flow, whose layout is its ECO stage's
 include eco/eco.mk
+ifeq ($(GRADE)$(UNGATED),133)
+RELEASE_LAYOUT = $(CLOCK_ECO_DIR)
+RELEASE_DB = $(CLOCK_ECO_DB)
+else
 RELEASE_LAYOUT = $(FLOW_DIR)/eco
+RELEASE_DB = $(ECO_DB)
+endif
+
+# the routed layout and its GDS, which later includes read in their rules
+FINAL_DEF = $(RELEASE_LAYOUT)/eco.def
+STREAMED_GDS = $(RELEASE_LAYOUT)/$(DESIGN_NAME)_streamed.gds
+GDS = $(RELEASE_LAYOUT)/$(DESIGN_NAME).gds
 
 include tools/tools.mk
 include model/cases.mk
@@ -76,7 +84,7 @@ check-floorplan: $(DETAIL_DB)
 	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/place/detail.def --settings flow/config.mk
 
 # the routed layout holds the same floorplan, and no cell that drives nothing
-check-final: $(ECO_DB)
+check-final: $(RELEASE_DB)
 	python3 scripts/check_floorplan.py --def $(FINAL_DEF) --settings flow/config.mk --routed
 
 check-floorplan-global: $(GLOBAL_DB)
@@ -125,7 +133,7 @@ $(1)/$(DESIGN_NAME)_streamed.gds: $(2)
 	test -s $$@ && ! grep -q "ERROR" $(1)/gds.log
 endef
 gds: $(GDS)
-$(eval $(call stream_gds,$(FLOW_DIR)/eco,$(ECO_DB)))
+$(eval $(call stream_gds,$(RELEASE_LAYOUT),$(RELEASE_DB)))
 
 include flow/fill.mk
 $(eval $(call metal_fill,$(STREAMED_GDS),$(GDS)))
@@ -136,7 +144,7 @@ $(eval $(call metal_fill,$(STREAMED_GDS),$(GDS)))
 # folder holds, for the title line
 PICTURE_RUN = 22
 PICTURE_DEF = $(RELEASE_LAYOUT)/eco.def
-pictures: $(RELEASE_LAYOUT)/eco.odb
+pictures: $(RELEASE_DB)
 	python3 scripts/floorplan_picture.py --def $(PICTURE_DEF) --lef $(SC_LEF) $(ADDITIONAL_LEFS) --run $(PICTURE_RUN) \
 	    --lane-pattern '$(LANE_PATTERN)' --history-pattern '$(HISTORY_PATTERN)' --channel-lanes $(CHANNEL_LANES) \
 	    --fill-cells $(FILL_CELLS) --feeds $(SIGNOFF_CONFIG) --out doc/layout.png

@@ -4,10 +4,10 @@ design = "design_133.json"
 
 # the layout that is judged
 [vars]
-layout = "build/grade150/flow/eco"
+layout = "build/grade133/eco"
 
-# release 1.2.1: the layout of release 1.3.1, the patched RTL synthesized, placed and routed at
-# 150 MHz, timed at 133.33 MHz
+# release 1.2.1: the layout of release 1.3.1 (the patched RTL synthesized, placed and routed at
+# 150 MHz) after the clock-power ECO at 7.5 ns, timed at 133.33 MHz
 [files]
 synth = "build/grade150/flow/synth/harlane_ec.v"
 def = "$layout/eco.def"
