@@ -111,10 +111,17 @@ def main():
                         help="a release whose figures are only shown beside these, with no goal")
     parser.add_argument("--beside-scale", type=float, default=1.0,
                         help="the release's figures also shown scaled by this, such as the ratio of the clocks")
-    parser.add_argument("--listed-miss", action="append", default=[], choices=("clock-tree", "cells"),
-                        help="a goal that the README lists as missed: its miss is printed, not counted, "
-                             "and the script fails once the goal is met while still listed")
+    parser.add_argument("--listed-miss", action="append", default=[], metavar="GOAL=MW",
+                        help="a goal that the README lists as missed (clock-tree or cells), with the figure "
+                             "that the list gives: a miss no worse than that figure is printed, not counted; "
+                             "a worse one fails, and so does a goal met while still listed")
     arguments = parser.parse_args()
+    listed_misses = {}
+    for entry in arguments.listed_miss:
+        match = re.fullmatch(r"(clock-tree|cells)=(\d+(?:\.\d+)?)", entry)
+        if not match:
+            parser.error(f"--listed-miss takes clock-tree=MW or cells=MW, not {entry!r}")
+        listed_misses[match.group(1)] = float(match.group(2))
     try:
         groups = read_groups(os.path.join(arguments.folder, "log"))
         cells = read_tsv(os.path.join(arguments.folder, "cells.tsv"))
@@ -206,8 +213,8 @@ def main():
             return 0
 
     # against the release before: the clock tree at least 25% below, the cells at least 3% below
-    # a goal listed as missed prints its FAIL and is not counted, and the listing fails once
-    # the goal is met
+    # a goal listed as missed prints its FAIL and is not counted while its figure is no worse
+    # than the listed one; a worse figure fails, and so does the listing once the goal is met
     misses = 0
     for key, label, figure, release, share in (
             ("clock-tree", "clock-tree power", groups["Clock"][3], arguments.release_clock, 75.0),
@@ -216,9 +223,12 @@ def main():
             continue
         ratio = 100.0 * figure / release
         verdict = "PASS" if ratio <= share else "FAIL"
-        listed = key in arguments.listed_miss
-        if verdict == "FAIL" and listed:
-            note = ", a miss listed open in the README"
+        listed = key in listed_misses
+        if verdict == "FAIL" and listed and round(figure, 3) > listed_misses[key]:
+            note = f", a miss listed open in the README at {listed_misses[key]:.3f} mW, and worse than that figure"
+            misses += 1
+        elif verdict == "FAIL" and listed:
+            note = f", a miss listed open in the README at {listed_misses[key]:.3f} mW"
         elif listed:
             note = ", so it must leave the list of misses"
             misses += 1
@@ -228,8 +238,9 @@ def main():
         print(f"clock_power: {label} at full load is {figure:.3f} mW, {ratio:.1f}% of the release before "
               f"({release:.3f} mW), against at most {share:g}%: {verdict}{note}")
     if arguments.release_clock is not None or arguments.release_cells is not None:
-        if arguments.listed_miss:
-            print(f"clock_power: listed as missed in the README: {', '.join(arguments.listed_miss)}")
+        if listed_misses:
+            print("clock_power: listed as missed in the README: "
+                  + ", ".join(f"{key} at {figure:.3f} mW" for key, figure in listed_misses.items()))
         print(f"clock_power: {'FAIL' if misses else 'PASS'}")
     return 1 if misses else 0
 

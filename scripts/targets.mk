@@ -66,8 +66,11 @@ targets-cases:
 	    --release-cells $(RELEASE_CELLS_MW) >> $(CASE_LOG) 2>&1; test $$? -eq 1
 	grep -q "clock_power: clock-tree power .* against at most 75%: FAIL$$" $(CASE_LOG)
 	python3 scripts/clock_power.py tests/cases/targets/clock_power_listed_met --release-clock $(RELEASE_CLOCK_MW) \
-	    --release-cells $(RELEASE_CELLS_MW) --listed-miss clock-tree >> $(CASE_LOG) 2>&1; test $$? -eq 1
+	    --release-cells $(RELEASE_CELLS_MW) --listed-miss clock-tree=9.438 >> $(CASE_LOG) 2>&1; test $$? -eq 1
 	grep -q "clock_power: clock-tree power .*: PASS, so it must leave the list of misses" $(CASE_LOG)
+	python3 scripts/clock_power.py tests/cases/targets/clock_power_listed_worse --release-clock $(RELEASE_CLOCK_MW) \
+	    --release-cells $(RELEASE_CELLS_MW) --listed-miss clock-tree=9.438 >> $(CASE_LOG) 2>&1; test $$? -eq 1
+	grep -q "clock_power: clock-tree power at full load is 9.773 mW, .*: FAIL, a miss listed open in the README at 9.438 mW, and worse than that figure" $(CASE_LOG)
 	python3 scripts/ir_drop.py tests/cases/targets/power_cut >> $(CASE_LOG) 2>&1; test $$? -eq 2
 	grep -q "ir_drop: cannot measure: .* has no drop report for VDD" $(CASE_LOG)
 	python3 scripts/port_skew.py --corner slow tests/cases/targets/port_skew_late.tsv --macro $(SRAM_CELL) \
@@ -204,10 +207,11 @@ targets-power:
 # delays come from the clock-skew target's slow arrivals when it has run
 RELEASE_CLOCK_MW = 12.316
 RELEASE_CELLS_MW = 64.009
-# goals of release 1.1 that the README lists as missed, each after three attempts or more: the
-# clock tree spends 9.430 mW (76.6%) in run 17, whose placement keeps the corridor's east half
-# free for the global route; its miss is printed and the script fails once the goal is met
-CLOCK_POWER_LISTED_MISSES = clock-tree
+# goals of release 1.1 that the README lists as missed, each with the figure that the list
+# gives: release 1.2.1's clock tree (run 23) spends 9.246 mW at full load, 75.1% of release
+# 1.0's. A miss no worse than its listed figure is printed and not counted; a worse one fails,
+# and so does the listing once the goal is met
+CLOCK_POWER_LISTED_MISSES = clock-tree=9.246
 # the 150 MHz grade has no power goal: its figures stand beside release 1.2's (run 18) and
 # beside them scaled by 150/133.33
 ifeq ($(GRADE),150)
