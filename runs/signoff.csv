@@ -29,11 +29,11 @@ harlane_ec-133,core_area_um2,4.13089e+06
 harlane_ec-133,die_area_um2,4.2009e+06
 harlane_ec-133,excepted_endpoints,13346
 harlane_ec-133,exceptions,29
-harlane_ec-133,hold_slack_ns,0.074822
+harlane_ec-133,hold_slack_ns,0.070153
 harlane_ec-133,max_delays_ns,72.5
 harlane_ec-133,period_ns,7.5
-harlane_ec-133,power_mw,142.494
-harlane_ec-133,setup_slack_ns,0.860403
+harlane_ec-133,power_mw,142.136
+harlane_ec-133,setup_slack_ns,0.692999
 harlane_ec-133,synth_cells,47581
 harlane_ec-133,timed_endpoints,70379
 harlane_ec-133,wire_length_um,4.58849e+06
