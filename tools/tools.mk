@@ -405,7 +405,7 @@ handoff-parasitics-case: $(HANDOFF_COMPARE)/nominal.slow.log $(HANDOFF_COMPARE)/
 # runs, and the check must refuse a model with one arc changed
 HANDOFF_MODEL_DIR = $(HANDOFF_DIR)/model_vs_flat
 HANDOFF_MODEL_CORNERS = $(HANDOFF_CORNERS)
-HANDOFF_MODEL_TABLE = runs/model_vs_flat.rst
+HANDOFF_MODEL_TABLE = runs/model_vs_flat_$(GRADE).rst
 HANDOFF_WRAPPER = $(HANDOFF_MODEL_DIR)/$(DESIGN_NAME)_model.v
 port_timing = PORT_LEFS="$(1)" PORT_LIBS="$(2)" PORT_NETLIST=$(3) PORT_TOP=$(4) PORT_SPEF=$(5) \
     PORT_SDC=$(HANDOFF_DIR)/work/$(6)/func_model.sdc PORT_OUT=$(7) \
