@@ -237,3 +237,96 @@ registers' clock arrives 2.644 ns after the port on average (2.197 to 3.084
 ns, standard deviation 0.194 ns) and the memories' 1.265 ns (1.174 to 1.737
 ns), and the least lead of a memory over its registers is 1.060 ns (the
 history unit), against 0.9 ns.
+
+Run 23 (release 1.2.1)
+----------------------
+
+Release 1.2.1 first took run 22, the 150 MHz layout, timed at 133.33 MHz.
+Its clock group read 9.773 mW at full load (79.4%) in the release run of
+e5fd7db, more than release 1.2's listed 9.438 mW. Against run 17 the
+branches held 43 more buffers and 0.6 pF more wire (+0.24 mW) and the
+padding 55 more buffers (+0.23 mW); the tree builder had built the register
+tree a second time after the history unit's lead took three stages, and the
+28 port-register buffers spent 0.11 mW.
+
+A layout of the same RTL by the flow at 7.5 ns does not spend less: judged
+right after the clock tree on placement estimates with run 22's workload
+activity (this record's footing for trials), its clock group read 10.819 mW
+against run 22's 10.523 mW, and its global route ended one track over at
+727 um, 1066 um. The tree's size is what the clock leaves: the ECO stage took
+a leaf one size down only where its register pins stayed under 0.18 ns at
+the slow corner, and no branch at all, while run 22's worst register clock
+pin read 0.187 ns at the slow corner on the ECO's scaled extraction and
+117 ps at the sign-off's typical corner, against 150 ps. Each limit below
+was judged on run 22's routed layout with every cell of the tree builder
+taking the next smaller size, a round at a time, while every clock pin below
+it stays under the limit, on placement estimates against run 22's 10.371 mW
+on the same footing, with timing on the ECO's scaled extraction before any
+repair (run 22: setup 0.780 ns at the slow corner, hold 0.103 ns at the
+fast):
+
+=====================  =============  ========  ==============================
+Change on run 22       cells smaller  Clock mW  after it (ns)
+=====================  =============  ========  ==============================
+leaves alone, 0.18 ns  23             --        setup slow 0.780, hold fast 0.094
+every cell, 0.18 ns    170            10.177    setup slow 0.737, hold fast 0.073
+leaves alone, 0.20 ns  276            10.224    setup slow 0.768, hold fast 0.091
+every cell, 0.20 ns    461            9.951     setup slow 0.601, hold fast 0.031
+every cell, 0.21 ns    613            9.837     setup slow 0.609, hold fast 0.027
+every cell, 0.22 ns    750            9.745     setup slow 0.593, hold fast 0.023
+=====================  =============  ========  ==============================
+
+The stage ``flow/clock_power_eco.tcl`` takes 0.21 ns
+(``CLOCK_POWER_PIN_SLEW``): 229 pins near the root, driven by the
+hand-placed cells, were over it before and may not get worse. Its first run
+made 592 cells smaller, and the registers' mean arrival at the slow corner
+moved from 2.566 to 2.780 ns on the ECO's extraction while the port
+registers moved less: the west edge's came 0.337 ns ahead of the mean. The
+stage now gives the port registers' leaves a ``sg13g2_buf_2`` a round at a
+time while they lead by more than 0.2 ns (``CLOCK_ECO_PORT_AIM``), as the
+tree stage does: 14 buffers in two rounds, after which the ECO stage's
+repair, routing and fill run at 7.5 ns. Hold repair at the fast corner took
+1,480 more hold buffers than run 22 (3,504 in all, 2.83% of the cell area).
+
+Run 23 is that layout (``eco.def`` sha256 ``f1bf3280e69a4f45``). Figures
+from ``make GRADE=133 targets`` on it in the working build, with its own
+gate-level workload run:
+
+==========================  =========  ==================  =========
+Figure                      Run 18     Run 22 at 7.5 ns    Run 23
+==========================  =========  ==================  =========
+clock group (mW)            9.438      9.773               9.246
+share of run 12             76.6%      79.4%               75.1%
+standard cells (mW)         60.234     61.009              60.651
+share of run 12             94.1%      95.3%               94.8%
+sequential group (mW)       --         33.839              33.757
+combinational group (mW)    --         17.397              17.647
+setup slow, sign-off (ns)   +0.473     +0.860              +0.693
+hold fast, sign-off (ns)    +0.082     +0.075              +0.070
+==========================  =========  ==================  =========
+
+Run 23 by part of the tree:
+
+=====================  =====  ===========  =======  =======  ========  =======
+Part of the tree       cells  internal mW  wire mW  pins mW  total mW  wire pF
+=====================  =====  ===========  =======  =======  ========  =======
+leaf buffers           1054   0.478        1.297    2.114    3.888     13.12
+branch buffers         437    0.450        2.186    0.840    3.476     19.01
+padding buffers        256    0.284        0.290    0.184    0.758     2.55
+group gates            91     0.272        0.026    0.043    0.341     0.33
+trunk, taps, strips    8      0.128        0.117    0.025    0.269     0.62
+macro buffers, gates   34     0.173        0.110    0.058    0.341     0.59
+unit gates             5      0.020        0.010    0.019    0.049     0.05
+lead chains            3      0.008        0.000    0.003    0.011     0.00
+=====================  =====  ===========  =======  =======  ========  =======
+
+Against run 22 the leaves' internal power fell by 0.09 mW and the pins that
+they and the branches drive by 0.25 mW; the 14 new port buffers count with
+the padding. The clock group stays 9 uW over the goal of 75% (9.237 mW), a
+miss listed open at 9.246 mW, which the clock-power script now holds as a
+bound. At the sign-off's typical corner the worst register clock pin reads
+136 ps against 150 ps, and the port registers of each edge come 0.218 ns at
+most from the mean (slow corner, east edge) on the port-skew target. The
+registers' clock arrives 2.987 ns after the port on average at the slow
+corner (2.190 to 3.479 ns), 0.22 ns later than in run 22, and the least
+memory lead is 1.376 ns (the history unit).

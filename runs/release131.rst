@@ -2,11 +2,13 @@ The layout of releases 1.2.1 and 1.3.1
 ======================================
 
 Releases 1.2.1 (133.33 MHz) and 1.3.1 (150 MHz) mend two faults of the RTL
-and tighten three checks. Both are one layout, run 22: the RTL with
+and tighten three checks. Release 1.3.1 is run 22: the RTL with
 ``eco/memory_hold.patch`` and ``eco/bist_abort_event_merge.patch``,
 synthesized, placed and routed at 150 MHz in the outline, pins and pin order
-of release 1.2. This record gives what changed, the layouts that stopped on
-the way, and the timing of run 22 before its release runs.
+of release 1.2. Release 1.2.1 is run 23, run 22 after the clock-power ECO
+at 7.5 ns (record Clock power at full load). This record gives what
+changed, the layouts that stopped on the way, and the timing of run 22
+before its release runs.
 
 What changed
 ------------
@@ -73,7 +75,10 @@ the 150 MHz layout routed with no overflow on every try, while the
 over at the high corner of the low history memory. Since a layout that meets
 150 MHz meets every check at 133.33 MHz, with the same pins, views and GDS
 for both chips, the 150 MHz layout serves both releases, and each grade's
-sign-off times it at its own clock.
+sign-off times it at its own clock. Run 22 then served both
+releases until its clock tree, timed at 133.33 MHz, was found to spend more
+than release 1.2's listed figure; release 1.2.1 now takes run 23, made from
+run 22 by an ECO on its routed database.
 
 Port registers
 --------------

@@ -103,6 +103,8 @@ Run  RTL       Stage          Setup slow  Setup fast  Hold slow  Hold fast  Over
 22   mended    global route   +0.198      +1.631      -0.238     -0.055     0         --
 22   mended    ECO            -0.054      +1.492      +0.222     +0.103     0         0
 22   mended    sign-off       +0.026      +1.503      +0.216     +0.084     0         0
+23   mended    clock power    +0.604      +2.349      +0.265     +0.102     0         0
+23   mended    sign-off       +0.693      +2.330      +0.261     +0.070     0         0
 ===  ========  =============  ==========  ==========  =========  =========  ========  ===
 
 Runs 4 and 5 took the worse of the two corners in each stage's log, so their
@@ -213,3 +215,12 @@ the record The layout of releases 1.2.1 and 1.3.1, which also gives the
 layouts that stopped before it. Its sign-off row is the 150 MHz timing
 (``--only slack,clocks,electrical`` on the working build); timed at
 133.33 MHz the same layout keeps +0.860 ns of setup at the slow corner.
+
+Run 23 is the layout of release 1.2.1: run 22 after the clock-power ECO of
+the 133.33 MHz grade (``make GRADE=133 clock-power-eco``), which makes the
+tree's cells smaller where the clock pins below them allow, buffers the port
+registers' leaves that then lead the mean arrival, and repairs, routes and
+fills at 7.5 ns (record Clock power at full load). Its rows are timed at
+7.5 ns: the clock-power row is the stage's last report on its scaled
+extraction, and the sign-off row is ``--only slack,clocks,electrical`` on the
+working build. Release 1.3.1 keeps run 22.

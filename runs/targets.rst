@@ -1,10 +1,48 @@
 Target figures
 ==============
 
+Run 23
+------
+
+Run 23 is the layout of release 1.2.1, run 22 after the clock-power ECO at
+7.5 ns, ``build/grade133/eco/eco.def`` of sha256 ``f1bf3280e69a4f45``.
+``make GRADE=133 targets`` ran every target on it in the working build at
+f989e3b, with the workload, idle and two-port runs at 7.5 ns on its own
+netlist; the summary ended ``targets: PASS`` once ``make GRADE=133
+targets-clock-power`` had run again with the listed figure (its first run
+stopped on the old form of the listed miss), and ``make GRADE=133
+check-final`` passed.
+
+=============  ==================================================  =======================  ============
+Target         Figure                                              Limit                    Verdict
+=============  ==================================================  =======================  ============
+utilization    53.70% at detailed placement (run 22's)             53% +/- 2, 1.6:1 +/- 1%  PASS
+clock gating   92.47% of 6596 flops behind two gate levels         at least 90%             PASS
+hold buffers   3504 buffers, 26,004 um2, 2.83% of cell area        under 10%                PASS
+clock skew     macro lead 1.376 ns (history) to 1.878 ns, slow     at least 0.9 ns slow     PASS
+port skew      0.218 ns slow (east), 0.121 typical, 0.058 fast     300 ps, every corner     PASS
+power          idle cells 6.9%, two-port cells 33.6%               15%, 40% of full load    PASS
+power          two-port SRAM 25.1%                                 30% of full load         PASS
+clock power    clock 9.246 mW (75.1% of run 12's), cells           75% and 97%              PASS; clock
+               60.651 mW (94.8%)                                                            listed at
+                                                                                            9.246 mW
+IR drop        idle 0.13% (VSS), two-port 0.18%                    1.6%                     PASS
+scan shift     6548 flops on 8 chains, no bit wrong; no memory     every bit, no access      PASS
+               clock edge with an enable high
+reset from X   no memory clock edge with an enable not at 0        none                     PASS
+               through the test-mode exit
+port flops     at most 114 um from their pins (east)               200 um                   PASS
+=============  ==================================================  =======================  ============
+
+Full load at 133.33 MHz is 156.3 mW at the typical corner: 60.7 mW of cells
+and 95.6 mW of memories counted at their pins. The full-load drop by the
+power analysis's macro power is 0.72% (VDD) and 0.70% (VSS); the sign-off
+judges it.
+
 Run 22
 ------
 
-Run 22 is the layout of releases 1.2.1 and 1.3.1,
+Run 22 is the layout of release 1.3.1, and was release 1.2.1's until run 23,
 ``build/grade150/flow/eco/eco.def`` of sha256 ``4738e7af8821b2c5``. The
 figures at 150 MHz come from the target scripts of the release run of
 ``harlane_ec-150`` at 7566683 (the workload, idle and two-port runs at
