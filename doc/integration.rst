@@ -12,9 +12,9 @@ re-pinned, because its pin order was written for its three neighbours.
 Releases 1.3.1 and 1.2.1 against releases 1.3 and 1.2
 -----------------------------------------------------
 
-Releases 1.3.1 (150 MHz) and 1.2.1 (133.33 MHz) are one new layout of the
-block, signed off at each clock, with the outline, pins, pin order, supply
-pins and feed points of release 1.2. The sign-off holds ports, pins, pin
+Releases 1.3.1 (150 MHz) and 1.2.1 (133.33 MHz) are two new layouts of the
+block, each signed off at its clock, with the outline, pins, pin order,
+supply pins and feed points of release 1.2. The sign-off holds ports, pins, pin
 order and outline frozen against release 1.2's layout, and ``make
 abstract-compare`` compares the abstract with release 1.2's. What changes
 for the chip:
@@ -33,66 +33,68 @@ for the chip:
   for each grade at its own clock; a chip at 133.33 MHz takes the views of
   release 1.2.1, a chip at 150 MHz those of release 1.3.1.
 
-* The clock reference arrivals (``make handoff`` on run 22; the clocks
-  do not depend on the grade), beside release 1.2's:
+* Release 1.3.1 is run 22, the flow's layout at 150 MHz. Release 1.2.1 is
+  run 23: run 22 after a clock-power ECO at 7.5 ns that made 592 cells of
+  the clock trees smaller and gave 14 more port-register leaves a buffer,
+  with the ECO stage's repair, routing and fill at 7.5 ns. Both have the
+  same netlist up to those cells and the repair's buffers, the same
+  outline, pins, memories and power grid. Run 23's registers take ``clk``
+  0.21 ns later at the slow corner than run 22's, and ``tck`` 0.39 ns
+  later, so each grade has its own clock reference arrivals (``make
+  handoff`` on each layout), beside release 1.2's:
 
 .. list-table::
    :header-rows: 1
 
    * - clock
      - corner
-     - earliest sink (ns)
-     - reference arrival (ns)
-     - latest sink (ns)
+     - release 1.3.1: earliest sink, reference, latest sink (ns)
+     - release 1.2.1: earliest sink, reference, latest sink (ns)
      - release 1.2 reference (ns)
    * - ``clk``
      - slow
-     - 0.998
-     - 2.502
-     - 2.926
+     - 0.998, 2.502, 2.926
+     - 0.997, 2.710, 3.185
      - 2.395
    * - ``clk``
      - typical
-     - 0.639
-     - 1.586
-     - 1.830
+     - 0.639, 1.586, 1.830
+     - 0.638, 1.690, 2.035
      - 1.515
    * - ``clk``
      - fast
-     - 0.430
-     - 1.064
-     - 1.248
+     - 0.430, 1.064, 1.248
+     - 0.429, 1.110, 1.364
      - 1.013
    * - ``tck``
      - slow
-     - 0.641
-     - 0.667
-     - 0.691
+     - 0.641, 0.667, 0.691
+     - 0.963, 1.057, 1.138
      - 0.432
    * - ``tck``
      - typical
-     - 0.398
-     - 0.418
-     - 0.436
+     - 0.398, 0.418, 0.436
+     - 0.560, 0.628, 0.681
      - 0.278
    * - ``tck``
      - fast
-     - 0.259
-     - 0.276
-     - 0.295
+     - 0.259, 0.276, 0.295
+     - 0.339, 0.389, 0.427
      - 0.192
 
 * Power at full load, all eight ports tracking, at the typical corner
-  (target scripts on run 22): at 150 MHz and 872 kBd 68.6 mW of standard
-  cells, of which 11.0 mW is their clock tree, and 107.6 mW of memories,
-  176.2 mW in all; at 133.33 MHz and 775 kBd 61.0 mW of standard cells, of
-  which 9.8 mW is their clock tree, against release 1.2's 60.2 and 9.4 mW.
-  With the memories' counted power on their instances the block's own drop
-  at full load is 1.27% on VDD and 1.25% on VSS at 150 MHz, and 1.13% and
-  1.11% at 133.33 MHz (``make workload-reports`` on run 22).
-* The hold figures of six ports' timing models lie further from flat timing
-  than the comparison's tolerance, each on the safe side (section Timing
-  models).
+  (target scripts on each layout): release 1.3.1 at 150 MHz and 872 kBd
+  68.6 mW of standard cells, of which 11.0 mW is their clock tree, and
+  107.6 mW of memories, 176.2 mW in all; release 1.2.1 at 133.33 MHz and
+  775 kBd 60.7 mW of standard cells, of which 9.2 mW is their clock tree,
+  against release 1.2's 60.2 and 9.4 mW, and 95.6 mW of memories. With
+  the memories' counted power on their instances the block's own drop at
+  full load is 1.27% on VDD and 1.25% on VSS for release 1.3.1 (``make
+  workload-reports`` on run 22), and 1.11% on both rails for release 1.2.1
+  (on run 23).
+* The hold figures of some ports' timing models lie further from flat
+  timing than the comparison's tolerance, each on the safe side: six in
+  release 1.3.1, two in release 1.2.1 (section Timing models).
 
 The 150 MHz grade (release 1.3)
 -------------------------------
@@ -695,8 +697,11 @@ at the slow and typical corners (36.2 and 23.7 ps over flat), ``tdr_sel``
 and ``tdr_update`` at the slow corner (29.1 and 29.2 ps, both to
 ``u_tdr.algorithm[1]``), and ``cfg_out_ready`` at the slow and typical
 corners (35.3 ps against a limit of 33.7 ps, and 23.1 against 22.1 ps, to
-``u_config.cfg_out_data[1]``), which is new; ``runs/model_vs_flat.rst``
-gives every figure. Release 1.2 (run 17 and run 18) missed
+``u_config.cfg_out_data[1]``), which is new; ``runs/model_vs_flat_150.rst``
+gives every figure. In run 23 at 133.33 MHz (release 1.2.1) they are
+``tdr_sel`` and ``tdr_update`` at the slow corner (29.2 ps each, to
+``u_tdr.algorithm[1]``); ``runs/model_vs_flat_133.rst`` gives every figure.
+Release 1.2 (run 17 and run 18) missed
 ``tdr_update`` and ``tdr_sel`` at the slow corner (28.2 and 28.1 ps, both
 to ``u_tdr.done``) and ``tdr_capture`` at the slow and typical corners
 (33.7 and 22.7 ps, to ``u_tdr.shift_register[0]``). In release 1.0, where ``tdr_update`` alone

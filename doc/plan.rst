@@ -929,11 +929,13 @@ the constraints again once the wires are extracted, so that each port budget
 counts from the register that the sign-off picks. Without the second step
 the stage saw a scan input path 0.26 ns better than the sign-off did, and
 left it at -0.177 ns. The records of runs 19 to 21 give the attempts. The
-figures of this section are run 21's, release 1.3's layout. Run 22, the one
-layout of releases 1.2.1 and 1.3.1, keeps this plan; its flow also delays the
-port registers' clock leaves, buffers ``scan_en`` and repairs setup once
-more on the rerouted wires, and its figures are in the record The layout of
-releases 1.2.1 and 1.3.1 and the README. In run 21 the sign-off gives these
+figures of this section are run 21's, release 1.3's layout. Run 22, release
+1.3.1's layout, keeps this plan; its flow also delays the port registers'
+clock leaves, buffers ``scan_en`` and repairs setup once more on the
+rerouted wires, and its figures are in the record The layout of releases
+1.2.1 and 1.3.1 and the README. Release 1.2.1 is run 23, run 22 after a
+clock-power ECO at 7.5 ns that makes the clock trees' cells smaller (record
+Clock power at full load). In run 21 the sign-off gives these
 worst slacks by class in
 func; mbist gives the same, and shift keeps 21.358 ns of setup and 0.093 ns
 of hold:

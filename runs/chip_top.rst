@@ -569,3 +569,39 @@ in ns:
 
 Every judged interface meets at both corners. The scan pins were reported
 and not judged (setup 1.453 and 1.364 ns slow).
+
+Release 1.2.1 (run 23, 133.33 MHz)
+----------------------------------
+
+``make GRADE=133 chip-top`` ran in the working build at f989e3b, on the
+views that ``make GRADE=133 handoff`` wrote there from run 23 at 7.5 ns
+(``eco.def`` sha256 ``f1bf3280e69a4f45``), and passed in 11 minutes: 0 DRC
+markers within 40 um of the block's edge. The neighbours are clocked at run
+23's reference arrivals, ``clk`` 2.710 ns and ``tck`` 1.057 ns at the slow
+corner, 1.110 and 0.389 ns at the fast one. Worst slack in ns:
+
+::
+
+   chip top timing: slow front_end            input   27 pins   setup    2.388   hold    0.814
+   chip top timing: slow equalizer            input    8 pins   setup    2.853   hold    0.661
+   chip top timing: slow equalizer            output  20 pins   setup    2.959   hold    1.121
+   chip top timing: slow controller           input   10 pins   setup    1.333   hold    0.680
+   chip top timing: slow controller           output  10 pins   setup    1.978   hold    0.578
+   chip top timing: slow test_data_register   input    5 pins   setup   21.808   hold    0.586
+   chip top timing: slow test_data_register   output   1 pins   setup   23.615   hold    1.017
+   chip top timing: slow resets               input    2 pins   setup    4.188   hold     none
+   chip top timing: slow scan                 input    8 pins   setup    1.212   hold    0.700
+   chip top timing: slow scan                 output   8 pins   setup    1.551   hold    1.050
+   chip top timing: fast front_end            input   27 pins   setup    3.333   hold    0.240
+   chip top timing: fast equalizer            input    8 pins   setup    3.747   hold    0.201
+   chip top timing: fast equalizer            output  20 pins   setup    3.752   hold    0.424
+   chip top timing: fast controller           input   10 pins   setup    2.452   hold    0.196
+   chip top timing: fast controller           output  10 pins   setup    2.677   hold    0.242
+   chip top timing: fast test_data_register   input    5 pins   setup   23.682   hold    0.185
+   chip top timing: fast test_data_register   output   1 pins   setup   24.358   hold    0.336
+   chip top timing: fast resets               input    2 pins   setup    6.018   hold     none
+   chip top timing: fast scan                 input    8 pins   setup    2.426   hold    0.237
+   chip top timing: fast scan                 output   8 pins   setup    2.609   hold    0.398
+
+Every judged interface meets at both corners. The scan pins are reported
+and not judged.

@@ -516,3 +516,36 @@ inputs can switch together); ``tdr_sel`` now reaches the same register
 through the same gate. The new tree did not move either within the
 tolerance, and both stay listed. The cause was not traced again on this
 layout.
+
+Release 1.2.1 (run 23)
+----------------------
+
+``make GRADE=133 handoff`` wrote every view from run 23 at 7.5 ns in the
+working build at f989e3b (``eco.def`` sha256 ``f1bf3280e69a4f45``) and read
+them back; the three pin order files equal the DEF and the abstract, and the
+integration notes' pin tables are unchanged. ``make GRADE=133
+abstract-compare``, against release 1.2's abstract written by ``make
+handoff`` in a clean checkout of 10644e2 from run 18 (``ea3c92d4d3498085``),
+passed:
+
+.. code-block:: text
+
+   compare_abstract: outline 2590.56 x 1621.62 um, 105 pins against 105 in the reference
+   compare_abstract: outline, class and every pin's direction, use and shapes are equal: PASS
+
+and so did the 150 MHz grade's abstract of run 22 against the same
+reference. The clock reference arrival of ``clk`` is 2.710 ns at the slow
+corner, 1.690 ns typical and 1.110 ns fast (run 22: 2.502, 1.586 and
+1.064 ns), and that of ``tck`` 1.057, 0.628 and 0.389 ns (run 22: 0.667,
+0.418 and 0.276 ns), since the ECO made the cells of both trees smaller.
+``make GRADE=133 handoff-model`` compared every figure of the new models
+with flat timing and missed two, both on the safe side
+(``runs/model_vs_flat_133.rst``):
+
+.. code-block:: text
+
+   model vs flat: FAIL slow tdr_sel hold: model 0.1836 ns against flat 0.1544 ns (+29.2 ps, limit 20.0 ps, flat path to u_tdr.algorithm[1]$_DFFE_PP0P_/D)
+   model vs flat: FAIL slow tdr_update hold: model 0.0935 ns against flat 0.0643 ns (+29.2 ps, limit 20.0 ps, flat path to u_tdr.algorithm[1]$_DFFE_PP0P_/D)
+
+The two are the ``tdr`` misses of earlier releases; the cause was not traced
+again on this layout.

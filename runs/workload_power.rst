@@ -219,8 +219,35 @@ full load (1.08% times 1.25 is 1.35%). The analysis's own memory power, which
 the grid solver does not place on the grid, gives 8.23 mV at full load, as
 the drop target does.
 
+Release 1.2.1 (run 23)
+----------------------
+
+``make GRADE=133 workload-reports`` ran in the working build at f989e3b on
+run 23's layout (``eco.def``, SHA-256 f1bf3280), with the three workload
+runs at 7.5 ns (775 kBd) on its own netlist, and its check passed in 28
+minutes. Figures in mW and mV at the typical corner (1.2 V), the memories
+counted at their pins, with run 22's at 133.33 MHz below each:
+
+===========  ==========  ==========  ==========  ================  ================
+Run          Cells mW    Memory mW   Total mW    VDD worst         VSS worst
+===========  ==========  ==========  ==========  ================  ================
+workload     60.651      95.609      156.260     13.301 (1.11%)    13.328 (1.11%)
+  run 22     61.009      95.609      156.618     13.531 (1.13%)    13.363 (1.11%)
+idle         4.200       0.002       4.202       1.460 (0.12%)     1.553 (0.13%)
+  run 22     4.202       0.002       4.204       1.538 (0.13%)     1.444 (0.12%)
+two_ports    20.366      23.997      44.363      3.287 (0.27%)     2.997 (0.25%)
+  run 22     20.553      23.997      44.550      3.498 (0.29%)     3.075 (0.26%)
+===========  ==========  ==========  ==========  ================  ================
+
+The cells draw 0.36 mW less at full load: the clock tree 0.53 mW less, and
+the other cells, with the 1,480 added hold buffers, 0.17 mW more. With the analysis's own memory power,
+which the grid solver does not place on the grid, the full-load drop is
+8.61 mV (0.72%), as the drop target gives.
+
 Releases 1.3.1 and 1.2.1 (run 22)
 ---------------------------------
+
+Run 22 was the layout of both releases until release 1.2.1 took run 23.
 
 ``make workload-reports`` and ``make GRADE=133 workload-reports`` ran in the
 release checkouts of e5fd7db, after their sign-off, on run 22's layout
