@@ -1,6 +1,88 @@
 make signoff from a clean checkout
 ==================================
 
+Releases 1.3.1 (run 22) and 1.2.1 (run 23), from clean checkouts of f989e3b
+----------------------------------------------------------------------------
+
+Release 1.2.1 took a layout of its own, run 23, and its record row was
+renewed for the figures that moved (``--only slack,power --record`` in the
+working build, committed in f989e3b). Each run began in a fresh clone of
+f989e3b with no build folder, at 8 threads, the two side by side, with the
+lock files beside the clone:
+
+===============================================  ===============  =========  ==================================================================================
+Command                                          Verdict          Wall time  Result
+===============================================  ===============  =========  ==================================================================================
+``make signoff`` (``harlane_ec-150``)            SIGNOFF PASS     108 min    run 22 byte for byte (``4738e7af8821b2c5``), every target and case, 32 checks passed
+``make GRADE=133 signoff`` (``harlane_ec-133``)  SIGNOFF PASS     108 min    run 22, then run 23 byte for byte (``f1bf3280e69a4f45``), every target and case at 7.5 ns, 32 checks passed
+===============================================  ===============  =========  ==================================================================================
+
+``harlane_ec-150``'s figures equal those of the runs of e5fd7db. Those of
+``harlane_ec-133`` on run 23: setup +0.693 ns, hold +0.070 ns, 775.19 kBd,
+142.14 mW, 4.605 m of wire and 918,190 um2 of cells; the record check found
+the 21 recorded figures of each grade within 2%. The mutant check caught 27
+of 30 and 17 of 20 in both runs, with the survivors of e5fd7db (14, 20 and
+29 in all, 101, 103 and 105 in control). The clock-power target of the
+133.33 MHz run printed 9.246 mW, 75.1%, a miss listed at 9.246 mW.
+
+In the working build at f989e3b, on run 23's DEF, the hand-off steps of
+release 1.2.1 ran one after another:
+
+==============================================  ===============  =========  ==============================================================
+Command                                         Verdict          Wall time  Result
+==============================================  ===============  =========  ==============================================================
+``make GRADE=133 handoff``                      passed           1.5 min    every view written from run 23 and read back
+``make GRADE=133 handoff-model``                error, 2 misses  2 min      the listed hold misses of ``tdr_sel`` and ``tdr_update``, slow
+``make GRADE=133 chip-top``                     passed           11 min     every interface met at both corners, 0 DRC markers at the edge
+``make GRADE=133 abstract-compare``             passed           0 min      outline, class and pins equal release 1.2's abstract
+``make GRADE=133 workload-reports``             passed           28 min     power and drop reports of the three workload runs at 7.5 ns
+==============================================  ===============  =========  ==============================================================
+
+The first ``abstract-compare`` stopped at once, since no reference abstract
+was given; release 1.2's was then written by ``make handoff`` in a clean
+checkout of 10644e2 (run 18, ``ea3c92d4d3498085``), and both grades'
+abstracts compared equal to it.
+
+The sign-off's verdicts of ``make GRADE=133 signoff`` (``harlane_ec-133``),
+in the order it printed them, with the seconds that it gives for each::
+
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  design       14 of 14 items passed, 4 s
+    PASS  size         2 of 2 items passed, 19 s
+    PASS  bench        16 of 16 items passed, 120 s
+    PASS  structure    6 of 6 items passed, 122 s
+    PASS  placement    3 of 3 items passed, 133 s
+    PASS  antenna      1 of 1 items passed, 277 s
+    PASS  crossings    12 of 12 items passed, 367 s
+    PASS  equiv        6 of 6 items passed, 382 s
+    PASS  parasitics   3 of 3 items passed, 417 s
+    PASS  grid         7 of 7 items passed, 420 s
+    PASS  electrical   28 of 28 items passed, 420 s
+    PASS  coverage     7 of 7 items passed, 421 s
+    PASS  slack        60 of 60 items passed, 432 s
+    PASS  corners      15 of 15 items passed, 436 s
+    PASS  macros       7 of 7 items passed, 448 s
+    PASS  frozen       4 of 4 items passed, 588 s
+    PASS  exceptions   3 of 3 items passed, 736 s
+    PASS  constrained  26 of 26 items passed, 738 s
+    PASS  clocks       24 of 24 items passed, 738 s
+    PASS  sdc          30 of 30 items passed, 738 s
+    PASS  power        4 of 4 items passed, 1271 s
+    PASS  rtl          7 of 7 items passed, 1570 s
+    PASS  gatesim      24 of 24 items passed, 1638 s
+    PASS  mutants      2 of 2 items passed, 1717 s
+    PASS  ir           2 of 2 items passed, 1914 s
+    PASS  lvs          10 of 10 items passed, 2063 s
+    PASS  drc          3 of 3 items passed, 2400 s
+    PASS  routing      6 of 6 items passed, 3250 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        5 of 5 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 90 s
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS harlane_ec-133: 32 passed; not applicable: rebuilt, levels
+
+
 Releases 1.3.1 and 1.2.1 (run 22), from clean checkouts of e5fd7db
 ------------------------------------------------------------------
 
